@@ -1,0 +1,88 @@
+{
+  "top": "rgc_quad",
+  "files": [
+    "rtl/rgc_sync.sv",
+    "rtl/rgc_reset_sync.sv",
+    "rtl/rgc_clock_gate.sv",
+    "rtl/rgc_sram_256x64.sv",
+    "rtl/rgc_sram_256x128.sv",
+    "rtl/rgc_stream_in.sv",
+    "rtl/rgc_delay_line.sv",
+    "rtl/rgc_farrow.sv",
+    "rtl/rgc_basis.sv",
+    "rtl/rgc_model.sv",
+    "rtl/rgc_fast_loop.sv",
+    "rtl/rgc_capture.sv",
+    "rtl/rgc_correlator.sv",
+    "rtl/rgc_block_lms.sv",
+    "rtl/rgc_coef_store.sv",
+    "rtl/rgc_sync_strobe.sv",
+    "rtl/rgc_regs.sv",
+    "rtl/rgc_cdc.sv",
+    "rtl/rgc_ring.sv",
+    "rtl/rgc.sv",
+    "rtl/rgc_quad.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rgc_quad_tb",
+    "files": [
+      "tb/fakeram_256x64.sv",
+      "tb/fakeram_256x128.sv",
+      "tb/rgc_quad_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=set_switch"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/rgc_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rgc_quad/config.mk",
+    "sdc": [
+      "constraints/rgc_quad_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "all_levels_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
