@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each finding below is a concrete
+case that failed on the plan as it stood. The plan and the specification carry
+every fix. A second reading of the plan later added cases S1 to S6.
+
+The "covered by" column names the bench run (``+test=NAME`` of the `rgc`
+bench, or of the `rgc_quad` bench) or the flow check that shows the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The SRAM pins are on the long west edge on M4. Turned R90 to face north
+       or south, no horizontal M4 wire reaches them, and their M4 supply rails
+       run parallel to the M5 straps, so the macro grid never connects. Upright,
+       two rows of capture SRAMs need 174 um of a 128 um core.
+     - high
+     - Macros upright only, pins east or west. Capture SRAMs in two pairs along
+       the north edge, delay-line and coefficient SRAMs along the south-west
+       edge in their own x range, ring and sync in the east strip.
+     - floorplan check in CI, ``macros`` and ``grid`` at sign-off
+   * - R2
+     - With a registered ``sync_in``, two cycles to ``sync_out`` and a
+       registered abutment, the strobe moves three cycles a leg, so legs 0 and
+       3 switch more than a sample apart under ``SET_DELAY`` = D - 2n.
+     - medium
+     - ``sync_out`` loads from the ``sync_in`` register, a hop of exactly two
+       cycles, stated in the plan.
+     - `rgc_quad` ``set_switch``
+   * - R3
+     - A write-back of set 5 interleaved word by word with a preload of set 5
+       leaves words 80 to 85 old and 86 to 91 new in the shadow bank, a set
+       that no loop computed, active for a frame. A ring write into the set
+       does the same.
+     - high
+     - The coefficient port is granted by whole transaction, and the outcome
+       is stated in the interface.
+     - ``coef_collision``
+   * - R4
+     - Arming writes reach the four legs about 150 ns apart, so a strobe in
+       that window leaves one leg on the old set. Equal reset values of
+       ``SET_DELAY`` switch the legs on different cycles at the first strobe.
+       A copy at a fixed cycle can split one sample between two sets.
+     - high
+     - The selection is latched at the strobe and preloaded at top priority, D
+       covers the worst wait, ``SET_DELAY`` resets to disabled, the copy is
+       tied to a reference sample, and each leg reports set, strobe count and
+       a late flag.
+     - ``set_switch``, `rgc_quad` ``set_switch``
+   * - R5
+     - After one ring write the request toggle is 1. A reset of the ``clk``
+       domain alone clears its copy, so the write runs again after release. A
+       ring reset alone drops the toggle to 0, taken as a new request.
+     - high
+     - Both handshake ends reset while either domain is, a transfer in flight
+       is lost, and the fetch status reports ``CLK_RESET``.
+     - ``reset_clk``, ``reset_ring``
+   * - R6
+     - A packet that starts in the first ring cycle after reset loses bytes in
+       the synchronizer and its third byte is taken as the hop count. A fetch
+       right behind its read returns the previous read's data unflagged.
+     - high
+     - Start only on a rising edge of frame, run only at frame end with the
+       exact length, drop and count the rest, a status byte in every fetch.
+     - ``ring_protocol``
+   * - R7
+     - A correlator done flag and result behind a closed clock gate survive a
+       reset, and stay unknown in a four-state simulation.
+     - high
+     - The synchronized reset is ORed into every gate's enable, and state
+       machines, done flags and readable registers stay on the free clock.
+     - ``reset_clk``, four-state simulation
+   * - R8
+     - A reset alone keeps the SRAM, so with a delay of 300 the aligned reads
+       return pre-reset words for 300 samples. Two writes moving the delay from
+       10.9 to 11.1 pass through 11.9.
+     - medium
+     - Staged integer and fractional delays applied by one commit at a sample,
+       a fill count that zeroes the model input and freezes the gains for d + 4
+       samples, commits deferred during a capture.
+     - ``delay_commit``, ``reset_clk``
+   * - R9
+     - At the fast corner the abutted sync path is about 67 ps, and port
+       registers may sit 40 ps from the leg's mean clock, so a leg that passes
+       hold alone can fail in the stack.
+     - high
+     - Every port's minimum budget is 0 ps, so each leg pads its own inputs
+       against data at the mean clock arrival.
+     - flat timing of `rgc_quad` at the fast corner
+   * - R10
+     - At four taps the replay uses all 12 cycles of both multiply-accumulate
+       units, and the basis needs seven more products, so a sample would take
+       14 cycles or more.
+     - low
+     - A time-shared basis unit of its own in ``rgc_block_lms``.
+     - ``replay`` (prints the cycles per replayed sample)
+   * - S1
+     - A reset asserted asynchronously into synchronously reset logic reaches
+       some flip-flops a cycle before others. A ring reset alone can then
+       clear the ``clk`` end's last-seen toggle but not its synchronizer, and
+       the last write runs again.
+     - high
+     - Each reset passes two plain flip-flops of its clock after the
+       asynchronous stage, so assertion is synchronous and timed.
+     - ``reset_ring``, timing of the reset paths
+   * - S2
+     - With D = 35, leg 3 has 29 cycles, and a write-back starting just before
+       its strobe delays its preload to about cycle 35, so leg 3 switches late.
+     - high
+     - The smallest programmed value, D - 6, must cover the preload bound of
+       40 cycles, so D is at least 46 and we use 48.
+     - `rgc_quad` ``set_switch`` (write-back on leg 3)
+   * - S3
+     - After a reset, a capture started with a delay of 400 stores aligned
+       reads of words written before the reset, and the slow loop trains on
+       them.
+     - high
+     - The observation path has its own fill count, which holds a capture
+       start off, and the correlator waits for 516 writes since reset.
+     - ``reset_clk`` (capture after reset)
+   * - S4
+     - A ring reset during a packet leaves ``ring_in_frame`` high at release.
+       Leg 0 forwards the tail, which leg 1 sees as a new packet.
+     - high
+     - After ring reset a leg starts and forwards nothing until it has sampled
+       frame low, and it samples during reset too.
+     - ``reset_ring``
+   * - S5
+     - A ``clk`` reset shorter than a ring period releases the ``clk`` end
+       before the ring end has reset, and the held toggle runs an old write.
+     - high
+     - Neither end leaves reset until it has seen the other end in reset
+       through a synchronizer.
+     - ``reset_ring`` (short ``clk`` reset pulses)
+   * - S6
+     - Nothing said how the reference pairs with the residual or the
+       observation when one valid has a gap.
+     - medium
+     - Delays count accepted reference samples, and pairing is by arrival, as
+       the interface states for each case.
+     - ``gaps``

@@ -1,0 +1,4 @@
+.PHONY: four-state
+
+four-state:
+	scripts/four_state.sh
