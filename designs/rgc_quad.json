@@ -6,6 +6,8 @@
     "rtl/rgc_clock_gate.sv",
     "rtl/rgc_sram_256x64.sv",
     "rtl/rgc_sram_256x128.sv",
+    "rtl/rgc_carry_save_compressor.sv",
+    "rtl/rgc_carry_save_multiplier.sv",
     "rtl/rgc_stream_in.sv",
     "rtl/rgc_delay_line.sv",
     "rtl/rgc_farrow.sv",
@@ -55,13 +57,15 @@
       "tb/fakeram_256x128.sv",
       "tb/rgc_quad_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 20,
     "plusargs": [
-      "+test=set_switch"
+      "+test=set_switch",
+      "+test=set_switch_write_back",
+      "+test=first_strobe",
+      "+test=arm_straddle"
     ]
   },
   "spec": "doc/plan.rst",
@@ -72,7 +76,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/rgc_quad/config.mk",
+    "config": "flow/rgc_quad/settings.tcl",
     "sdc": [
       "constraints/rgc_quad_func.sdc"
     ]

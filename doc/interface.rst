@@ -110,9 +110,9 @@ port registers.
 Samples are two's complement, I and Q each 16 bits with 15 fraction bits
 (full scale is 1.0). A stream carries at most one sample every second cycle,
 and a sample is taken on each ``clk`` edge where its valid is high. There is
-no backpressure. While ``rst_n`` is low, and until its synchronizer releases
-the domain, every stream input is ignored and ``up_valid`` and ``sync_out``
-are low.
+no backpressure. From three cycles after ``rst_n`` falls until its
+synchronizer releases the domain (three cycles after ``rst_n`` rises), every
+stream input is ignored and ``up_valid`` and ``sync_out`` are low.
 
 The scan ports are functional only with ``test_mode`` high. In functional use
 ``scan_en`` and ``test_mode`` are held low and ``scan_out`` is low.
@@ -188,8 +188,10 @@ chain with hop count n, and the four legs are identical.
   frame high that does not follow a start is ignored and not forwarded.
 - After ``ring_rst_n`` the leg starts nothing, and forwards nothing, until it
   has sampled ``ring_in_frame`` low. The sampling runs during reset too, so a
-  packet that starts in the first cycle after reset is accepted, and the tail
-  of a packet that was cut by the reset is neither forwarded nor parsed.
+  packet that starts in the first cycle after the ring domain leaves reset
+  (three ``ring_clk`` cycles after ``ring_rst_n`` rises) is accepted, one that
+  starts earlier is ignored whole, and the tail of a packet that was cut by
+  the reset is neither forwarded nor parsed.
 - A write or read runs only at the end of its packet (the cycle where frame
   falls), and only if the packet had exactly its command's length.
 - A fetch addressed to this leg has bytes 2 to 7 replaced, as it passes, by
@@ -305,8 +307,9 @@ domain. Unused bits read 0 and are ignored on write.
      - ``SET_STATUS``
      - RO
      - 0
-     - [3:0] active set, [8] a set has been taken since reset, [31:16] strobe
-       count at which it was taken
+     - [3:0] active set, [8] a set has been taken since reset, [31:16] the
+       ``STROBE_COUNT`` value that includes the strobe at which it was taken
+       (the first strobe after reset is 1)
    * - ``0x0009``
      - ``STROBE_COUNT``
      - RO
@@ -316,7 +319,8 @@ domain. Unused bits read 0 and are ignored on write.
      - ``CAPTURE_LENGTH``
      - RW
      - ``0x00000800``
-     - [11:0] pairs to capture; values above 2048 capture 2048
+     - [11:0] pairs to capture; values above 2048 capture 2048, and 0
+       captures nothing and sets ``CAPTURE_DONE`` at once
    * - ``0x000B``
      - ``CORR_LENGTH``
      - RW
@@ -349,7 +353,8 @@ domain. Unused bits read 0 and are ignored on write.
      - ``ACTIVE_COEF``
      - RO
      - 0
-     - active coefficient k, as ``COEF_STORE``; k below 3 x ``MODEL_TAPS``
+     - active coefficient k, as ``COEF_STORE``; a read of k from 3 x
+       ``MODEL_TAPS`` on reports ``BAD_ADDRESS``
    * - ``0x1000`` to ``0x1FFF``
      - ``CAPTURE``
      - RO
@@ -379,23 +384,31 @@ Delay change
 
 Capture
    ``CAPTURE_START`` waits while ``OBS_FILL`` is set, then stores
-   ``CAPTURE_LENGTH`` pairs from pair 0 on, and sets ``CAPTURE_DONE``. The
-   capture can then be read over the ring.
+   ``CAPTURE_LENGTH`` pairs from pair 0 on, and sets ``CAPTURE_DONE``.
+   ``CAPTURE_BUSY`` covers the wait too. The capture can then be read over the
+   ring, and a replay uses the number of pairs actually captured.
 
 Coarse delay search
    ``CORR_START`` sweeps lags 0 to 511 of the path that ``CORR_SOURCE``
    selects, in 16 windows of 32 lags, ``CORR_LENGTH`` target samples each,
    and sets ``CORR_DONE`` with ``CORR_RESULT``. The sweep waits until 516
    reference samples have been written since reset, so no probe reads a word
-   from before the reset. For the residual, write ``DELAY_RES`` = peak lag -
+   from before the reset, and ``CORR_BUSY`` covers the wait. Each window
+   first lets the probe settle and refills its 32 lags, so a sweep takes
+   somewhat more than 16 x ``CORR_LENGTH`` target samples. The counts are
+   meaningful for a stationary signal, since the window bounds are not tied
+   to any sample. For the residual, write ``DELAY_RES`` = peak lag -
    15; for the observation, ``DELAY_OBS`` = peak lag (doc/plan.rst,
    Alignment).
 
 Slow-loop replay
-   ``REPLAY_START`` loads the source set into the working set, replays the
-   capture ``passes`` times, updating the working set after each pass, and
-   writes it to the destination set in one burst, then sets
-   ``REPLAY_DONE``.
+   ``REPLAY_START`` latches ``REPLAY_CONFIG``, loads the source set into the
+   working set, replays the capture ``passes`` times, updating the working set
+   after each pass, and writes it to the destination set in one burst, then
+   sets ``REPLAY_DONE``.
+
+Each ``DONE`` bit stays set until the next start of its operation or a reset.
+``CORR_SOURCE`` and ``CORR_LENGTH`` are latched at ``CORR_START``.
 
 Set switch
    Write ``SET_NEXT`` and ``COMMAND.ARM`` in every leg within one frame, and
@@ -419,26 +432,31 @@ Where requests meet
        ``MODEL_TAPS`` words) and a write-back (3 x ``MODEL_TAPS`` words) hold
        the port for all their words, a ring access for one word. When the
        port is free the order of grant is preload, then write-back or replay
-       load, then ring. A preload waits for a write-back or ring access
-       already in progress, never longer. A preload of a set therefore sees
-       either all or none of a write-back to the same set, and a ring write
-       either before or after the whole preload.
+       load, then ring. A preload waits only for the one transaction already
+       holding the port (a write-back, a replay load or a ring access). A
+       preload of a set therefore sees either all or none of a write-back to
+       the same set, and a ring write either before or after the whole
+       preload.
    * - capture SRAMs
      - capture writes, replay reads, ring reads
      - A ring read while a capture or replay runs is refused (status
        ``REFUSED``). ``CAPTURE_START`` during a replay, ``REPLAY_START``
-       during a capture, and any start while the same operation runs are
-       ignored and set ``START_REFUSED``.
+       during a capture or in the same write as ``CAPTURE_START``, and any
+       start while the same operation runs are ignored and set
+       ``START_REFUSED``.
    * - delay registers
      - commit, running capture
-     - The commit waits for the capture to end. A second commit while one is
-       pending is merged into it, with the staged values at the moment it
-       applies.
+     - The commit waits for the capture to end. ``COMMIT_PENDING`` then
+       clears, and the new delays apply from the next reference write. A
+       second commit while one is pending is merged into it, with the staged
+       values at the moment it applies.
    * - arming and strobe
      - ``ARM`` write, sync strobe
      - An arm that reaches the ``clk`` domain before the strobe's cycle at
        the ``sync_in`` register is taken at that strobe; otherwise at the
-       next. The strobe count in ``SET_STATUS`` says which.
+       next. The strobe count in ``SET_STATUS`` says which. While
+       ``SET_DELAY`` is ``0xFFFF`` a strobe takes no arm, and the leg stays
+       armed.
    * - switch and strobe
      - strobe while a switch is pending
      - The strobe is counted and does not restart the timer. An arm while a
@@ -470,7 +488,10 @@ logic synchronously, two to three cycles after the pin.
 - Either reset also resets both ends of the handshake between the domains.
   Neither end leaves reset until the other end has been seen in reset through
   a synchronizer, so a request in flight at a reset is lost and never runs,
-  however short the reset pulse. A read lost so reports ``CLK_RESET``.
+  however short the reset pulse. A read lost so reports ``CLK_RESET``. A read
+  that had already run in the ``clk`` domain when the reset came returns its
+  data as ``VALID``. A read posted while the handshake is leaving reset waits
+  for it and then runs.
 - In ``test_mode`` both synchronizers are bypassed, and the pins drive the
   resets directly.
 

@@ -295,8 +295,11 @@ clamped to 8 to 500 on commit.
 
 After a reset or a commit, the writes are numbered from 1. For the residual
 path with delay d, writes 1 to d + 4 give y(w) = 0 (the model input is held
-at zero) and ``RES_FILL`` is set from the commit until write d + 4 is in the
-input register. The fill covers the d writes whose aligned read would return
+at zero). ``RES_FILL`` is set in the cycle in which write 1 is in the input
+register and clears in the cycle after write d + 4 leaves it, and a gain
+update in a cycle with ``RES_FILL`` set is skipped. A capture needs
+``OBS_FILL`` clear in the cycle in which the observation is in its input
+register. The fill covers the d writes whose aligned read would return
 a stale word, and the three older Farrow taps. The observation path has its
 own count, and ``OBS_FILL`` holds a capture start off the same way. The
 correlator waits for 516 writes since reset.
