@@ -128,7 +128,8 @@ block still defines what happens otherwise.
   accepted reference samples.
 - Each accepted residual gives exactly one output sample, two cycles later
   (``res_valid`` at the port on cycle t, ``up_valid`` at the port on cycle
-  t + 2). The residual is corrected with the estimate that is in the
+  t + 2). ``up_i`` and ``up_q`` hold their value between outputs and are 0
+  after reset. The residual is corrected with the estimate that is in the
   estimate register at that moment (doc/plan.rst, Fast loop). When the
   reference has a gap, the residual is therefore corrected with the estimate
   of the latest reference sample, and the gains adapt as usual.

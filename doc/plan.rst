@@ -156,8 +156,11 @@ Fast loop
 - G_o = sat18(G_o + rnd(u_o, FAST_SHIFT)) for each part
 
 The update is skipped while ``FAST_ENABLE`` is 0, ``MODEL_ENABLE`` is 0 or
-``RES_FILL`` is set. With ``MODEL_ENABLE`` at 0 the estimate is 0 and the
-residual passes unchanged.
+``RES_FILL`` is set, each sampled in the update cycle (t + 2 below), while
+``FAST_SHIFT`` is sampled in cycle t. With ``MODEL_ENABLE`` at 0 the estimate
+is 0 from the next cycle, and the residual passes unchanged. A ring write to a
+gain in the same cycle as an update replaces that gain, and the other gains
+still update.
 
 Slow loop
 ~~~~~~~~~
