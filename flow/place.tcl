@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] openroad.tcl]
+load_stage $out/3_pdn.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# PORT BUFFERS
+# Synthesis buffers stay out of the placement, and repair puts back what the placed netlist needs.
+remove_buffers
+buffer_ports -buffer_cell [lindex $buffer_cell 0]
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2 [lindex [get_lib_pins */[join $tie_low_cell /]] 0]
+repair_tie_fanout -separation 2 [lindex [get_lib_pins */[join $tie_high_cell /]] 0]
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    incr cells
+    incr slvt [string match *_SL [[$inst getMaster] getName]]
+  }
+}
+puts [format "Placed: %d cells, SLVT %.1f%% of them" $cells [expr {100.0 * $slvt / $cells}]]
+report_tns -digits 1
+report_wns -digits 1
+report_checks -path_delay max -group_path_count 10 -format summary -corner slow
+report_checks -path_delay max -path_group clk -fields {fanout cap slew} -digits 1 -corner slow
+write_db $out/4_place.odb

@@ -1,0 +1,61 @@
+yosys -import
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] $::env(FLOW_BLOCK) settings.tcl]
+set out $::env(FLOW_OUT)
+
+# LIBRARIES
+foreach lib [concat $liberty_files(slow) $macro_libs] {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# ELABORATION
+read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $design_top {*}$::env(FLOW_SOURCES)
+hierarchy -check -top $design_top
+
+# Every module stays a module, so cells keep their unit's name and the small wrappers stay visible.
+synth -top $design_top -run :fine
+keep_hierarchy
+synth -top $design_top -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+opt -purge
+
+# CLOCK GATES AND FLOPS
+# The inferred gates get their test enable tied low here, and the scan step ties it to scan_en.
+clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $flop_liberty {*}$dont_use_args
+opt
+setundef -zero
+
+# LOGIC MAPPING
+# ABC sizes each output for four minimum buffer inputs, as the platform's own flow does.
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell [lindex $buffer_cell 0]"
+puts $constraints "set_load 3.898"
+close $constraints
+set liberty_args {}
+foreach lib $liberty_files(slow) {
+  lappend liberty_args -liberty $lib
+}
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
+  -constr $out/abc.constr -D $synth_clock_period
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
+insbuf -buf {*}$buffer_cell
+
+# REPORTS
+tee -o $out/synth_check.txt check
+set stat_args $liberty_args
+foreach lib $macro_libs {
+  lappend stat_args -liberty $lib
+}
+tee -o $out/synth_stat.txt stat -top $design_top {*}$stat_args
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
