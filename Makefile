@@ -2,9 +2,10 @@ SHELL := bash
 .DEFAULT_GOAL := test
 
 include flow/flow.mk
+include flow/quad.mk
 include tests/tests.mk
 
-.PHONY: test mutants cases early-quad ci
+.PHONY: test cases ci
 
 # FUNCTION
 test:
@@ -12,10 +13,6 @@ test:
 
 cases:
 	python3 model/make_cases.py
-
-# EARLY CHECKS
-early-quad:
-	signoff run signoff/rgc_quad.toml --early $(FLOW_OUT)/1_synth.v --out build/signoff/early_quad
 
 # CI
 ci: test flow-ci early-quad four-state
