@@ -247,13 +247,15 @@ For a residual at the port in cycle t:
    * - t + 2
      - gain registers: G + rnd(u, FAST_SHIFT), with the z that made E
    * - t + 3
-     - product stage 1: Gq times z, partial products
+     - product stage 1: Gq times z, partial products reduced to carry-save
+       words
    * - t + 4
-     - product stage 2: complex products
+     - product stage 2: the complex products of all three orders summed in
+       carry-save form
    * - t + 5
-     - order sum
+     - low 24 bits of the sum
    * - t + 6
-     - estimate register
+     - estimate register: high part, rounding and saturation
 
 The estimate of cycle t + 7 is the first that reflects the residual, 7 cycles
 after it was at the port, within the limit of 8. The ``up_`` outputs are at the

@@ -22,6 +22,30 @@ module rgc_basis (
 
   localparam int STAGES = 7;
 
+  // rnd(v, 18) adds 2^17 for v >= 0 and 2^17 - 1 below. The constant joins a product in two words through a row of
+  // full adders, which leaves two words again.
+  function automatic logic [67:0] rounding_row(input logic [33:0] sum, input logic [33:0] carry,
+                                               input logic negative);
+    logic [33:0] bias;
+    bias = negative ? 34'h1ffff : 34'h20000;
+    return {sum ^ carry ^ bias, ((sum & carry) | (sum & bias) | (carry & bias)) << 1};
+  endfunction
+
+  // a + b reaches 2^18 exactly when b > ~a.
+  function automatic logic carry_out(input logic [17:0] a, input logic [17:0] b);
+    return b > ~a;
+  endfunction
+
+  function automatic logic signed [11:0] saturate(input logic signed [15:0] value);
+    if (!value[15] && |value[14:11]) begin
+      return 12'sh7ff;
+    end else if (value[15] && !(&value[14:11])) begin
+      return 12'sh800;
+    end else begin
+      return 12'(value);
+    end
+  endfunction
+
   // STAGE CONTROL
 
   // m2 and m4 are formed once a sample and held for both of its parts.
@@ -74,6 +98,7 @@ module rgc_basis (
 
   // M2
 
+  // The I part's square is stored with the rounding constant of m2, so the Q part adds four words, not five.
   logic               first_at_2;
   logic               second_at_2;
   logic signed [32:0] power_sum;
@@ -84,10 +109,8 @@ module rgc_basis (
   assign second_at_2 = stage_valid[1] & stage_second[1];
 
   always_comb begin
-    power_sum = (33'(square_high) <<< 16) + (33'(square_cross) <<< 9) + 33'(square_low);
-    if (stage_second[1]) begin
-      power_sum = power_sum + square_first + 33'sd32768;
-    end
+    power_sum = (33'(square_high) <<< 16) + (33'(square_cross) <<< 9) + 33'(square_low)
+              + (stage_second[1] ? square_first : 33'sd32768);
   end
 
   always_ff @(posedge clk) begin
@@ -101,10 +124,14 @@ module rgc_basis (
 
   // X M2 AND M2 SQUARED
 
+  // x m2 is left in carry-save form, so its stage holds one partial-product tree and no adder.
   logic signed [8:0]  m2_high;
   logic signed [8:0]  m2_low;
-  logic signed [23:0] m2_product_high;
-  logic signed [23:0] m2_product_low;
+  logic [33:0]        m2_tree_sum;
+  logic [33:0]        m2_tree_carry;
+  logic [33:0]        m2_product_sum;
+  logic [33:0]        m2_product_carry;
+  logic               m2_product_negative;
   logic signed [15:0] m4_square_high;
   logic signed [16:0] m4_square_cross;
   logic signed [17:0] m4_square_low;
@@ -112,9 +139,21 @@ module rgc_basis (
   assign m2_high = {1'b0, m2[15:8]};
   assign m2_low = {1'b0, m2[7:0]};
 
+  rgc_carry_save_multiplier #(
+    .A_WIDTH (17),
+    .B_WIDTH (16),
+    .WIDTH   (34)
+  ) u_m2_product (
+    .a     ({1'b0, m2}),
+    .b     (x[3]),
+    .sum   (m2_tree_sum),
+    .carry (m2_tree_carry)
+  );
+
   always_ff @(posedge clk) begin
-    m2_product_high <= 24'(x[3]) * 24'(m2_high);
-    m2_product_low <= 24'(x[3]) * 24'(m2_low);
+    m2_product_sum <= m2_tree_sum;
+    m2_product_carry <= m2_tree_carry;
+    m2_product_negative <= x[3][15];
     m4_square_high <= 16'(m2_high) * 16'(m2_high);
     m4_square_cross <= 17'(m2_high) * 17'(m2_low);
     m4_square_low <= 18'(m2_low) * 18'(m2_low);
@@ -123,31 +162,24 @@ module rgc_basis (
   // B3 AND M4
 
   // rnd(x m, 18) takes its sign from x, since m is never negative and a zero product rounds to zero either way.
-  logic signed [32:0] b3_sum;
-  logic signed [14:0] b3_rounded;
-  logic signed [11:0] b3_next;
-  logic signed [11:0] b3 [7:5];
+  // Only the carry out of the low 18 bits is formed here, and the high part is added with it in the next stage.
+  logic [33:0] b3_biased_sum;
+  logic [33:0] b3_biased_carry;
+  logic        b3_low_carry;
+  logic [15:0] b3_high_sum;
+  logic [15:0] b3_high_carry;
   logic signed [33:0] m4_sum;
   logic [16:0]        m4;
 
   always_comb begin
-    b3_sum = (33'(m2_product_high) <<< 8) + 33'(m2_product_low) + (x[4][15] ? 33'sd131071 : 33'sd131072);
-    b3_rounded = 15'(b3_sum >>> 18);
-    if (!b3_rounded[14] && |b3_rounded[13:11]) begin
-      b3_next = 12'sh7ff;
-    end else if (b3_rounded[14] && !(&b3_rounded[13:11])) begin
-      b3_next = 12'sh800;
-    end else begin
-      b3_next = 12'(b3_rounded);
-    end
+    {b3_biased_sum, b3_biased_carry} = rounding_row(m2_product_sum, m2_product_carry, m2_product_negative);
     m4_sum = (34'(m4_square_high) <<< 16) + (34'(m4_square_cross) <<< 9) + 34'(m4_square_low) + 34'sd8192;
   end
 
-  // B3 delay
   always_ff @(posedge clk) begin
-    b3[5] <= b3_next;
-    b3[6] <= b3[5];
-    b3[7] <= b3[6];
+    b3_low_carry <= carry_out(b3_biased_sum[17:0], b3_biased_carry[17:0]);
+    b3_high_sum <= b3_biased_sum[33:18];
+    b3_high_carry <= b3_biased_carry[33:18];
   end
 
   always_ff @(posedge clk) begin
@@ -156,60 +188,92 @@ module rgc_basis (
     end
   end
 
-  // X M4 AND B1
+  // B3 ROUNDING AND X M4
 
-  logic signed [9:0]  m4_high;
-  logic signed [8:0]  m4_low;
-  logic signed [24:0] m4_product_high;
-  logic signed [24:0] m4_product_low;
-  logic               x_negative;
+  // Both parts are multiplied by m4 at once, in the cycle after m4 is formed, which leaves three stages for the
+  // Q part's product, carry and saturation.
+  logic signed [15:0] b3_rounded;
+  logic signed [11:0] b3 [7:6];
+  logic [33:0]        m4_tree_sum [2];
+  logic [33:0]        m4_tree_carry [2];
+  logic [33:0]        m4_product_sum [2];
+  logic [33:0]        m4_product_carry [2];
+  logic               m4_product_negative [2];
   logic signed [15:0] b1_sum;
-  logic signed [11:0] b1_next;
   logic signed [11:0] b1 [7:6];
 
-  assign m4_high = {1'b0, m4[16:8]};
-  assign m4_low = {1'b0, m4[7:0]};
-
   always_comb begin
+    b3_rounded = b3_high_sum + b3_high_carry + 16'(b3_low_carry);
     b1_sum = 16'((17'(x[5]) + (x[5][15] ? 17'sd7 : 17'sd8)) >>> 4);
-    if (!b1_sum[15] && |b1_sum[14:11]) begin
-      b1_next = 12'sh7ff;
-    end else if (b1_sum[15] && !(&b1_sum[14:11])) begin
-      b1_next = 12'sh800;
-    end else begin
-      b1_next = 12'(b1_sum);
-    end
   end
 
+  rgc_carry_save_multiplier #(
+    .A_WIDTH (18),
+    .B_WIDTH (16),
+    .WIDTH   (34)
+  ) u_m4_product_i (
+    .a     ({1'b0, m4}),
+    .b     (x[5]),
+    .sum   (m4_tree_sum[0]),
+    .carry (m4_tree_carry[0])
+  );
+
+  rgc_carry_save_multiplier #(
+    .A_WIDTH (18),
+    .B_WIDTH (16),
+    .WIDTH   (34)
+  ) u_m4_product_q (
+    .a     ({1'b0, m4}),
+    .b     (x[4]),
+    .sum   (m4_tree_sum[1]),
+    .carry (m4_tree_carry[1])
+  );
+
   always_ff @(posedge clk) begin
-    m4_product_high <= 25'(x[5]) * 25'(m4_high);
-    m4_product_low <= 25'(x[5]) * 25'(m4_low);
-    x_negative <= x[5][15];
-    b1[6] <= b1_next;
+    b3[6] <= saturate(b3_rounded);
+    b3[7] <= b3[6];
+    b1[6] <= saturate(b1_sum);
     b1[7] <= b1[6];
+    m4_product_negative[0] <= x[5][15];
+    m4_product_negative[1] <= x[4][15];
+    for (int p = 0; p < 2; p++) begin
+      m4_product_sum[p] <= m4_tree_sum[p];
+      m4_product_carry[p] <= m4_tree_carry[p];
+    end
   end
 
   // B5
 
-  logic signed [33:0] b5_sum;
-  logic signed [15:0] b5_rounded;
-  logic signed [11:0] b5_next;
-  logic signed [11:0] b5;
+  logic [33:0]        b5_biased_sum [2];
+  logic [33:0]        b5_biased_carry [2];
+  logic               b5_low_carry [2];
+  logic [15:0]        b5_high_sum [2];
+  logic [15:0]        b5_high_carry [2];
+  logic signed [15:0] b5_rounded [2];
+  logic signed [11:0] b5 [2];
 
   always_comb begin
-    b5_sum = (34'(m4_product_high) <<< 8) + 34'(m4_product_low) + (x_negative ? 34'sd131071 : 34'sd131072);
-    b5_rounded = 16'(b5_sum >>> 18);
-    if (!b5_rounded[15] && |b5_rounded[14:11]) begin
-      b5_next = 12'sh7ff;
-    end else if (b5_rounded[15] && !(&b5_rounded[14:11])) begin
-      b5_next = 12'sh800;
-    end else begin
-      b5_next = 12'(b5_rounded);
+    for (int p = 0; p < 2; p++) begin
+      {b5_biased_sum[p], b5_biased_carry[p]} = rounding_row(m4_product_sum[p], m4_product_carry[p],
+                                                            m4_product_negative[p]);
+      b5_rounded[p] = b5_high_sum[p] + b5_high_carry[p] + 16'(b5_low_carry[p]);
     end
   end
 
   always_ff @(posedge clk) begin
-    b5 <= b5_next;
+    for (int p = 0; p < 2; p++) begin
+      b5_low_carry[p] <= carry_out(b5_biased_sum[p][17:0], b5_biased_carry[p][17:0]);
+      b5_high_sum[p] <= b5_biased_sum[p][33:18];
+      b5_high_carry[p] <= b5_biased_carry[p][33:18];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[STAGES] && !stage_second[STAGES]) begin
+      for (int p = 0; p < 2; p++) begin
+        b5[p] <= saturate(b5_rounded[p]);
+      end
+    end
   end
 
   // OUTPUT
@@ -217,13 +281,11 @@ module rgc_basis (
   // I part held for the Q part
   logic signed [11:0] first_b1;
   logic signed [11:0] first_b3;
-  logic signed [11:0] first_b5;
 
   always_ff @(posedge clk) begin
     if (stage_valid[STAGES] && !stage_second[STAGES]) begin
       first_b1 <= b1[7];
       first_b3 <= b3[7];
-      first_b5 <= b5;
     end
   end
 
@@ -232,8 +294,8 @@ module rgc_basis (
   assign basis1_q = b1[7];
   assign basis3_i = first_b3;
   assign basis3_q = b3[7];
-  assign basis5_i = first_b5;
-  assign basis5_q = b5;
+  assign basis5_i = b5[0];
+  assign basis5_q = b5[1];
   assign basis_fill = stage_fill[STAGES];
   assign basis_switch = stage_switch[STAGES];
 

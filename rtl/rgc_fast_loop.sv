@@ -33,9 +33,13 @@ module rgc_fast_loop (
 );
 
   localparam int ORDERS = 3;
-  localparam int PRODUCT_WIDTH = 31;
   localparam int SUM_WIDTH = 32;
-  localparam logic [PRODUCT_WIDTH-1:0] PRODUCT_TWO = 2;
+  localparam int LOW_WIDTH = 24;                // added in the order sum stage
+  localparam int HIGH_WIDTH = SUM_WIDTH - LOW_WIDTH;
+  localparam int TOP_WIDTH = 30 - LOW_WIDTH;    // bits of the estimate above the rounded low part
+  localparam logic signed [HIGH_WIDTH-1:0] HIGH_MAX = HIGH_WIDTH'(2 ** TOP_WIDTH / 2 - 1);
+  localparam logic signed [HIGH_WIDTH-1:0] HIGH_MIN = -HIGH_WIDTH'(2 ** TOP_WIDTH / 2);
+  localparam logic signed [HIGH_WIDTH-1:0] ABOVE_RESIDUAL = HIGH_WIDTH'(2 ** (27 - LOW_WIDTH));  // 2^15
   localparam logic signed [17:0] GAIN_ONE = 18'sh10000;
   localparam logic signed [17:0] GAIN_MAX = 18'sh1ffff;
   localparam logic signed [17:0] GAIN_MIN = 18'sh20000;
@@ -96,26 +100,26 @@ module rgc_fast_loop (
   // PRODUCT STAGE 1
 
   // Each product Gq z is left in carry-save form, so this stage holds one 16x14 partial-product tree and no adder.
-  // Its two words give the product modulo 2^31, which holds the sum or difference of two products.
+  // The words are as wide as the order sum, which they give modulo 2^32 once added.
   logic signed [13:0] rounded_gain_i [ORDERS];  // Gq = sat14(rnd(G, 4)), loaded with G
   logic signed [13:0] rounded_gain_q [ORDERS];
-  logic [PRODUCT_WIDTH-1:0] sum_ii [ORDERS];    // Gq_I zI
-  logic [PRODUCT_WIDTH-1:0] carry_ii [ORDERS];
-  logic [PRODUCT_WIDTH-1:0] sum_qq [ORDERS];    // Gq_Q zQ
-  logic [PRODUCT_WIDTH-1:0] carry_qq [ORDERS];
-  logic [PRODUCT_WIDTH-1:0] sum_iq [ORDERS];    // Gq_I zQ
-  logic [PRODUCT_WIDTH-1:0] carry_iq [ORDERS];
-  logic [PRODUCT_WIDTH-1:0] sum_qi [ORDERS];    // Gq_Q zI
-  logic [PRODUCT_WIDTH-1:0] carry_qi [ORDERS];
+  logic [SUM_WIDTH-1:0] sum_ii [ORDERS];        // Gq_I zI
+  logic [SUM_WIDTH-1:0] carry_ii [ORDERS];
+  logic [SUM_WIDTH-1:0] sum_qq [ORDERS];        // Gq_Q zQ
+  logic [SUM_WIDTH-1:0] carry_qq [ORDERS];
+  logic [SUM_WIDTH-1:0] sum_iq [ORDERS];        // Gq_I zQ
+  logic [SUM_WIDTH-1:0] carry_iq [ORDERS];
+  logic [SUM_WIDTH-1:0] sum_qi [ORDERS];        // Gq_Q zI
+  logic [SUM_WIDTH-1:0] carry_qi [ORDERS];
 
   for (genvar o = 0; o < ORDERS; o++) begin : g_order
-    logic [PRODUCT_WIDTH-1:0] tree_sum [4];
-    logic [PRODUCT_WIDTH-1:0] tree_carry [4];
+    logic [SUM_WIDTH-1:0] tree_sum [4];
+    logic [SUM_WIDTH-1:0] tree_carry [4];
 
     rgc_carry_save_multiplier #(
       .A_WIDTH (16),
       .B_WIDTH (14),
-      .WIDTH   (PRODUCT_WIDTH)
+      .WIDTH   (SUM_WIDTH)
     ) u_product_ii (
       .a     (z_i[o]),
       .b     (rounded_gain_i[o]),
@@ -126,7 +130,7 @@ module rgc_fast_loop (
     rgc_carry_save_multiplier #(
       .A_WIDTH (16),
       .B_WIDTH (14),
-      .WIDTH   (PRODUCT_WIDTH)
+      .WIDTH   (SUM_WIDTH)
     ) u_product_qq (
       .a     (z_q[o]),
       .b     (rounded_gain_q[o]),
@@ -137,7 +141,7 @@ module rgc_fast_loop (
     rgc_carry_save_multiplier #(
       .A_WIDTH (16),
       .B_WIDTH (14),
-      .WIDTH   (PRODUCT_WIDTH)
+      .WIDTH   (SUM_WIDTH)
     ) u_product_iq (
       .a     (z_q[o]),
       .b     (rounded_gain_i[o]),
@@ -148,7 +152,7 @@ module rgc_fast_loop (
     rgc_carry_save_multiplier #(
       .A_WIDTH (16),
       .B_WIDTH (14),
-      .WIDTH   (PRODUCT_WIDTH)
+      .WIDTH   (SUM_WIDTH)
     ) u_product_qi (
       .a     (z_i[o]),
       .b     (rounded_gain_q[o]),
@@ -170,39 +174,171 @@ module rgc_fast_loop (
 
   // PRODUCT STAGE 2
 
-  logic signed [PRODUCT_WIDTH-1:0] product_real [ORDERS];
-  logic signed [PRODUCT_WIDTH-1:0] product_imag [ORDERS];
+  // The complex products of the three orders are summed in carry-save form, a sum word and a carry word for each
+  // part, by three rows of four-to-two compressors.
+  logic [SUM_WIDTH-1:0] real_sum [ORDERS];
+  logic [SUM_WIDTH-1:0] real_carry [ORDERS];
+  logic [SUM_WIDTH-1:0] imag_sum [ORDERS];
+  logic [SUM_WIDTH-1:0] imag_carry [ORDERS];
+  logic [SUM_WIDTH-1:0] real_partial_sum;
+  logic [SUM_WIDTH-1:0] real_partial_carry;
+  logic [SUM_WIDTH-1:0] imag_partial_sum;
+  logic [SUM_WIDTH-1:0] imag_partial_carry;
+  logic [SUM_WIDTH-1:0] real_total_sum;
+  logic [SUM_WIDTH-1:0] real_total_carry;
+  logic [SUM_WIDTH-1:0] imag_total_sum;
+  logic [SUM_WIDTH-1:0] imag_total_carry;
+  logic [SUM_WIDTH-1:0] order_sum_i;
+  logic [SUM_WIDTH-1:0] order_carry_i;
+  logic [SUM_WIDTH-1:0] order_sum_q;
+  logic [SUM_WIDTH-1:0] order_carry_q;
+
+  for (genvar o = 0; o < ORDERS; o++) begin : g_complex
+    rgc_carry_save_compressor #(
+      .WIDTH    (SUM_WIDTH),
+      .SUBTRACT (1'b1)
+    ) u_real (
+      .a     (sum_ii[o]),
+      .b     (carry_ii[o]),
+      .c     (sum_qq[o]),
+      .d     (carry_qq[o]),
+      .sum   (real_sum[o]),
+      .carry (real_carry[o])
+    );
+
+    rgc_carry_save_compressor #(
+      .WIDTH (SUM_WIDTH)
+    ) u_imag (
+      .a     (sum_iq[o]),
+      .b     (carry_iq[o]),
+      .c     (sum_qi[o]),
+      .d     (carry_qi[o]),
+      .sum   (imag_sum[o]),
+      .carry (imag_carry[o])
+    );
+  end
+
+  rgc_carry_save_compressor #(
+    .WIDTH (SUM_WIDTH)
+  ) u_real_partial (
+    .a     (real_sum[0]),
+    .b     (real_carry[0]),
+    .c     (real_sum[1]),
+    .d     (real_carry[1]),
+    .sum   (real_partial_sum),
+    .carry (real_partial_carry)
+  );
+
+  rgc_carry_save_compressor #(
+    .WIDTH (SUM_WIDTH)
+  ) u_imag_partial (
+    .a     (imag_sum[0]),
+    .b     (imag_carry[0]),
+    .c     (imag_sum[1]),
+    .d     (imag_carry[1]),
+    .sum   (imag_partial_sum),
+    .carry (imag_partial_carry)
+  );
+
+  rgc_carry_save_compressor #(
+    .WIDTH (SUM_WIDTH)
+  ) u_real_total (
+    .a     (real_partial_sum),
+    .b     (real_partial_carry),
+    .c     (real_sum[2]),
+    .d     (real_carry[2]),
+    .sum   (real_total_sum),
+    .carry (real_total_carry)
+  );
+
+  rgc_carry_save_compressor #(
+    .WIDTH (SUM_WIDTH)
+  ) u_imag_total (
+    .a     (imag_partial_sum),
+    .b     (imag_partial_carry),
+    .c     (imag_sum[2]),
+    .d     (imag_carry[2]),
+    .sum   (imag_total_sum),
+    .carry (imag_total_carry)
+  );
 
   always_ff @(posedge clk) begin
-    for (int o = 0; o < ORDERS; o++) begin
-      product_real[o] <= signed'(sum_ii[o] + carry_ii[o] + ~sum_qq[o] + ~carry_qq[o] + PRODUCT_TWO);
-      product_imag[o] <= signed'(sum_iq[o] + carry_iq[o] + sum_qi[o] + carry_qi[o]);
-    end
+    order_sum_i <= real_total_sum;
+    order_carry_i <= real_total_carry;
+    order_sum_q <= imag_total_sum;
+    order_carry_q <= imag_total_carry;
   end
 
   // ORDER SUM
 
-  logic signed [SUM_WIDTH-1:0] order_sum_i;
-  logic signed [SUM_WIDTH-1:0] order_sum_q;
+  // Only the low part of the two words is added in this stage, with the rounding constant 2047. The high part stays
+  // in two words until the estimate register. The kept low bits are also incremented here, so that the rounding
+  // only picks between two registers.
+  logic [LOW_WIDTH:0]    low_total_i;
+  logic [LOW_WIDTH:0]    low_total_q;
+  logic [LOW_WIDTH-13:0] sum_low_i;             // the low bits that are kept by the rounding
+  logic [LOW_WIDTH-13:0] sum_low_q;
+  logic                  sum_low_carry_i;
+  logic                  sum_low_carry_q;
+  logic                  dropped_ones_i;        // the twelve bits below the rounded result are all ones
+  logic                  dropped_ones_q;
+  logic [LOW_WIDTH-12:0] kept_incremented_i;    // the kept bits plus one, with the carry out
+  logic [LOW_WIDTH-12:0] kept_incremented_q;
+  logic [HIGH_WIDTH-1:0] sum_high_a_i;
+  logic [HIGH_WIDTH-1:0] sum_high_b_i;
+  logic [HIGH_WIDTH-1:0] sum_high_a_q;
+  logic [HIGH_WIDTH-1:0] sum_high_b_q;
+
+  always_comb begin
+    low_total_i = (LOW_WIDTH + 1)'(order_sum_i[LOW_WIDTH-1:0]) + (LOW_WIDTH + 1)'(order_carry_i[LOW_WIDTH-1:0])
+                + (LOW_WIDTH + 1)'(2047);
+    low_total_q = (LOW_WIDTH + 1)'(order_sum_q[LOW_WIDTH-1:0]) + (LOW_WIDTH + 1)'(order_carry_q[LOW_WIDTH-1:0])
+                + (LOW_WIDTH + 1)'(2047);
+  end
 
   always_ff @(posedge clk) begin
-    order_sum_i <= SUM_WIDTH'(product_real[0]) + SUM_WIDTH'(product_real[1]) + SUM_WIDTH'(product_real[2]);
-    order_sum_q <= SUM_WIDTH'(product_imag[0]) + SUM_WIDTH'(product_imag[1]) + SUM_WIDTH'(product_imag[2]);
+    sum_low_i <= low_total_i[LOW_WIDTH-1:12];
+    sum_low_q <= low_total_q[LOW_WIDTH-1:12];
+    sum_low_carry_i <= low_total_i[LOW_WIDTH];
+    sum_low_carry_q <= low_total_q[LOW_WIDTH];
+    dropped_ones_i <= &low_total_i[11:0];
+    dropped_ones_q <= &low_total_q[11:0];
+    kept_incremented_i <= (LOW_WIDTH - 11)'(low_total_i[LOW_WIDTH-1:12]) + (LOW_WIDTH - 11)'(1);
+    kept_incremented_q <= (LOW_WIDTH - 11)'(low_total_q[LOW_WIDTH-1:12]) + (LOW_WIDTH - 11)'(1);
+    sum_high_a_i <= order_sum_i[SUM_WIDTH-1:LOW_WIDTH];
+    sum_high_b_i <= order_carry_i[SUM_WIDTH-1:LOW_WIDTH];
+    sum_high_a_q <= order_sum_q[SUM_WIDTH-1:LOW_WIDTH];
+    sum_high_b_q <= order_carry_q[SUM_WIDTH-1:LOW_WIDTH];
   end
 
   // ESTIMATE REGISTER
 
-  // The product pipeline holds values from before the reset for three cycles after it, so the estimate is held
-  // at zero until the zeroed z register has passed through.
-  logic [2:0]         estimate_flush;
-  logic signed [SUM_WIDTH-1:0] biased_sum_i;
-  logic signed [SUM_WIDTH-1:0] biased_sum_q;
-  logic signed [19:0] rounded_i;
-  logic signed [19:0] rounded_q;
-  logic signed [17:0] estimate_next_i;
-  logic signed [17:0] estimate_next_q;
-  logic signed [17:0] estimate_i;
-  logic signed [17:0] estimate_q;
+  // rnd(v, 12) adds 2047 and one more for v >= 0, which carries into the high part only when the low part is all
+  // ones. The high part plus one has its own adder behind a row of full adders, so the sign of the sum only picks
+  // between two sums and no carry chain follows another.
+  // The product pipeline holds values from before the reset for three cycles after it, so the estimate is held at
+  // zero until the zeroed z register has passed through.
+  logic [2:0]                   estimate_flush;
+  logic signed [HIGH_WIDTH-1:0] sum_high_i;
+  logic signed [HIGH_WIDTH-1:0] sum_high_q;
+  logic [HIGH_WIDTH-1:0]        plus_word_i;
+  logic [HIGH_WIDTH-1:0]        plus_word_q;
+  logic signed [HIGH_WIDTH-1:0] sum_high_plus_i;
+  logic signed [HIGH_WIDTH-1:0] sum_high_plus_q;
+  logic                         round_up_i;
+  logic                         round_up_q;
+  logic signed [HIGH_WIDTH-1:0] high_rounded_i;
+  logic signed [HIGH_WIDTH-1:0] high_rounded_q;
+  logic [LOW_WIDTH-13:0]        low_rounded_i;
+  logic [LOW_WIDTH-13:0]        low_rounded_q;
+  logic signed [17:0]           estimate_next_i;
+  logic signed [17:0]           estimate_next_q;
+  logic signed [17:0]           estimate_i;
+  logic signed [17:0]           estimate_q;
+  logic                         estimate_above_i;   // E >= 2^15, beyond any residual
+  logic                         estimate_above_q;
+  logic                         estimate_below_i;   // E < -2^15
+  logic                         estimate_below_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -213,25 +349,40 @@ module rgc_fast_loop (
   end
 
   always_comb begin
-    biased_sum_i = order_sum_i + (order_sum_i[SUM_WIDTH-1] ? SUM_WIDTH'(2047) : SUM_WIDTH'(2048));
-    biased_sum_q = order_sum_q + (order_sum_q[SUM_WIDTH-1] ? SUM_WIDTH'(2047) : SUM_WIDTH'(2048));
-    rounded_i = 20'(biased_sum_i >>> 12);
-    rounded_q = 20'(biased_sum_q >>> 12);
+    sum_high_i = sum_high_a_i + sum_high_b_i + HIGH_WIDTH'(sum_low_carry_i);
+    sum_high_q = sum_high_a_q + sum_high_b_q + HIGH_WIDTH'(sum_low_carry_q);
 
-    if (!rounded_i[19] && |rounded_i[18:17]) begin
+    // High part plus one
+    plus_word_i = {(HIGH_WIDTH - 2)'(0), sum_low_carry_i, !sum_low_carry_i};
+    plus_word_q = {(HIGH_WIDTH - 2)'(0), sum_low_carry_q, !sum_low_carry_q};
+    sum_high_plus_i = (sum_high_a_i ^ sum_high_b_i ^ plus_word_i)
+                    + (((sum_high_a_i & sum_high_b_i) | (sum_high_a_i & plus_word_i)
+                        | (sum_high_b_i & plus_word_i)) << 1);
+    sum_high_plus_q = (sum_high_a_q ^ sum_high_b_q ^ plus_word_q)
+                    + (((sum_high_a_q & sum_high_b_q) | (sum_high_a_q & plus_word_q)
+                        | (sum_high_b_q & plus_word_q)) << 1);
+
+    round_up_i = !sum_high_i[HIGH_WIDTH-1] && dropped_ones_i;
+    round_up_q = !sum_high_q[HIGH_WIDTH-1] && dropped_ones_q;
+    high_rounded_i = round_up_i && kept_incremented_i[LOW_WIDTH-12] ? sum_high_plus_i : sum_high_i;
+    high_rounded_q = round_up_q && kept_incremented_q[LOW_WIDTH-12] ? sum_high_plus_q : sum_high_q;
+    low_rounded_i = round_up_i ? kept_incremented_i[LOW_WIDTH-13:0] : sum_low_i;
+    low_rounded_q = round_up_q ? kept_incremented_q[LOW_WIDTH-13:0] : sum_low_q;
+
+    if (high_rounded_i > HIGH_MAX) begin
       estimate_next_i = GAIN_MAX;
-    end else if (rounded_i[19] && !(&rounded_i[18:17])) begin
+    end else if (high_rounded_i < HIGH_MIN) begin
       estimate_next_i = GAIN_MIN;
     end else begin
-      estimate_next_i = 18'(rounded_i);
+      estimate_next_i = {TOP_WIDTH'(high_rounded_i), low_rounded_i};
     end
 
-    if (!rounded_q[19] && |rounded_q[18:17]) begin
+    if (high_rounded_q > HIGH_MAX) begin
       estimate_next_q = GAIN_MAX;
-    end else if (rounded_q[19] && !(&rounded_q[18:17])) begin
+    end else if (high_rounded_q < HIGH_MIN) begin
       estimate_next_q = GAIN_MIN;
     end else begin
-      estimate_next_q = 18'(rounded_q);
+      estimate_next_q = {TOP_WIDTH'(high_rounded_q), low_rounded_q};
     end
   end
 
@@ -239,9 +390,17 @@ module rgc_fast_loop (
     if (rst || estimate_flush[2] || !model_enable) begin
       estimate_i <= '0;
       estimate_q <= '0;
+      estimate_above_i <= 1'b0;
+      estimate_above_q <= 1'b0;
+      estimate_below_i <= 1'b0;
+      estimate_below_q <= 1'b0;
     end else begin
       estimate_i <= estimate_next_i;
       estimate_q <= estimate_next_q;
+      estimate_above_i <= high_rounded_i >= ABOVE_RESIDUAL;
+      estimate_above_q <= high_rounded_q >= ABOVE_RESIDUAL;
+      estimate_below_i <= high_rounded_i < -ABOVE_RESIDUAL;
+      estimate_below_q <= high_rounded_q < -ABOVE_RESIDUAL;
     end
   end
 
@@ -295,11 +454,12 @@ module rgc_fast_loop (
   logic signed [15:0] z_delay_q [2][ORDERS];
   logic signed [16:0] z_sum [ORDERS];
   logic signed [16:0] z_difference [ORDERS];
-  logic signed [17:0] half_step;
-  logic signed [17:0] bias_sum [ORDERS];
-  logic signed [17:0] bias_difference [ORDERS];
+  logic [16:0]        half_bit;
+  logic [16:0]        below_half;
   logic signed [16:0] step_sum [ORDERS];
   logic signed [16:0] step_difference [ORDERS];
+  logic               round_sum [ORDERS];
+  logic               round_difference [ORDERS];
 
   // Z delay, sum and difference
   always_ff @(posedge clk) begin
@@ -313,70 +473,65 @@ module rgc_fast_loop (
     end
   end
 
-  // Rounding by FAST_SHIFT
-  always_comb begin
-    half_step = 18'sd1 <<< (fast_shift - 4'd1);
-    for (int o = 0; o < ORDERS; o++) begin
-      if (fast_shift == 4'd0) begin
-        bias_sum[o] = '0;
-        bias_difference[o] = '0;
-      end else begin
-        bias_sum[o] = z_sum[o][16] ? half_step - 18'sd1 : half_step;
-        bias_difference[o] = z_difference[o][16] ? half_step - 18'sd1 : half_step;
-      end
-    end
-  end
+  // Shift by FAST_SHIFT
+  // rnd(v, s) is v >> s, plus one when bit s - 1 is set and v >= 0 or a lower bit is set. The update adds that
+  // bit as its carry in, so this stage has no adder.
+  assign half_bit = 17'd1 << (fast_shift - 4'd1);
+  assign below_half = half_bit - 17'd1;
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < ORDERS; o++) begin
-      step_sum[o] <= 17'((18'(z_sum[o]) + bias_sum[o]) >>> fast_shift);
-      step_difference[o] <= 17'((18'(z_difference[o]) + bias_difference[o]) >>> fast_shift);
+      step_sum[o] <= z_sum[o] >>> fast_shift;
+      step_difference[o] <= z_difference[o] >>> fast_shift;
+      round_sum[o] <= fast_shift != 4'd0 && |(z_sum[o] & half_bit)
+                   && (|(z_sum[o] & below_half) || !z_sum[o][16]);
+      round_difference[o] <= fast_shift != 4'd0 && |(z_difference[o] & half_bit)
+                          && (|(z_difference[o] & below_half) || !z_difference[o][16]);
     end
   end
 
-  // Step choice in cycle t + 1, from the sign of r - E. A step to subtract is stored inverted, and the carry in
-  // of the update completes the negation.
-  logic error_negative_i;
-  logic error_negative_q;
-  logic same_sign;
-  logic signed [16:0] chosen_i [ORDERS];
-  logic signed [16:0] chosen_q [ORDERS];
+  // Step choice in cycle t + 1, from the sign of r - E. A step to subtract is stored inverted with its rounding
+  // bit inverted as the carry in, which completes the negation.
+  // The comparison is narrowed to 16 bits by two flags that the estimate register keeps for its high bits.
+  logic               error_negative_i;
+  logic               error_negative_q;
+  logic               same_sign;
   logic signed [16:0] step_i [ORDERS];
   logic signed [16:0] step_q [ORDERS];
-  logic               negate_i;
-  logic               negate_q;
+  logic               step_carry_i [ORDERS];
+  logic               step_carry_q [ORDERS];
 
-  assign error_negative_i = difference_i[18];
-  assign error_negative_q = difference_q[18];
+  assign error_negative_i = estimate_above_i || (!estimate_below_i && signed'(res_in_i) < signed'(estimate_i[15:0]));
+  assign error_negative_q = estimate_above_q || (!estimate_below_q && signed'(res_in_q) < signed'(estimate_q[15:0]));
   assign same_sign = error_negative_i == error_negative_q;
 
-  always_comb begin
-    for (int o = 0; o < ORDERS; o++) begin
-      chosen_i[o] = same_sign ? step_sum[o] : step_difference[o];
-      chosen_q[o] = same_sign ? step_difference[o] : step_sum[o];
-    end
-  end
-
   always_ff @(posedge clk) begin
-    negate_i <= error_negative_i;
-    negate_q <= same_sign ? error_negative_i : error_negative_q;
     for (int o = 0; o < ORDERS; o++) begin
-      step_i[o] <= error_negative_i ? ~chosen_i[o] : chosen_i[o];
-      step_q[o] <= (same_sign ? error_negative_i : error_negative_q) ? ~chosen_q[o] : chosen_q[o];
+      step_i[o] <= (same_sign ? step_sum[o] : step_difference[o]) ^ {17{error_negative_i}};
+      step_q[o] <= (same_sign ? step_difference[o] : step_sum[o]) ^ {17{error_negative_q}};
+      step_carry_i[o] <= (same_sign ? round_sum[o] : round_difference[o]) ^ error_negative_i;
+      step_carry_q[o] <= (same_sign ? round_difference[o] : round_sum[o]) ^ error_negative_q;
     end
   end
 
   // GAIN UPDATE
 
-  // Gq is formed beside G in the same cycle, from two more sums that carry the rounding bias for either sign, so
-  // the product stage needs no adder in front of its multipliers.
+  // Gq is formed beside G in the same cycle, so the product stage needs no adder in front of its multipliers.
+  // rnd(x, 4) is x >> 4, or (x + 16) >> 4 when bit 3 is set and the sign or a lower bit asks for it. x + 16 has
+  // its own adder behind a row of full adders, so it shares no carry chain with x.
   logic               update_enable;
   logic signed [18:0] updated_i [ORDERS];
   logic signed [18:0] updated_q [ORDERS];
-  logic signed [18:0] biased_up_i [ORDERS];
-  logic signed [18:0] biased_up_q [ORDERS];
-  logic signed [18:0] biased_down_i [ORDERS];
-  logic signed [18:0] biased_down_q [ORDERS];
+  logic [18:0]        plus_bias_i [ORDERS];
+  logic [18:0]        plus_bias_q [ORDERS];
+  logic [18:0]        plus_sum_i [ORDERS];
+  logic [18:0]        plus_sum_q [ORDERS];
+  logic [18:0]        plus_carry_i [ORDERS];
+  logic [18:0]        plus_carry_q [ORDERS];
+  logic [18:0]        updated_plus_i [ORDERS];
+  logic [18:0]        updated_plus_q [ORDERS];
+  logic               round_up_gain_i [ORDERS];
+  logic               round_up_gain_q [ORDERS];
   logic signed [17:0] saturated_i [ORDERS];
   logic signed [17:0] saturated_q [ORDERS];
   logic signed [13:0] rounded_update_i [ORDERS];
@@ -393,34 +548,44 @@ module rgc_fast_loop (
 
   always_comb begin
     for (int o = 0; o < ORDERS; o++) begin
-      updated_i[o] = 19'(gain_i[o]) + 19'(step_i[o]) + (negate_i ? 19'sd1 : 19'sd0);
-      updated_q[o] = 19'(gain_q[o]) + 19'(step_q[o]) + (negate_q ? 19'sd1 : 19'sd0);
-      biased_up_i[o] = 19'(gain_i[o]) + 19'(step_i[o]) + (negate_i ? 19'sd9 : 19'sd8);
-      biased_up_q[o] = 19'(gain_q[o]) + 19'(step_q[o]) + (negate_q ? 19'sd9 : 19'sd8);
-      biased_down_i[o] = 19'(gain_i[o]) + 19'(step_i[o]) + (negate_i ? 19'sd8 : 19'sd7);
-      biased_down_q[o] = 19'(gain_q[o]) + 19'(step_q[o]) + (negate_q ? 19'sd8 : 19'sd7);
+      updated_i[o] = 19'(gain_i[o]) + 19'(step_i[o]) + 19'(step_carry_i[o]);
+      updated_q[o] = 19'(gain_q[o]) + 19'(step_q[o]) + 19'(step_carry_q[o]);
 
+      // x + 16
+      plus_bias_i[o] = {14'd0, 1'b1, 3'd0, step_carry_i[o]};
+      plus_bias_q[o] = {14'd0, 1'b1, 3'd0, step_carry_q[o]};
+      plus_sum_i[o] = 19'(gain_i[o]) ^ 19'(step_i[o]) ^ plus_bias_i[o];
+      plus_sum_q[o] = 19'(gain_q[o]) ^ 19'(step_q[o]) ^ plus_bias_q[o];
+      plus_carry_i[o] = ((19'(gain_i[o]) & 19'(step_i[o])) | (19'(gain_i[o]) & plus_bias_i[o])
+                       | (19'(step_i[o]) & plus_bias_i[o])) << 1;
+      plus_carry_q[o] = ((19'(gain_q[o]) & 19'(step_q[o])) | (19'(gain_q[o]) & plus_bias_q[o])
+                       | (19'(step_q[o]) & plus_bias_q[o])) << 1;
+      updated_plus_i[o] = plus_sum_i[o] + plus_carry_i[o];
+      updated_plus_q[o] = plus_sum_q[o] + plus_carry_q[o];
+
+      round_up_gain_i[o] = updated_i[o][3] && (|updated_i[o][2:0] || !updated_i[o][17]);
+      round_up_gain_q[o] = updated_q[o][3] && (|updated_q[o][2:0] || !updated_q[o][17]);
+
+      // A positive x that reaches bit 17 after the 16 is added rounds to 8192, and saturates.
       if (updated_i[o][18] != updated_i[o][17]) begin
         saturated_i[o] = updated_i[o][18] ? GAIN_MIN : GAIN_MAX;
+        rounded_update_i[o] = updated_i[o][18] ? ROUNDED_MIN : ROUNDED_MAX;
+      end else if (!round_up_gain_i[o]) begin
+        saturated_i[o] = 18'(updated_i[o]);
+        rounded_update_i[o] = 14'(updated_i[o] >>> 4);
       end else begin
         saturated_i[o] = 18'(updated_i[o]);
+        rounded_update_i[o] = updated_plus_i[o][17] && !updated_i[o][17] ? ROUNDED_MAX : 14'(updated_plus_i[o] >> 4);
       end
       if (updated_q[o][18] != updated_q[o][17]) begin
         saturated_q[o] = updated_q[o][18] ? GAIN_MIN : GAIN_MAX;
+        rounded_update_q[o] = updated_q[o][18] ? ROUNDED_MIN : ROUNDED_MAX;
+      end else if (!round_up_gain_q[o]) begin
+        saturated_q[o] = 18'(updated_q[o]);
+        rounded_update_q[o] = 14'(updated_q[o] >>> 4);
       end else begin
         saturated_q[o] = 18'(updated_q[o]);
-      end
-
-      // A positive sum that reaches bit 17 after its bias rounds to 8192 or more, and saturates.
-      if (updated_i[o][18]) begin
-        rounded_update_i[o] = updated_i[o][17] ? 14'(biased_down_i[o] >>> 4) : ROUNDED_MIN;
-      end else begin
-        rounded_update_i[o] = biased_up_i[o][17] ? ROUNDED_MAX : 14'(biased_up_i[o] >>> 4);
-      end
-      if (updated_q[o][18]) begin
-        rounded_update_q[o] = updated_q[o][17] ? 14'(biased_down_q[o] >>> 4) : ROUNDED_MIN;
-      end else begin
-        rounded_update_q[o] = biased_up_q[o][17] ? ROUNDED_MAX : 14'(biased_up_q[o] >>> 4);
+        rounded_update_q[o] = updated_plus_q[o][17] && !updated_q[o][17] ? ROUNDED_MAX : 14'(updated_plus_q[o] >> 4);
       end
     end
   end
