@@ -11,7 +11,7 @@ FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_COMMON = flow/platform.tcl flow/$(FLOW_BLOCK)/settings.tcl
 FLOW_SDC = $(wildcard constraints/$(FLOW_BLOCK)_*.sdc)
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-place flow-checks flow-ci check-floorplan check-floorplan-fails
+.PHONY: flow-synth flow-floorplan flow-pdn flow-place flow-checks flow-ci check-floorplan check-floorplan-fails flow-image
 
 flow-synth: $(FLOW_OUT)/1_synth.v
 flow-floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -66,3 +66,12 @@ check-floorplan-fails: $(FLOW_OUT)/4_place.odb
 
 flow-ci: flow-checks check-floorplan check-floorplan-fails
 	signoff run $(FLOW_CONFIG) --early $(FLOW_OUT)/4_place.odb
+
+# PICTURES
+# The placed layout for the run records, coloured by unit, drawn by KLayout from the database's boxes.
+flow-image: $(FLOW_OUT)/4_place.odb flow/write_boxes.tcl flow/image.py
+	IMAGE_DATABASE=$(FLOW_OUT)/4_place.odb IMAGE_BOXES=$(FLOW_OUT)/placed_boxes.txt \
+	  $(FLOW_OPENROAD) flow/write_boxes.tcl > $(FLOW_OUT)/logs/image.log 2>&1
+	klayout -zz -rd boxes_file=$(FLOW_OUT)/placed_boxes.txt -rd png_file=$(FLOW_OUT)/placed.png \
+	  -r flow/image.py >> $(FLOW_OUT)/logs/image.log 2>&1
+	test -s $(FLOW_OUT)/placed.png

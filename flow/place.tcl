@@ -22,6 +22,12 @@ repair_tie_fanout -separation 2 [lindex [get_lib_pins */[join $tie_high_cell /]]
 
 # DETAILED PLACEMENT
 detailed_placement
+
+# SETUP REPAIR
+# Sizing and Vt swaps at placement took the worst slack from -110 to -42 ps on the first netlist of r03.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

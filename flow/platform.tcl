@@ -3,7 +3,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 
 # Threshold flavours in order of preference, so LVT gives the flops and clock buffers.
-set vt_flavours {LVT RVT SLVT}
+# RVT is left out: ABC sized most cells to it, against the plan's LVT as the main flavour (r03).
+set vt_flavours {LVT SLVT}
 
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
@@ -45,7 +46,7 @@ set site_name asap7sc7p5t
 
 # SCAN TWINS
 set scan_twins {}
-foreach vt {L R SL} {
+foreach vt {L SL} {
   foreach drive {1 2 3} {
     lappend scan_twins DFFHQNx${drive}_ASAP7_75t_$vt SDFHx${drive}_ASAP7_75t_$vt
   }

@@ -43,8 +43,9 @@ set liberty_args {}
 foreach lib $liberty_files(slow) {
   lappend liberty_args -liberty $lib
 }
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
-  -constr $out/abc.constr -D $synth_clock_period
+# ABC's own script with a delay target: the platform's speed script ignores -D, and in a module of
+# dozens of multipliers it relaxed every path to the deepest one (r03).
+abc {*}$liberty_args {*}$dont_use_args -constr $out/abc.constr -D $synth_abc_target
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell

@@ -2,7 +2,8 @@ set design_top rgc
 set flow_sdc_files {constraints/rgc_func.sdc constraints/rgc_scan.sdc}
 
 # SYNTHESIS
-set synth_clock_period 813.8
+# Leaves about 160 ps of the period for wires, setup and uncertainty.
+set synth_abc_target 650
 set clock_gate_min_flops 8
 
 # FLOORPLAN
