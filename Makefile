@@ -15,4 +15,4 @@ cases:
 	python3 model/make_cases.py
 
 # CI
-ci: test flow-ci early-quad four-state
+ci: test flow-ci early-quad four-state four-state-fails

@@ -67,6 +67,7 @@ H_REPLAY_FIGURE = 14
 H_SET_STROBES = 15
 H_AUX_BASE = 16
 H_TEST_MODE = 17
+H_REPLAY_RESTART = 18
 
 MASK = 0xFFFFFFFF
 RESET_ASSERT = 3     # a pin edge at cycle p reaches the logic in cycle p + 3 at the latest
@@ -794,6 +795,37 @@ def case_coef_collision():
     case.write(ADDR_SET_NEXT, 6)
     aux = read_words(other[:11]) + read_words(values) + [pack_coef(v) for v in values]
     case.hook(H_RINGWRITE_COLLISION, 6, 48, aux=aux)
+
+    # R3, replay started as the write-back of the one before ends, with a preload of set 7 moved across
+    # the start
+    case.title(4)
+    first = coefficient_set(rng)
+    second = coefficient_set(rng, scale=-0.7)
+    first_config = shift << 16 | 2 << 8 | 8 << 4 | 7
+    second_config = shift << 16 | 1 << 8 | 10 << 4 | 9
+    first_result = replay_sets(case.leg, first, 2, shift)[-1]
+    second_result = replay_sets(case.leg, second, 1, shift)[-1]
+    if any(x == y for x, y in zip(first_result, second)):
+        raise ScenarioError("the second replay starts from a word that the first leaves behind")
+    case.write_set(7, first)
+    case.write_set(9, second)
+    case.write_set(10, second)
+    case.write(ADDR_SET_NEXT, 7)
+    aux = [first_config, second_config] + read_words(second) + read_words(second_result) + [7]
+    aux += read_words(first)
+
+    def restarted(leg):
+        for config in (first_config, second_config):
+            leg.write(ADDR_REPLAY_CONFIG, config)
+            leg.write(ADDR_COMMAND, REPLAY_START)
+        leg.write(ADDR_COMMAND, CLEAR_STICKY)
+        leg.active = list(first)
+        leg.active_set = 7
+        leg.set_taken = 1
+    case.hook(H_REPLAY_RESTART, 10, 23, aux=aux, effect=restarted)
+    check_words(case, ADDR_COEF_STORE + 16 * 8, 12)
+    check_words(case, ADDR_COEF_STORE + 16 * 10, 12)
+    case.check(ADDR_STATUS)
     return case
 
 
@@ -1083,7 +1115,48 @@ def case_capture_corr():
     for p in range(8):
         if case.leg.capture_sram[p][0] != case.leg.capture_sram[p][1]:
             raise ScenarioError("pair %d does not repeat its sample" % p)
+
+    # Peak at an even lag with every eighth target inverted, so the peak lag's count also steps down. Any
+    # 32 consecutive targets hold four inverted ones, which keeps the peak value independent of where the
+    # windows fall.
+    case.title(5)
+    lag = 212
+    length = 32
+    white = quantize(noise(np.random.default_rng(102), 2400, 0.3))
+    history = case.leg.reference + white
+    base = len(case.leg.reference)
+    target = []
+    for k in range(len(white)):
+        i, q = history[base + k - 4 - lag]
+        target.append((~i, ~q) if k % 8 == 7 else (i, q))
+    peak = unique_peak(history, base, target, length, lag)
+    case.write(ADDR_CORR_LENGTH, length)
+    case.write(ADDR_CONTROL, control(10, source=0, model=0, fast=0))
+    case.write(ADDR_COMMAND, CORR_START)
+    case.play(lockstep(white, target))
+    case.poll(ADDR_STATUS, ST_CORR_DONE, ST_CORR_DONE | ST_CORR_BUSY, 3000)
+    case.check(ADDR_CORR_RESULT)
+    if case.leg.corr_result != lag | peak << 16:
+        raise ScenarioError("correlator peak %08x" % case.leg.corr_result)
     return case
+
+
+def unique_peak(history, base, target, length, lag):
+    """The count of lag in any run of length consecutive targets, which must be the same in every run and
+    above that of every other lag. Target k pairs with history[base + k - 4 - l] at lag l."""
+    def signs(values):
+        return np.where(np.array(values, dtype=np.int64) >= 0, 1, -1)
+    t = signs(target)
+    k = np.arange(len(target))
+    best = {}
+    for l in range(512):
+        r = signs([history[j] for j in base + k - 4 - l])
+        sums = np.convolve((t * r).sum(axis=1), np.ones(length, dtype=np.int64), "valid")
+        best[l] = (int(sums.min()), int(sums.max()))
+    low, high = best.pop(lag)
+    if low != high or max(b[1] for b in best.values()) >= low:
+        raise ScenarioError("lag %d is no unique, stationary peak" % lag)
+    return low
 
 
 def case_gaps():

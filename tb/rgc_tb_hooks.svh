@@ -9,6 +9,7 @@
   localparam logic [15:0] A_SET_DELAY = 16'h0007;
   localparam logic [15:0] A_SET_STATUS = 16'h0008;
   localparam logic [15:0] A_STROBE_COUNT = 16'h0009;
+  localparam logic [15:0] A_REPLAY_CONFIG = 16'h000D;
   localparam logic [15:0] A_GAIN1_Q = 16'h0011;
   localparam logic [15:0] A_COEF_STORE = 16'h0100;
   localparam logic [15:0] A_ACTIVE_COEF = 16'h0200;
@@ -22,6 +23,7 @@
   localparam logic [31:0] S_CORR_BUSY = 32'h20;
   localparam logic [31:0] S_CORR_DONE = 32'h40;
   localparam logic [31:0] S_REPLAY_BUSY = 32'h80;
+  localparam logic [31:0] S_REPLAY_DONE = 32'h100;
   localparam logic [31:0] S_START_REFUSED = 32'h20000;
   localparam logic [31:0] S_WRITE_IGNORED = 32'h40000;
 
@@ -63,6 +65,7 @@
         bypass = a[0];
         repeat (4) @(negedge clk);
       end
+      18: hook_replay_restart(a, b);
       default: fail($sformatf("unknown hook %0d", number));
     endcase
   endtask
@@ -766,6 +769,90 @@
     end
     if (!seen_first || !seen_second)
       fail("the arm sweep never straddled a strobe");
+  endtask
+
+  // Two replays from different sets, the second REPLAY_START sent gap ring cycles behind the write of its
+  // configuration, with a strobe that many clk cycles after its frame falls unless strobe is negative. A
+  // refused start must leave the second destination alone, and a taken one must give the full replay of
+  // its own source, whatever preload takes the port as it starts.
+  task automatic restart_trial(input int gap, input int strobe, input int number,
+                               inout logic [31:0] second [12], output logic refused);
+    logic [31:0] data;
+    int first_fall;
+    int second_fall;
+    if (strobe >= 0)
+      ring_write(A_COMMAND, COMMAND_ARM);
+    ring_write(A_REPLAY_CONFIG, auxw(0));
+    ring_write(A_COMMAND, COMMAND_REPLAY_START);
+    first_fall = last_fall_clk;
+    ring_write(A_REPLAY_CONFIG, auxw(1));
+    repeat (gap) @(negedge ring_clk);
+    if (strobe >= 0)
+      switch_trial(A_COMMAND, COMMAND_REPLAY_START, strobe);
+    else
+      ring_write(A_COMMAND, COMMAND_REPLAY_START);
+    second_fall = last_fall_clk;
+    poll_register(A_STATUS, S_REPLAY_DONE, S_REPLAY_BUSY | S_REPLAY_DONE, 40000);
+    read_register(A_STATUS, data);
+    refused = (data & S_START_REFUSED) != 0;
+    $display("second REPLAY_START %0d cycles after the first, strobe %0d: %s", second_fall - first_fall,
+             strobe, pick(refused, "refused", "taken"));
+    if (!refused)
+      for (int k = 0; k < 12; k++)
+        second[k] = auxw(14 + k);
+    for (int k = 0; k < 12; k++) begin
+      read_register(A_COEF_STORE + 16'(16 * number + k), data);
+      if (data != second[k])
+        fail($sformatf("second replay %s: word %0d of set %0d is %08h, expected %08h",
+                       pick(refused, "refused", "taken"), k, number, data, second[k]));
+    end
+    ring_write(A_COMMAND, COMMAND_CLEAR_STICKY);
+    if (strobe >= 0) begin
+      repeat (120) @(negedge clk);
+      play_reference_only(2);
+      read_register(A_SET_STATUS, data);
+      if (data != {16'(strobes), 7'b0, 1'b1, 4'b0, 4'(auxw(26))})
+        fail($sformatf("SET_STATUS is %08h after strobe %0d", data, strobes));
+    end
+  endtask
+
+  task automatic hook_replay_restart(input int number, input int offsets);
+    logic [31:0] second [12];
+    logic refused;
+    int low;
+    int high;
+    int middle;
+    int which;
+    for (int k = 0; k < 12; k++)
+      second[k] = auxw(2 + k);
+    low = 0;
+    high = 160;
+    restart_trial(low, -1, number, second, refused);
+    if (!refused)
+      fail("a start sent right behind REPLAY_START was taken");
+    restart_trial(high, -1, number, second, refused);
+    if (refused)
+      fail($sformatf("a start %0d ring cycles behind REPLAY_START was refused", high));
+
+    // bisection to the first gap that is taken
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      restart_trial(middle, -1, number, second, refused);
+      if (refused)
+        low = middle;
+      else
+        high = middle;
+    end
+
+    // strobe swept across the first start that is taken
+    for (int k = 0; k < offsets; k++)
+      restart_trial(high, 2 * k, number, second, refused);
+    restart_trial(high + 1, -1, number, second, refused);
+    if (refused)
+      fail("a later start was refused after an earlier one was taken");
+    active_set_is(27, 27, which);
+    if (which == 0)
+      fail("the active set is not the set that the strobes preloaded");
   endtask
 
   // REPLAY TIME
