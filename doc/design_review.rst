@@ -118,7 +118,7 @@ bench, or of the `rgc_quad` bench) or the flow check that shows the case.
      - high
      - The smallest programmed value, D - 6, must cover the preload bound of
        40 cycles, so D is at least 46 and we use 48.
-     - `rgc_quad` ``set_switch`` (write-back on leg 3)
+     - `rgc_quad` ``set_switch_write_back``
    * - S3
      - After a reset, a capture started with a delay of 400 stores aligned
        reads of words written before the reset, and the slow loop trains on

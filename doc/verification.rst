@@ -1,0 +1,141 @@
+Verification
+============
+
+The benches were written from doc/plan.rst and doc/interface.rst, apart from
+the RTL. They drive and observe only the ports, and the register ring is
+driven as a controller would drive it. Expected values come from the
+bit-accurate reference model in model/, which generates the vectors in
+tests/cases/ (``make cases``).
+
+rgc bench
+---------
+
+``tb/rgc_tb.sv``, eleven runs, about 6 s of simulation together. Every run
+also checks that each packet leaves ``ring_out`` two ``ring_clk`` cycles later
+with its hop count decremented, that ``sync_out`` follows ``sync_in`` by two
+cycles, and that ``scan_out`` stays low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``workload``
+     - All four streams at one sample every two cycles, a coefficient set
+       written, armed and switched in twice in traffic, every output
+       bit-exact against the model, gains, ``SET_STATUS`` and
+       ``ACTIVE_COEF``. Prints ``cycles_per_sample`` and, from a directed
+       probe, ``fast_loop_cycles``.
+   * - ``reset_clk``
+     - ``rst_n`` alone in traffic (R8), the first sample after release in
+       normal and test mode, a read posted in reset (``CLK_RESET``), reset
+       during and after a correlator sweep (R7), ``rst_n`` at ten phases of
+       a ring write and read (R5), a capture right after reset with a delay
+       of 400 (S3).
+   * - ``reset_ring``
+     - ``ring_rst_n`` alone in traffic, packets 0 to 4 cycles after release,
+       a packet cut by the reset (S4), ``ring_rst_n`` at nine handshake
+       phases (R5), ``rst_n`` pulses of four cycles at ten phases (S5).
+   * - ``ring_protocol``
+     - Cut, short and long packets, unknown command, fetch with no read,
+       back-to-back read and fetch (R6), bad address, ``WRITE_IGNORED``,
+       reset values, ``REFUSED`` and ``START_REFUSED``, the drop count
+       saturating at 255.
+   * - ``coef_collision``
+     - A write-back and a ring write colliding with a preload of the same
+       set, swept across the boundary (R3), and a replay restarted while a
+       preload contends for the port.
+   * - ``set_switch``
+     - First strobe after reset, switch on an exact sample, strobe while a
+       switch is pending, ``SET_LATE``, an arm that straddles a strobe (R4).
+   * - ``delay_commit``
+     - Commits merged during a capture, clamping to 8 and 500, a commit in
+       mid-traffic checked against the model (R8).
+   * - ``replay``
+     - Capture of 2,048 pairs, replays of one and three passes, the
+       written-back set against the model (R10). Prints
+       ``replay_cycles_per_sample``.
+   * - ``saturation``
+     - Full-scale inputs, extreme coefficients, ``FAST_SHIFT`` 0, slow-loop
+       saturation, against the model.
+   * - ``capture_corr``
+     - Capture readback against the pairing rule, correlator peaks at odd and
+       even lags on both paths, a tie that the smallest lag must win.
+   * - ``gaps``
+     - Single gaps on each stream (S6), and the cycle at which ``RES_FILL``
+       clears.
+
+A command that lands in mid-traffic (a commit) reaches the ``clk`` domain at
+a cycle that the ports do not show. For it the model is run once for each
+candidate reference write, and the bench requires exactly one candidate to
+match every output and gain. Other commands are sent with the streams paused.
+
+rgc_quad bench
+--------------
+
+``tb/rgc_quad_tb.sv``, four runs, drives identical streams and sets into the
+four legs. Legs on the same set must give equal outputs on every sample, and
+the old and new sets differ at each switch sample, so a leg one sample late
+is seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``set_switch``
+     - Three switches with strobes on both sample phases and ``SET_DELAY`` =
+       48 - 2n (R2, R4), the strobe 8 cycles through the stack, ring bytes 8
+       cycles with the hop count 4 lower.
+   * - ``set_switch_write_back``
+     - Leg 3 with a slow-loop write-back holding its port at the strobe, at
+       the boundary and one cycle either side (S2). No ``SET_LATE``.
+   * - ``first_strobe``
+     - With ``SET_DELAY`` at its reset value no leg switches.
+   * - ``arm_straddle``
+     - A leg armed as the strobe arrives takes the next strobe, and its
+       reported strobe count matches the sample where its output changed.
+
+Other checks
+------------
+
+- Four-state simulation (``make four-state``, Icarus): no control output of
+  `rgc` is unknown after reset, and no ``up_`` bit after the first output.
+  ``make four-state-fails`` shows it refusing an output forced unknown.
+- Coverage, by sign-off on the RTL: 99.0% of lines and 98.0% of branches
+  (commit 08ec150).
+- Mutants, by sign-off: 28 of 30 caught over all modules and 17 of 20 in
+  control logic (commit 08ec150).
+
+Surviving mutants
+-----------------
+
+Each survivor was read and, where a port-level test could reach it, given a
+test. These remain, and no test at the ports can show them:
+
+- A capture SRAM clocked on the falling edge. In a zero-delay simulation it
+  differs only for two accesses to one bank in consecutive cycles, which no
+  unit issues. It is a timing fault, for STA.
+- ``refused_returning`` in ``rgc_capture`` without its reset. Every use is
+  ANDed with signals that are reset in the same cycles.
+- ``stage_valid`` in ``rgc_basis`` without its reset. A leaked valid is tagged
+  as an I part and never raises ``basis_valid``, and each real sample reloads
+  the registers it touches before its Q part uses them.
+- The block-LMS clock gate held open. The gate only saves power.
+- The block-LMS source set loaded in every cycle rather than at the start. It
+  is used only during the working-set load, about 30 cycles, and two ring
+  writes are at least one packet (about 88 cycles) apart.
+
+Not checked
+-----------
+
+- ``MODEL_TAPS`` other than 4 in the benches (the units were checked at 3, 4
+  and 5 in unit tests that are not part of the project).
+- Correlator counts away from the peak, and which targets form each window.
+- Capture lengths of 0 and above 2048.
+- Commands in mid-traffic other than commit, ``ARM``, the capture after reset
+  and the resets.
+- Scan shift, and anything that only timing shows (clock gates, SRAM clock
+  edges).
+- The `rgc_quad` bench's own model covers only ``FAST_ENABLE`` 0, mu 0 and a
+  delay of 8; gains, the Farrow and commits are left to the `rgc` bench.
