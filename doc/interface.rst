@@ -2,7 +2,7 @@ rgc interface
 =============
 
 This is what a user of one `rgc` leg sees at its ports and through its
-registers. The plan (doc/plan.rst) gives the arithmetic and the cycle timing
+registers. The plan gives the arithmetic and the cycle timing
 behind it. `rgc_quad` has the same interface per leg, with the prefixes given
 at the end.
 
@@ -130,7 +130,7 @@ block still defines what happens otherwise.
   (``res_valid`` at the port on cycle t, ``up_valid`` at the port on cycle
   t + 2). ``up_i`` and ``up_q`` hold their value between outputs and are 0
   after reset. The residual is corrected with the estimate that is in the
-  estimate register at that moment (doc/plan.rst, Fast loop). When the
+  estimate register at that moment (plan, Fast loop). When the
   reference has a gap, the residual is therefore corrected with the estimate
   of the latest reference sample, and the gains adapt as usual.
 - A reference sample with no residual updates the estimate and nothing else.
@@ -142,7 +142,7 @@ With valids on the same cycle, residual sample n is paired with the reference
 interpolated at n - 19 - d - mu, where d and mu are the committed integer
 and fractional delay of the residual path, and observation sample n is
 captured with reference n - 4 - d, where d is the committed delay of the
-observation path. The derivation is in doc/plan.rst (Alignment).
+observation path. The derivation is in the plan (Alignment).
 
 Register ring
 -------------
@@ -399,7 +399,7 @@ Coarse delay search
    somewhat more than 16 x ``CORR_LENGTH`` target samples. The counts are
    meaningful for a stationary signal, since the window bounds are not tied
    to any sample. For the residual, write ``DELAY_RES`` = peak lag -
-   15; for the observation, ``DELAY_OBS`` = peak lag (doc/plan.rst,
+   15; for the observation, ``DELAY_OBS`` = peak lag (plan,
    Alignment).
 
 Slow-loop replay
@@ -415,7 +415,7 @@ Set switch
    Write ``SET_NEXT`` and ``COMMAND.ARM`` in every leg within one frame, and
    ``SET_DELAY`` = D - 2n in leg n once. At the next strobe an armed leg
    latches ``SET_NEXT``, disarms, and preloads that set into its shadow bank.
-   The switch then takes effect as doc/plan.rst (Coefficient-set switch)
+   The switch then takes effect as the plan (Coefficient-set switch)
    states, and ``SET_STATUS`` reports it. D must be at least 46.
 
 Where requests meet

@@ -9,8 +9,8 @@ loop fits the polynomial from a capture of the reference and the amplifier's
 coupled-tap observation. The chip stacks four legs as `rgc_quad`.
 
 This document is the specification. The ports, registers and control
-sequences are in doc/interface.rst, and the review of the plan in
-doc/design_review.rst.
+sequences are in the interface document, and the review of the plan in the
+design review.
 
 Data flow
 ---------

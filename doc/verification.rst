@@ -1,7 +1,7 @@
 Verification
 ============
 
-The benches were written from doc/plan.rst and doc/interface.rst, apart from
+The benches were written from the plan and the interface document, apart from
 the RTL. They drive and observe only the ports, and the register ring is
 driven as a controller would drive it. Expected values come from the
 bit-accurate reference model in model/, which generates the vectors in

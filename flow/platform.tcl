@@ -3,7 +3,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 
 # Threshold flavours in order of preference, so LVT gives the flops and clock buffers.
-# RVT is left out: ABC sized most cells to it, against the plan's LVT as the main flavour (r03).
+# RVT is left out so that LVT stays the main flavour. Given the choice, ABC sized most cells to RVT (r03).
 set vt_flavours {LVT SLVT}
 
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef

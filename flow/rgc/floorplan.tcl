@@ -144,7 +144,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$macro_count != [llength $capture_macros] / 2 + [llength $south_west_macros] / 2} {
-  error "Floorplan: the netlist has $macro_count macros, the plan places [expr {[llength $capture_macros] / 2 + [llength $south_west_macros] / 2}]"
+  error "Floorplan: the netlist has $macro_count macros, the floorplan places [expr {[llength $capture_macros] / 2 + [llength $south_west_macros] / 2}]"
 }
 
 # South-west group: delay lines and coefficient store along the south edge, pins facing east.

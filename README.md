@@ -41,13 +41,13 @@ come from commit 08ec150 (run r04 and the sign-off runs named).
 ## Open
 
 - The cell count is 2.2 times the plan's 50,000 at every `MODEL_TAPS`
-  value (runs/r01_synth_taps.rst), so the function is kept whole at four
+  value (run r01), so the function is kept whole at four
   taps, and the core is 256 x 160 um rather than the plan's 205 x 128.
 - Clock trees, routing, GDS, the whole sign-off run of both levels, the
   hand-off views, the scan shift simulation and the flat timing of
   `rgc_quad` are not built yet.
 - Five mutants survive that no port-level test can show; each is explained
-  in doc/verification.rst.
+  in the verification notes (Surviving mutants).
 
 ## Use
 
