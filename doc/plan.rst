@@ -387,11 +387,21 @@ Clocks, resets and test
 Floorplan
 ---------
 
-The floorplan is derived from the first synthesis in runs/, and fixed at RTL
+The floorplan is derived from the synthesized area and will be fixed at RTL
 freeze. The first estimate was a core of about 205 x 128 um at 54% starting
 utilization, with about 6,500 um2 of cells and 7,725 um2 of macros, at an
-aspect of 1.6:1. The macros stand upright, with their pins facing their logic,
-because their pins and supply rails are on M4.
+aspect of 1.6:1. The first synthesis gave more than twice the cells (run
+r01), and the floorplan script now derives the core as follows (run r04):
+
+- cells, with every flop counted at its scan flop's size: 14,389 um2
+- macros: 4 x 1,404.5 + 3 x 702.2 = 7,725 um2
+- core area at 54%: (14,389 + 7,725) / 0.54 = 40,952 um2
+- height sqrt(40,952 / 1.6) = 160.0 um and width 256.0 um, rounded up to
+  whole rows (0.27 um) and sites: a core of 256.18 x 160.11 um
+- die: the core with 1.08 um on every side, 258.34 x 162.27 um
+
+The macros stand upright, with their pins facing their logic, because their
+pins and supply rails are on M4.
 
 - The capture band holds the four 256x128 SRAMs along the north edge, east of
   the 18 x 18 um keep-out, in two pairs with pin channels of 10 to 15 um.
