@@ -38,6 +38,16 @@ come from commit 08ec150 (run r04 and the sign-off runs named).
 | routing, DRC, LVS | clean | not built | |
 | Liberty against flat port timing | within 5 ps | not built | |
 
+## Closed
+
+- Specification, interface, design review (R1 to R10, S1 to S6) and
+  verification notes in doc/.
+- Full RTL of `rgc` and `rgc_quad`, the reference model, and both benches,
+  which pass every run (15 of 15 items for `rgc`, 4 runs for `rgc_quad`).
+- Constraints of both modes, synthesis, floorplan, power grid, scan chains
+  and placement of `rgc` with setup met at placement, and the early sign-off
+  runs of both levels, all in CI.
+
 ## Open
 
 - The cell count is 2.2 times the plan's 50,000 at every `MODEL_TAPS`
