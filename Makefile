@@ -4,6 +4,7 @@ SHELL := bash
 include flow/flow.mk
 include flow/quad.mk
 include tests/tests.mk
+include tests/scan.mk
 
 .PHONY: test cases ci
 
