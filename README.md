@@ -54,8 +54,9 @@ come from commit 08ec150 (run r04 and the sign-off runs named).
   value (run r01), so the function is kept whole at four
   taps, and the core is 256 x 160 um rather than the plan's 205 x 128.
 - Clock trees, routing, GDS, the whole sign-off run of both levels, the
-  hand-off views, the scan shift simulation and the flat timing of
-  `rgc_quad` are not built yet.
+  hand-off views and the flat timing of `rgc_quad` are not built yet.
+- The scan shift simulation (`make scan-shift`) passes all 16 chains of the
+  placed netlist but is not yet in CI.
 - Five mutants survive that no port-level test can show; each is explained
   in the verification notes (Surviving mutants).
 
