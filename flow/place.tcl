@@ -14,6 +14,20 @@ global_placement -timing_driven -density $place_density
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# PORT BUFFERS AT THEIR PINS
+# The placer drew some port buffers tens of microns into the core, and the wire between pin and buffer then
+# lay outside the Liberty views' arcs, which missed the full design's port timing by up to 10 ps (r07b).
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[[$inst getMaster] getName] eq [lindex $buffer_cell 0]} {
+    place_at_pin $inst $bterm
+  }
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

@@ -41,6 +41,7 @@ set clock_gate_cell ICGx1_ASAP7_75t_L
 set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
 set tie_low_cell {TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
+set scan_out_gate_cell {AND2x2_ASAP7_75t_L A B Y}
 set tap_cell TAPCELL_ASAP7_75t_L
 set site_name asap7sc7p5t
 

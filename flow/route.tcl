@@ -24,7 +24,9 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -format slack_only
 report_checks -path_delay min -scenes fast -format slack_only
 global_route -start_incremental
-repair_design
+# The gate copies' enable nets came out of detailed routing up to 13% over the slew limit at SS that the
+# global-route estimate had met (r07b), so slew is repaired with a margin here.
+repair_design -slew_margin $route_slew_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap -verbose
 unset_dont_use $hold_delay_cells

@@ -203,6 +203,17 @@ proc place_at_pin {inst bterm} {
 }
 
 set port_buffer [$db findMaster [lindex $buffer_cell 0]]
+
+# The interface has scan_out low in functional use, as the RTL ties it, so each chain's last flop reaches
+# its port through an AND with test_mode, taken behind the port's own buffer.
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set test_mode_loads [$test_mode_net getITerms]
+if {[llength $test_mode_loads] == 1 && [[[[lindex $test_mode_loads 0] getInst] getMaster] getName] eq [lindex $buffer_cell 0]} {
+  set test_mode_buffer [[lindex $test_mode_loads 0] getInst]
+  set test_mode_net [[$test_mode_buffer findITerm [lindex $buffer_cell 2]] getNet]
+}
+set and_master [$db findMaster [lindex $scan_out_gate_cell 0]]
+
 dict for {index order} $chain_flops {
   # The scan input drove nothing until now, so it gets its port buffer here.
   set scan_in [$block findBTerm scan_in\[$index\]]
@@ -216,8 +227,14 @@ dict for {index order} $chain_flops {
     set previous [output_net [$flop findITerm QN]]
   }
 
-  # The RTL ties scan_out low. The port now takes the last flop through a port buffer, and the tie cell goes.
+  # The RTL ties scan_out low. The port now takes the gated last flop through a port buffer, and the tie cell goes.
   set scan_out [$block findBTerm scan_out\[$index\]]
+  set gate [odb::dbInst_create $block $and_master scan_out_${index}_gate]
+  [$gate findITerm [lindex $scan_out_gate_cell 1]] connect $previous
+  [$gate findITerm [lindex $scan_out_gate_cell 2]] connect $test_mode_net
+  set previous [odb::dbNet_create $block scan_out_${index}_gated]
+  [$gate findITerm [lindex $scan_out_gate_cell 3]] connect $previous
+  place_at_pin $gate $scan_out
   set port_net [$scan_out getNet]
   set driver [[$port_net getFirstOutput] getInst]
   if {[[$driver getMaster] getName] eq [lindex $buffer_cell 0]} {

@@ -12,6 +12,12 @@ foreach lib [concat $liberty_files(slow) $macro_libs] {
 read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $design_top {*}$::env(FLOW_SOURCES)
 hierarchy -check -top $design_top
 
+# Register arrays are mapped to flops here, before synth's memory pass widens them: widened, the rotating
+# accumulators and coefficient banks came out under other array indices, which the RTL comparison could
+# not pair (r07b).
+proc
+memory -nowiden
+
 # Every module stays a module, so cells keep their unit's name and the small wrappers stay visible.
 synth -top $design_top -run :fine
 keep_hierarchy

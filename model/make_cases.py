@@ -992,6 +992,10 @@ def case_replay():
     case.write_set(1, coefficient_set(rng, scale=0.5))
     case.write(ADDR_REPLAY_CONFIG, 16 << 16 | 1 << 8 | 2 << 4 | 1)
 
+    # Words past a set's coefficients are plain storage, and the write-back must leave them as they were.
+    for k in range(3 * TAPS, 16):
+        case.write(ADDR_COEF_STORE + 32 + k, pack_coef((1000 + k, -1000 - k)))
+
     def replay(leg):
         leg.write(ADDR_COMMAND, REPLAY_START)
     case.hook(H_REPLAY_TIME, 0, effect=replay)

@@ -281,7 +281,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The chain goes from each scan input through buffers and inverters to the next scan input.
+# The last flop of a chain reaches its port through an AND with test_mode.
+set test_mode_nets {}
+set pending [list [[$block findBTerm test_mode] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  lappend test_mode_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
+proc gated_by_test_mode {iterm} {
+  global test_mode_nets
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other isInputSignal] && [[$other getMTerm] getName] ne [[$iterm getMTerm] getName] \
+      && [$other getNet] in $test_mode_nets} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The chain goes from each scan input through buffers, inverters and the test_mode gate to the next scan input.
 proc next_in_chain {net} {
   set found {}
   set nets [list $net]
@@ -300,7 +325,8 @@ proc next_in_chain {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[llength [signal_inputs $inst]] == 1 && [$inst findITerm QN] eq "NULL"} {
+      } elseif {([llength [signal_inputs $inst]] == 1 && [$inst findITerm QN] eq "NULL")
+          || ([regexp {^AND2} [[$inst getMaster] getName]] && [gated_by_test_mode $iterm])} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]

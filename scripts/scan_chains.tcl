@@ -27,8 +27,34 @@ if {$chain_count == 0 || [dict size $chain_of] == 0} {
   fail "the database has $chain_count scan inputs and [dict size $chain_of] scan flops"
 }
 
-# Buffers and inverters are followed from a net to the scan inputs and scan outputs behind them.
-# Every other load is functional logic.
+# TEST MODE NETS
+# The last flop of a chain reaches its port through an AND with test_mode, which the chain passes through.
+set test_mode_nets {}
+set pending [list [[$block findBTerm test_mode] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  lappend test_mode_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
+proc gated_by_test_mode {iterm} {
+  global test_mode_nets
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other isInputSignal] && [[$other getMTerm] getName] ne [[$iterm getMTerm] getName] \
+      && [$other getNet] in $test_mode_nets} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Buffers, inverters and the test_mode gate are followed from a net to the scan inputs and scan outputs
+# behind them. Every other load is functional logic.
 proc chain_loads {net} {
   set found {}
   set pending [list $net 0]
@@ -47,7 +73,7 @@ proc chain_loads {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst $inversions]
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master] || ([regexp {^AND2} $master] && [gated_by_test_mode $iterm])} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet] [expr {$inversions + [string match INV* $master]}]

@@ -53,7 +53,7 @@ set clock_gate_group_span 25  ;# um, width plus height of a group
 set cts_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_root_buffer BUFx24_ASAP7_75t_SL
 set cts_cluster_size 30
-set cts_cluster_diameter 60
+set cts_cluster_diameter 45  ;# um; at 60, one leaf drove 30 registers at 67 ps of slew at TT (r07b)
 set cts_trim_buffer BUFx4_ASAP7_75t_SL
 set cts_trim_step 18.0  ;# ps of one trim buffer at the slow corner
 set cts_trim_percentile 0.9
@@ -68,6 +68,7 @@ set max_routing_layer M7
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_setup_margin 15
 set route_hold_margin 15
+set route_slew_margin 20  ;# percent
 
 # filler_placement stops without a filler of each threshold flavour in the rows (DPL-0050).
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
