@@ -23,18 +23,36 @@ ci: test flow-ci early-quad four-state four-state-fails check-floorplan-utilizat
 
 # SIGN-OFF
 # Every level from its sources to GDS, then the command at both levels and the project's own checks.
-# Each step runs even when one before it fails, and the target fails if any did.
-SIGNOFF_STEPS = signoff-rgc signoff-quad four-state scan-shift check-floorplan check-clock check-cells check-views flat-timing
+# The leg's checks run while the stack is built from its views, and the stack's run follows the leg's,
+# whose report its levels check reads. Each step runs even when one before it fails, and the target
+# fails if any did.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RGC_STEPS = signoff-rgc four-state scan-shift check-floorplan check-clock check-cells check-views
+SIGNOFF_QUAD_STEPS = signoff-quad flat-timing
+SIGNOFF_FAILED = build/signoff/failed_steps
 
-.PHONY: signoff $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-rgc-steps signoff-quad-steps $(SIGNOFF_RGC_STEPS) $(SIGNOFF_QUAD_STEPS)
 
 signoff:
-	failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step SCAN_DATABASE=$(FLOW_OUT)/final.odb || failed="$$failed $$step"; \
-	done; \
-	echo "signoff steps failed:$${failed:- none}"; \
-	test -z "$$failed"
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds views
+	$(MAKE) --no-print-directory signoff-rgc-steps & \
+	$(MAKE) --no-print-directory $(QUAD_OUT)/final.odb $(QUAD_OUT)/final.gds || echo quad-build >> $(SIGNOFF_FAILED); \
+	wait
+	$(MAKE) --no-print-directory signoff-quad-steps
+	echo "signoff steps failed: $$(cat $(SIGNOFF_FAILED) 2>/dev/null | tr '\n' ' ')"
+	test ! -s $(SIGNOFF_FAILED)
+
+signoff-rgc-steps:
+	for step in $(SIGNOFF_RGC_STEPS); do \
+	  $(MAKE) --no-print-directory $$step SCAN_DATABASE=$(FLOW_OUT)/final.odb || echo $$step >> $(SIGNOFF_FAILED); \
+	done
+
+signoff-quad-steps:
+	for step in $(SIGNOFF_QUAD_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); \
+	done
 
 signoff-rgc: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
-	signoff run signoff/rgc.toml -D flow=$(FLOW_OUT) -D synth=$(FLOW_OUT) --out build/signoff/rgc
+	signoff run signoff/rgc.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_OUT) -D synth=$(FLOW_OUT) --record --out build/signoff/rgc

@@ -73,7 +73,7 @@ quad-bumps: $(QUAD_OUT)/3_pdn.odb flow/rgc_quad/bumps.tcl flow/rgc_quad/settings
 
 # SIGN-OFF
 signoff-quad: $(QUAD_OUT)/final.odb $(QUAD_OUT)/final.gds $(QUAD_LEG_VIEWS)/rgc_tt.lib
-	signoff run signoff/rgc_quad.toml -j $(QUAD_JOBS) -D out=$(QUAD_OUT) -D views=$(QUAD_LEG_VIEWS) \
+	signoff run signoff/rgc_quad.toml -j $(SIGNOFF_JOBS) -D out=$(QUAD_OUT) -D views=$(QUAD_LEG_VIEWS) --record \
 	  --out build/signoff/rgc_quad
 
 # FLAT TIMING
