@@ -15,7 +15,7 @@ hierarchy -check -top $design_top
 # Register arrays are mapped to flops here, before synth's memory pass widens them: widened, the rotating
 # accumulators and coefficient banks came out under other array indices, which the RTL comparison could
 # not pair (r07b).
-proc
+yosys proc
 memory -nowiden
 
 # Every module stays a module, so cells keep their unit's name and the small wrappers stay visible.
