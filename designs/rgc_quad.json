@@ -57,15 +57,27 @@
       "tb/fakeram_256x128.sv",
       "tb/rgc_quad_tb.sv"
     ],
-    "inc": [],
-    "data": [],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 20,
     "plusargs": [
       "+test=set_switch",
       "+test=set_switch_write_back",
       "+test=first_strobe",
-      "+test=arm_straddle"
+      "+test=arm_straddle",
+      "+test=leg_case +case=capture_corr +legs=0123",
+      "+test=leg_case +case=saturation +legs=0123",
+      "+test=leg_case +case=gaps +legs=13",
+      "+test=leg_case +case=delay_commit +legs=0",
+      "+test=leg_case +case=delay_commit +legs=1",
+      "+test=leg_case +case=delay_commit +legs=2",
+      "+test=leg_case +case=delay_commit +legs=3",
+      "+test=ring_errors"
     ]
   },
   "spec": "doc/plan.rst",

@@ -390,7 +390,9 @@ Clocks, resets and test
   clock. ``scan_en`` drives the gates' test enable.
 - Full scan: 16 chains, each within one clock domain, the ring domain on a
   chain of its own. The scan ports are declared in the RTL, with ``scan_out``
-  tied low, and the chains are stitched after placement.
+  tied low, and the chains are stitched after placement. Each chain's last
+  flop reaches its ``scan_out`` port through an AND gate with ``test_mode``,
+  so the port stays low in functional use, as the RTL has it.
 
 Floorplan
 ---------

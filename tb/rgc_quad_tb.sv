@@ -29,11 +29,17 @@ module rgc_quad_tb;
   localparam int ADDRESS_GAIN1_I = 'h0010;
   localparam int ADDRESS_COEF_STORE = 'h0100;
   localparam int ADDRESS_ACTIVE_COEF = 'h0200;
+  localparam int ADDRESS_CAPTURE = 'h1000;
+  localparam int ADDRESS_UNMAPPED = 'h0040;
 
   localparam logic [31:0] COMMAND_ARM = 32'h02;
   localparam logic [31:0] COMMAND_CAPTURE_START = 32'h04;
   localparam logic [31:0] COMMAND_REPLAY_START = 32'h10;
+  localparam logic [31:0] COMMAND_CLEAR_STICKY = 32'h20;
 
+  localparam int STATUS_RES_FILL = 1;
+  localparam int STATUS_OBS_FILL = 2;
+  localparam int STATUS_CAPTURE_BUSY = 3;
   localparam int STATUS_CAPTURE_DONE = 4;
   localparam int STATUS_REPLAY_BUSY = 7;
   localparam int STATUS_REPLAY_DONE = 8;
@@ -42,6 +48,7 @@ module rgc_quad_tb;
   localparam int STATUS_SET_LATE = 16;
   localparam int STATUS_START_REFUSED = 17;
   localparam int STATUS_WRITE_IGNORED = 18;
+  localparam logic [31:0] STICKY_MASK = 32'h00070000;
 
   localparam logic [7:0] FETCH_VALID = 8'h01;
   localparam int FETCH_PENDING = 1;
@@ -87,6 +94,19 @@ module rgc_quad_tb;
   // DEVICE UNDER TEST
 
   logic stream_valid = 1'b0;
+  logic [LEGS-1:0] case_legs = '0;            // the legs that play a case file, none in the stack's own tests
+  logic case_ref_valid = 1'b0;
+  logic case_res_valid = 1'b0;
+  logic case_obs_valid = 1'b0;
+  wire ref_valid [LEGS];
+  wire res_valid [LEGS];
+  wire obs_valid [LEGS];
+  wire [15:0] port_ref_i [LEGS];
+  wire [15:0] port_ref_q [LEGS];
+  wire [15:0] port_res_i [LEGS];
+  wire [15:0] port_res_q [LEGS];
+  wire [15:0] port_obs_i [LEGS];
+  wire [15:0] port_obs_q [LEGS];
   logic [15:0] ref_i = '0;
   logic [15:0] ref_q = '0;
   logic [15:0] res_i = '0;
@@ -104,6 +124,31 @@ module rgc_quad_tb;
   wire [15:0] up_q [LEGS];
   wire [15:0] scan_out [LEGS];
 
+  // A strobe reaches leg n's sync_in register 2n cycles after leg 0's, so leg n plays a case's streams 2n cycles late.
+  logic [98:0] case_word;
+  logic [98:0] case_history [2 * LEGS - 2];
+
+  assign case_word = {case_ref_valid, case_res_valid, case_obs_valid, ref_i, ref_q, res_i, res_q, obs_i, obs_q};
+
+  always @(posedge clk) begin
+    case_history[0] <= case_word;
+    for (int k = 1; k < 2 * LEGS - 2; k++)
+      case_history[k] <= case_history[k - 1];
+  end
+
+  for (genvar n = 0; n < LEGS; n++) begin : g_port
+    wire [98:0] word;
+    if (n == 0) begin : g_live
+      assign word = case_word;
+    end else begin : g_late
+      assign word = case_history[2 * n - 1];
+    end
+    assign ref_valid[n] = stream_valid || (case_legs[n] && word[98]);
+    assign res_valid[n] = stream_valid || (case_legs[n] && word[97]);
+    assign obs_valid[n] = stream_valid || (case_legs[n] && word[96]);
+    assign {port_ref_i[n], port_ref_q[n], port_res_i[n], port_res_q[n], port_obs_i[n], port_obs_q[n]} = case_legs != '0 ? word[95:0] : {ref_i, ref_q, res_i, res_q, obs_i, obs_q};
+  end
+
   rgc_quad dut (
     .clk (clk),
     .ring_clk (ring_clk),
@@ -117,57 +162,57 @@ module rgc_quad_tb;
     .ring_in_frame (ring_in_frame),
     .ring_out_data (ring_out_data),
     .ring_out_frame (ring_out_frame),
-    .leg0_ref_valid (stream_valid),
-    .leg0_ref_i (ref_i),
-    .leg0_ref_q (ref_q),
-    .leg0_obs_valid (stream_valid),
-    .leg0_obs_i (obs_i),
-    .leg0_obs_q (obs_q),
-    .leg0_res_valid (stream_valid),
-    .leg0_res_i (res_i),
-    .leg0_res_q (res_q),
+    .leg0_ref_valid (ref_valid[0]),
+    .leg0_ref_i (port_ref_i[0]),
+    .leg0_ref_q (port_ref_q[0]),
+    .leg0_obs_valid (obs_valid[0]),
+    .leg0_obs_i (port_obs_i[0]),
+    .leg0_obs_q (port_obs_q[0]),
+    .leg0_res_valid (res_valid[0]),
+    .leg0_res_i (port_res_i[0]),
+    .leg0_res_q (port_res_q[0]),
     .leg0_up_valid (up_valid[0]),
     .leg0_up_i (up_i[0]),
     .leg0_up_q (up_q[0]),
     .leg0_scan_in (16'h0000),
     .leg0_scan_out (scan_out[0]),
-    .leg1_ref_valid (stream_valid),
-    .leg1_ref_i (ref_i),
-    .leg1_ref_q (ref_q),
-    .leg1_obs_valid (stream_valid),
-    .leg1_obs_i (obs_i),
-    .leg1_obs_q (obs_q),
-    .leg1_res_valid (stream_valid),
-    .leg1_res_i (res_i),
-    .leg1_res_q (res_q),
+    .leg1_ref_valid (ref_valid[1]),
+    .leg1_ref_i (port_ref_i[1]),
+    .leg1_ref_q (port_ref_q[1]),
+    .leg1_obs_valid (obs_valid[1]),
+    .leg1_obs_i (port_obs_i[1]),
+    .leg1_obs_q (port_obs_q[1]),
+    .leg1_res_valid (res_valid[1]),
+    .leg1_res_i (port_res_i[1]),
+    .leg1_res_q (port_res_q[1]),
     .leg1_up_valid (up_valid[1]),
     .leg1_up_i (up_i[1]),
     .leg1_up_q (up_q[1]),
     .leg1_scan_in (16'h0000),
     .leg1_scan_out (scan_out[1]),
-    .leg2_ref_valid (stream_valid),
-    .leg2_ref_i (ref_i),
-    .leg2_ref_q (ref_q),
-    .leg2_obs_valid (stream_valid),
-    .leg2_obs_i (obs_i),
-    .leg2_obs_q (obs_q),
-    .leg2_res_valid (stream_valid),
-    .leg2_res_i (res_i),
-    .leg2_res_q (res_q),
+    .leg2_ref_valid (ref_valid[2]),
+    .leg2_ref_i (port_ref_i[2]),
+    .leg2_ref_q (port_ref_q[2]),
+    .leg2_obs_valid (obs_valid[2]),
+    .leg2_obs_i (port_obs_i[2]),
+    .leg2_obs_q (port_obs_q[2]),
+    .leg2_res_valid (res_valid[2]),
+    .leg2_res_i (port_res_i[2]),
+    .leg2_res_q (port_res_q[2]),
     .leg2_up_valid (up_valid[2]),
     .leg2_up_i (up_i[2]),
     .leg2_up_q (up_q[2]),
     .leg2_scan_in (16'h0000),
     .leg2_scan_out (scan_out[2]),
-    .leg3_ref_valid (stream_valid),
-    .leg3_ref_i (ref_i),
-    .leg3_ref_q (ref_q),
-    .leg3_obs_valid (stream_valid),
-    .leg3_obs_i (obs_i),
-    .leg3_obs_q (obs_q),
-    .leg3_res_valid (stream_valid),
-    .leg3_res_i (res_i),
-    .leg3_res_q (res_q),
+    .leg3_ref_valid (ref_valid[3]),
+    .leg3_ref_i (port_ref_i[3]),
+    .leg3_ref_q (port_ref_q[3]),
+    .leg3_obs_valid (obs_valid[3]),
+    .leg3_obs_i (port_obs_i[3]),
+    .leg3_obs_q (port_obs_q[3]),
+    .leg3_res_valid (res_valid[3]),
+    .leg3_res_i (port_res_i[3]),
+    .leg3_res_q (port_res_q[3]),
     .leg3_up_valid (up_valid[3]),
     .leg3_up_i (up_i[3]),
     .leg3_up_q (up_q[3]),
@@ -394,7 +439,7 @@ module rgc_quad_tb;
         fail($sformatf("leg %0d up_valid not low in reset", leg));
       if (running && scan_out[leg] !== 16'h0000)
         fail($sformatf("leg %0d scan_out is %h in functional use", leg, scan_out[leg]));
-      if (running && up_valid[leg] === 1'b1) begin
+      if (running && case_legs == '0 && up_valid[leg] === 1'b1) begin
         outputs[leg]++;
         n = outputs[leg];
         if (n > samples || sample_cycle[n] + 2 != cycle)
@@ -484,6 +529,7 @@ module rgc_quad_tb;
   longint frame_fall_ring_cycle = 0;
   longint leg_free_ring_cycle [LEGS] = '{default: 0};
   longint aligned_phase_ps = -1;
+  int drops_expected [LEGS] = '{default: 0};
 
   task automatic ring_send(logic [63:0] bytes, int length);
     sent_bytes.push_back(bytes);
@@ -493,7 +539,7 @@ module rgc_quad_tb;
       if (i == 0)
         sent_ring_cycle.push_back(ring_cycle);
       ring_in_frame = 1'b1;
-      ring_in_data = bytes[63 - 8 * i -: 8];
+      ring_in_data = i < 8 ? bytes[63 - 8 * i -: 8] : 8'hA5;
     end
     @(negedge ring_clk);
     ring_in_frame = 1'b0;
@@ -526,7 +572,7 @@ module rgc_quad_tb;
       fail($sformatf("ring_out packet %0d starts %0d ring cycles after ring_in", packets_seen, out_first_cycle - first_cycle));
     if (out_bytes[63:56] != expected[63:56] - 8'(LEGS))
       fail($sformatf("ring_out packet %0d hop count %h, sent %h", packets_seen, out_bytes[63:56], expected[63:56]));
-    if (out_bytes[55:48] != expected[55:48])
+    if (length >= 2 && out_bytes[55:48] != expected[55:48])
       fail($sformatf("ring_out packet %0d command %h, sent %h", packets_seen, out_bytes[55:48], expected[55:48]));
     if (expected[55:48] == 8'h03)
       fetch_reply[packets_seen % 1024] = out_bytes[47:0];
@@ -563,12 +609,17 @@ module rgc_quad_tb;
   localparam int REQUEST_ALIGNED_WRITE = 1;
   localparam int REQUEST_READ = 2;
   localparam int REQUEST_COLLECT = 3;
+  localparam int REQUEST_FETCH = 4;
+  localparam int REQUEST_PACKET = 5;
 
   bit request_busy = 1'b0;
   int request_kind = 0;
   int request_leg = 0;
   int request_address = 0;
   logic [31:0] request_data = '0;
+  logic [63:0] request_packet = '0;
+  int request_length = 8;
+  logic [47:0] request_reply = '0;
 
   task automatic wait_leg_free(int leg);
     while (ring_cycle < leg_free_ring_cycle[leg])
@@ -590,27 +641,33 @@ module rgc_quad_tb;
     end
   endtask
 
-  // A fetch is repeated while the read is pending. Its reply must show VALID alone and no drops.
-  task automatic collect_reply(int leg, int address, output logic [31:0] data);
-    logic [7:0] status;
-    logic [7:0] drops;
+  task automatic fetch_once(int leg, int length, output logic [47:0] reply);
     int sequence_number;
     longint deadline;
+    sequence_number = packets_sent;
+    ring_send({8'(leg), 8'h03, 48'h0}, length);
+    deadline = ring_cycle + 40;
+    while (packets_seen <= sequence_number) begin
+      @(negedge ring_clk);
+      if (ring_cycle > deadline)
+        fatal($sformatf("no reply to a fetch from leg %0d", leg));
+    end
+    reply = fetch_reply[sequence_number % 1024];
+  endtask
+
+  // A fetch is repeated while the read is pending. Its reply must show VALID alone and no drops beyond those that the test made.
+  task automatic collect_reply(int leg, int address, output logic [31:0] data);
+    logic [47:0] reply;
+    logic [7:0] status;
+    logic [7:0] drops;
     for (int tries = 0; tries < FETCH_TRIES; tries++) begin
-      sequence_number = packets_sent;
-      ring_send({8'(leg), 8'h03, 48'h0}, 8);
-      deadline = ring_cycle + 40;
-      while (packets_seen <= sequence_number) begin
-        @(negedge ring_clk);
-        if (ring_cycle > deadline)
-          fatal($sformatf("no reply to a fetch from leg %0d", leg));
-      end
-      {status, drops, data} = fetch_reply[sequence_number % 1024];
+      fetch_once(leg, 8, reply);
+      {status, drops, data} = reply;
       if (!status[FETCH_PENDING])
         break;
     end
-    if (drops != 0)
-      fail($sformatf("leg %0d drop count %0d", leg, drops));
+    if (drops != 8'(drops_expected[leg]))
+      fail($sformatf("leg %0d drop count %0d, expected %0d", leg, drops, drops_expected[leg]));
     if (status != FETCH_VALID)
       fail($sformatf("leg %0d read of %h: fetch status %h", leg, address, status));
   endtask
@@ -619,15 +676,23 @@ module rgc_quad_tb;
     wait (request_busy);
     if (request_kind == REQUEST_COLLECT) begin
       collect_reply(request_leg, request_address, request_data);
+    end else if (request_kind == REQUEST_FETCH) begin
+      fetch_once(request_leg, request_length, request_reply);
     end else begin
-      wait_leg_free(request_leg);
+      if (request_kind != REQUEST_PACKET)
+        wait_leg_free(request_leg);
       if (request_kind == REQUEST_ALIGNED_WRITE)
         wait_aligned();
-      if (request_kind == REQUEST_READ)
-        ring_send({8'(request_leg), 8'h02, 16'(request_address), 32'h0}, 4);
-      else
-        ring_send({8'(request_leg), 8'h01, 16'(request_address), request_data}, 8);
-      leg_free_ring_cycle[request_leg] = frame_fall_ring_cycle + longint'(REQUEST_GAP);
+      if (request_kind == REQUEST_READ) begin
+        request_packet = {8'(request_leg), 8'h02, 16'(request_address), 32'h0};
+        request_length = 4;
+      end else if (request_kind != REQUEST_PACKET) begin
+        request_packet = {8'(request_leg), 8'h01, 16'(request_address), request_data};
+        request_length = 8;
+      end
+      ring_send(request_packet, request_length);
+      if (request_kind != REQUEST_PACKET)
+        leg_free_ring_cycle[request_leg] = frame_fall_ring_cycle + longint'(REQUEST_GAP);
     end
     request_busy = 1'b0;
   end
@@ -637,9 +702,28 @@ module rgc_quad_tb;
     request_leg = leg;
     request_address = address;
     request_data = data;
+    request_length = 8;
     request_busy = 1'b1;
     wait (!request_busy);
     data = request_data;
+  endtask
+
+  // A packet goes out as given, with no wait for an earlier request to its leg.
+  task automatic send_packet(logic [63:0] bytes, int length);
+    request_kind = REQUEST_PACKET;
+    request_packet = bytes;
+    request_length = length;
+    request_busy = 1'b1;
+    wait (!request_busy);
+  endtask
+
+  task automatic fetch(int leg, int length, output logic [7:0] status, output logic [7:0] drops, output logic [31:0] data);
+    request_kind = REQUEST_FETCH;
+    request_leg = leg;
+    request_length = length;
+    request_busy = 1'b1;
+    wait (!request_busy);
+    {status, drops, data} = request_reply;
   endtask
 
   // REGISTER ACCESS
@@ -813,8 +897,7 @@ module rgc_quad_tb;
 
   // START UP
 
-  task automatic start_up();
-    logic [31:0] id [LEGS];
+  task automatic release_resets();
     repeat (4) @(negedge ring_clk);
     reset_checks = 1'b1;
     ring_reset_checks = 1'b1;
@@ -825,6 +908,11 @@ module rgc_quad_tb;
     reset_checks = 1'b0;
     rst_n = 1'b1;
     running = 1'b1;
+  endtask
+
+  task automatic start_up();
+    logic [31:0] id [LEGS];
+    release_resets();
     wait_cycles(12);
     streaming = 1'b1;
     stream_start_cycle = cycle + 1;
@@ -843,6 +931,9 @@ module rgc_quad_tb;
       for (int leg = 0; leg < LEGS; leg++)
         write_register(leg, ADDRESS_SET_DELAY, SWITCH_DELAY - 2 * leg);
   endtask
+
+  `include "rgc_quad_case.svh"
+  `include "rgc_quad_ring_errors.svh"
 
   // TESTS
 
@@ -1115,6 +1206,8 @@ module rgc_quad_tb;
         test_first_strobe();
       end
       "arm_straddle": test_arm_straddle();
+      "leg_case": test_leg_case();
+      "ring_errors": test_ring_errors();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(2 * ESTIMATE_LAG + 20);
