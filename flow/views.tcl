@@ -23,6 +23,10 @@ foreach sdc $flow_sdc_files {
   read_sdc $sdc
 }
 
+# test_mode is left free, so that the views keep each chain's arc to scan_out, which the AND with
+# test_mode holds low in functional mode. Without it a top could not time its scan outputs.
+unset_case_analysis [get_ports test_mode]
+
 # PORT DRIVERS
 # write_timing_model adds each input's driving cell into its arcs, and the clock port's into every arc.
 # The BUFx2 of the interface constraints is therefore replaced by a driver without delay that keeps the

@@ -96,6 +96,8 @@ if {$side eq "design"} {
 # In the view's top the constraints that name cells inside the block find nothing, and OpenSTA drops them.
 set ::clock_tree_built 1
 read_sdc $views/rgc.sdc
+# test_mode is left free on both sides, as the views are written, so that scan_out has a clocked path.
+unset_case_analysis [get_ports test_mode]
 
 # PORT TIMING
 # An input is compared by its required times at the port and an output by its arrival times. Both count from
