@@ -36,7 +36,16 @@ foreach port {clk ring_clk} {
   [$entry findITerm Y] connect $entry_net
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
   set entry_x [expr {$pin_x - [$entry_master getWidth] - 2 * [$block getDbUnitsPerMicron]}]
-  $entry setLocation [expr {($entry_x / 54) * 54}] [expr {($pin_y / 270) * 270}]
+  set entry_y [expr {($pin_y / 270) * 270}]
+  # The buffer takes its row's orientation. In R0 on a flipped row its supply pins lay on the other rails
+  # and shorted VDD to VSS (r08).
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $entry_y} {
+      $entry setOrient [$row getOrient]
+      break
+    }
+  }
+  $entry setLocation [expr {($entry_x / 54) * 54}] $entry_y
   $entry setPlacementStatus FIRM
   lappend clock_roots ${port}_entry
 }

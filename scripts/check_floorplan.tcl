@@ -77,6 +77,14 @@ if {abs($utilization - $core_utilization) > 0.02} {
     [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 }
 
+# FROZEN OUTLINE
+lassign $frozen_core frozen_width frozen_height
+set core_box [$block getCoreArea]
+if {[$core_box dx] != round($frozen_width * $dbu) || [$core_box dy] != round($frozen_height * $dbu)} {
+  lappend failures [format "core is %.3f x %.3f um, not the frozen %.3f x %.3f um" [expr {[$core_box dx] / double($dbu)}] \
+    [expr {[$core_box dy] / double($dbu)}] $frozen_width $frozen_height]
+}
+
 # KEEP-OUT
 set keepout [list 0 [expr {[$die yMax] - round($keepout_size * $dbu)}] [expr {round($keepout_size * $dbu)}] [$die yMax]]
 foreach inst [$block getInsts] {

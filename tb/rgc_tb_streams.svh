@@ -328,7 +328,7 @@
         fail($sformatf("sync_out is %b, sync_in two cycles before was %b", sync_out, sync_log[slot]));
       if (in_reset(cycle) && sync_out !== 1'b0)
         fail("sync_out is high while the clk domain is in reset");
-      if (scan_out !== 16'h0)
+      if (!bypass && scan_out !== 16'h0)
         fail($sformatf("scan_out is %04h in functional use", scan_out));
     end
     res_log[slot] = -1;

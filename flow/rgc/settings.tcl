@@ -11,6 +11,7 @@ set slvt_cap 0.30
 set core_utilization 0.54
 set core_aspect 1.6
 set core_margin 1.08
+set frozen_core {256.176 160.110}  ;# um, fixed at RTL freeze
 set keepout_size 18.0
 set capture_channel 15.0
 set south_west_channel 10.0
@@ -52,8 +53,8 @@ set clock_gate_group_span 25  ;# um, width plus height of a group
 # SLVT clock buffers took the latest register from 647 ps (LVT, same clusters) to 572 ps at the slow corner.
 set cts_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_root_buffer BUFx24_ASAP7_75t_SL
-set cts_cluster_size 30
-set cts_cluster_diameter 45  ;# um; at 60, one leaf drove 30 registers at 67 ps of slew at TT (r07b)
+set cts_cluster_size 24  ;# at 30, one leaf drove 30 registers at 67 ps of slew at TT (r07b)
+set cts_cluster_diameter 60
 set cts_trim_buffer BUFx4_ASAP7_75t_SL
 set cts_trim_step 18.0  ;# ps of one trim buffer at the slow corner
 set cts_trim_percentile 0.9
