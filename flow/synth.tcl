@@ -19,7 +19,9 @@ yosys proc
 memory -nowiden
 
 # Every module stays a module, so cells keep their unit's name and the small wrappers stay visible.
-synth -top $design_top -run :fine
+# State machines keep their RTL encoding. Recoded, the ring's command register found no partner in the
+# RTL comparison of r08, where 105 registers differed, nearly all of them in the ring and its side of the CDC.
+synth -top $design_top -nofsm -run :fine
 keep_hierarchy
 synth -top $design_top -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
