@@ -73,8 +73,8 @@ match every output and gain. Other commands are sent with the streams paused.
 rgc_quad bench
 --------------
 
-``tb/rgc_quad_tb.sv``, four runs, drives identical streams and sets into the
-four legs. Legs on the same set must give equal outputs on every sample, and
+``tb/rgc_quad_tb.sv`` drives identical streams and sets into the four legs
+in its set-switch runs. Legs on the same set must give equal outputs on every sample, and
 the old and new sets differ at each switch sample, so a leg one sample late
 is seen.
 
@@ -95,6 +95,26 @@ is seen.
    * - ``arm_straddle``
      - A leg armed as the strobe arrives takes the next strobe, and its
        reported strobe count matches the sample where its output changed.
+   * - ``leg_case``
+     - A case of the leg's bench (``+case=``) played on the legs named by
+       ``+legs=``, each addressed over the shared ring by its hop count, and
+       checked against the case's expected outputs and registers. Legs left
+       out stay silent and keep their reset values. Runs: ``capture_corr``
+       and ``saturation`` on all legs, ``gaps`` on legs 1 and 3, and
+       ``delay_commit`` on each leg alone.
+   * - ``ring_errors``
+     - Hop-count addressing past the stack, short, long and unknown
+       packets, drop counts to saturation, a read behind a read,
+       ``WRITE_IGNORED`` and ``BAD_ADDRESS``, refused starts during a
+       capture, and an ``rst_n`` pulse swept across a read, which must show
+       both the lost and the executed outcome.
+
+The ``delay_commit`` runs on legs 1 to 3 fail. There the stack's strobe
+timing lands the commit on a reference-write cycle, where the RTL raises
+``RES_FILL`` and freezes the gains one write before the delays apply, and
+the reference model freezes them from the write that applies the commit.
+The specification does not fix that cycle, so the runs stay in as listed
+misses until it does.
 
 Other checks
 ------------
@@ -102,10 +122,13 @@ Other checks
 - Four-state simulation (``make four-state``, Icarus): no control output of
   `rgc` is unknown after reset, and no ``up_`` bit after the first output.
   ``make four-state-fails`` shows it refusing an output forced unknown.
-- Coverage, by sign-off on the RTL: 99.0% of lines and 98.0% of branches
-  (commit 08ec150).
+- Coverage, by sign-off on the RTL: 99.04% of lines and 97.96% of branches
+  (r08).
 - Mutants, by sign-off: 28 of 30 caught over all modules and 17 of 20 in
-  control logic (commit 08ec150).
+  control logic (r08).
+- The stack's bench without its failing runs: 98.86% of lines and 97.37% of
+  branches, and 25 of 30 mutants caught over all modules (one short of the
+  bar) and 18 of 20 in control logic.
 
 Surviving mutants
 -----------------
@@ -137,5 +160,6 @@ Not checked
   and the resets.
 - Scan shift, and anything that only timing shows (clock gates, SRAM clock
   edges).
-- The `rgc_quad` bench's own model covers only ``FAST_ENABLE`` 0, mu 0 and a
-  delay of 8; gains, the Farrow and commits are left to the `rgc` bench.
+- The `rgc_quad` bench's set-switch runs model only ``FAST_ENABLE`` 0, mu 0
+  and a delay of 8; its ``leg_case`` runs take gains, the Farrow and commits
+  from the leg's cases.

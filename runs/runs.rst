@@ -101,3 +101,23 @@ placement.
      - 0
      - 23,836
      - 119,257
+   * - q07b
+     - ba970dc (the legs of r07b)
+     - the stack's whole sign-off run
+     - -256 (tool, port budgets)
+     - 
+     - -412 (tool, port budgets)
+     - 0
+     - 0
+     - 17 (stack cells)
+     - 
+   * - r08
+     - ba970dc (make signoff, commit a6813c5)
+     - whole sign-off run, views, own checks
+     - -22.4
+     - -0.05
+     - +1.5
+     - 0
+     - 0
+     - 23,912
+     - 119,418

@@ -1,4 +1,20 @@
 name,figure,value
+rgc,bench_cycles_per_sample,2
+rgc,bench_fast_loop_cycles,7
+rgc,bench_replay_cycles_per_sample,12.03
+rgc,cell_area_um2,16037.1
+rgc,core_area_um2,41154.8
+rgc,die_area_um2,42060.2
+rgc,excepted_endpoints,4388
+rgc,exceptions,16
+rgc,hold_slack_ns,0.001538
+rgc,max_delays_ns,10.8138
+rgc,period_ns,0.8138
+rgc,power_mw,65.4055
+rgc,setup_slack_ns,-0.022395
+rgc,synth_cells,107901
+rgc,timed_endpoints,49281
+rgc,wire_length_um,523606
 rgc_quad,cell_area_um2,17.321
 rgc_quad,core_area_um2,174808
 rgc_quad,die_area_um2,176093

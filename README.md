@@ -10,93 +10,90 @@ to 2,048 reference and observation pairs and refits the polynomial by block
 LMS into one of 16 stored coefficient sets. The chip stacks four legs as
 `rgc_quad`, joined by a register ring and a frame sync strobe by abutment.
 
-![rgc routed, cells coloured by unit and the clock tree in black](runs/img/rgc_routed_r07.png)
+![rgc as routed in r08, cells coloured by unit, the SRAMs in grey](runs/img/rgc_final_r08.png)
 
 ## Status
 
-The design is not signed off. `rgc` is routed, clean in detailed routing,
-and meets setup and hold at every corner on its extracted parasitics, with
-its clock tree inside the insertion and skew targets. The whole sign-off run
-of `rgc` on r07b ended SIGNOFF FAIL: its crossings were listed only after
-it (they pass on r07b since), and every other miss stands in
-`signoff/pending` with its figure and cause. The whole run of `rgc_quad`
-was still in its DRC deck at this commit, and its misses so far are listed
-there too. The RTL is frozen, and with it the
-outline. The figures below come from runs r07 and r07b (`runs/`), made with the flow
-and sign-off configuration of commit 8aa0887, unless another source is named.
+The design is not signed off. The figures below come from r08, the first
+`make signoff` from a clean checkout (commit a6813c5, with the RTL frozen at
+ba970dc), and from q07b, the first whole run of `rgc_quad` (on the legs of
+r07b), unless another source is named. Their records are in `runs/`, and
+every miss stands in `signoff/pending` with its figure and cause.
+
+r08 routed clean and signed off 17 checks of `rgc`, and failed on setup by
+22.4 ps, on a VDD to VSS short at one clock entry buffer, and on a long
+clock net. The short came from a core that the flow re-derived from the new
+netlist instead of keeping the frozen outline. The fixes for the short,
+the outline, the views and the bench are committed after r08 and have not
+yet been through a whole run. The long clock net has no fix yet beyond new
+leaf clusters. r10, a flow run with all of them, was still running at this
+commit.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| throughput | 2.0 cycles a sample | 2.00 | bench `workload` |
-| fast-loop latency | 8 cycles | 7 | bench `workload` |
-| slow-loop replay | 3 x taps = 12 cycles a sample | 12.03 | bench `replay` |
-| RTL lines, branches covered | 90%, 90% | 99.0%, 98.0% | `make test` |
-| mutants caught (all, control) | 85%, 70% | 93%, 85% | `make test` |
-| setup at SS, 813.8 ps | slack >= 0 | +3.3 ps (r07b), +6.1 ps (r07) | flow, extracted |
-| hold at SS and FF | slack >= 0 | +22.2 ps, +7.7 ps (r07b) | flow, extracted |
-| clock insertion, skew (clk) | 350 ps, 80 ps | 331.0 ps, 53.5 ps | `make check-clock`, r07b |
-| clock insertion, skew (ring_clk) | 350 ps, 80 ps | 194.0 ps, 33.2 ps | `make check-clock`, r07b |
-| placed cells | about 50,000 | 119,257 and 7 SRAMs | `make check-cells`, r07b |
-| starting utilization | 54% | 54.3% | floorplan check, r04 |
-| outline | about 1.6:1, fixed at RTL freeze | die 258.336 x 162.270 um | plan |
-| SLVT share | at most 32% of cells | 6.9% | `make check-cells`, r07b |
-| DRC | 0 in detailed route, sign-off deck PASS | 0, PASS | r07, r07b |
-| scan shift, every chain | pass | 16 of 16 chains | `make scan-shift`, r07b |
-| Liberty against flat port timing | within 5 ps | 8.4, 9.7, 10.6 ps at SS, TT, FF (2 ports) | `make check-views`, r07b |
-| static IR drop | 0.8% in `rgc` | not measured | see Open |
-| flat timing of `rgc_quad` | slack >= 0 | setup +3.3 ps, hold -8.3 ps at FF (one input port) | `make flat-timing`, r07b |
+| throughput | 2.0 cycles a sample | 2.00 | bench `workload`, r08 |
+| fast-loop latency | 8 cycles | 7 | bench `workload`, r08 |
+| slow-loop replay | 3 x taps = 12 cycles a sample | 12.03 | bench `replay`, r08 |
+| RTL lines, branches covered | 90%, 90% | 99.04%, 97.96% | coverage, r08 |
+| mutants caught (all, control) | 85%, 70% | 93.3%, 85% | mutants, r08 |
+| setup at SS, 813.8 ps | slack >= 0 | -22.4 ps on 3 endpoints | slack, r08 |
+| hold at SS and FF | slack >= 0 | +1.5 ps | slack, r08 |
+| clock insertion, skew (clk) | 350 ps, 80 ps | 377.1 ps, 110.9 ps | `make check-clock`, r08 |
+| clock slew at TT | 60 ps | 164.1 ps on 14 of 11,785 pins | clocks, r08 |
+| placed cells | about 50,000 | 119,418 and 7 SRAMs | `make check-cells`, r08 |
+| starting utilization | 54% | 54.0% | floorplan, r10 |
+| outline | about 1.6:1, fixed at RTL freeze | die 258.336 x 162.270 um (r08 drifted to 258.768 x 162.540) | plan |
+| SLVT share | at most 32% of cells | 7.0% | `make check-cells`, r08 |
+| DRC | 0 in detailed route, sign-off deck PASS | 0, PASS | r08 |
+| scan shift, every chain | pass | 16 of 16 chains | `make scan-shift`, r08 |
+| four-state simulation | no control output unknown after reset | PASS | `make four-state`, r08 |
+| Liberty against flat port timing | within 5 ps | 3.48 ps at SS (TT and FF not run on the fix) | `make check-views`, r08 layout |
+| power of the workload | none | 65.4 mW at TT | power, r08 |
+| static IR drop | 0.8% in `rgc` | not measured, supply nets split by the short | ir, r08 |
+| flat timing of `rgc_quad` | slack >= 0 | setup -22.4 ps, hold -16.3 ps (SS) and -7.2 ps (FF) on one input | `make flat-timing`, r08 |
+| abutted sync and ring hold (R9) | slack >= 0 | +77.7 ps at FF, +171.4 ps at SS | `make flat-timing`, r08 |
 
-The whole sign-off runs (the one of `rgc_quad` was still running its DRC
-deck and mutants at this commit):
+The whole sign-off runs:
 
-| check | `rgc` (r07b) | `rgc_quad` (r07b legs) |
+| check | `rgc` (r08) | `rgc_quad` (q07b) |
 |---|---|---|
-| lock | PASS | PASS |
-| design | PASS | PASS |
-| bench | PASS | PASS |
-| coverage | PASS | FAIL |
-| gatesim | FAIL | PASS |
-| mutants | PASS | not finished |
-| size | PASS | ERROR |
-| structure | PASS | PASS |
-| crossings | FAIL | PASS |
-| equiv | PASS | PASS |
-| rtl | FAIL | PASS |
-| placement | PASS | PASS |
-| macros | PASS | PASS |
-| grid | PASS | PASS |
-| routing | PASS | PASS |
-| lvs | PASS | PASS |
-| drc | PASS (89 of 442 windows) | not finished |
-| power | ERROR | PASS |
-| ir | ERROR | PASS |
-| parasitics | PASS | FAIL |
-| corners | PASS | PASS |
-| slack | PASS | FAIL |
-| clocks | FAIL | PASS |
-| electrical | FAIL | FAIL |
-| sdc | PASS | PASS |
-| constrained | PASS | PASS |
-| exceptions | PASS | PASS |
-| levels | N/A | not finished |
-| goals | PASS | not finished |
-| record | ERROR | not finished |
+| lock | N/A in the clean clone (PASS in the working tree) | PASS |
+| design, bench | PASS | PASS |
+| coverage | PASS | open (bench extended since) |
+| mutants | PASS | FAIL |
+| gatesim | open (bench fixed since) | PASS |
+| size | PASS | open (no cell count in the lock) |
+| structure, equiv, crossings, placement, macros | PASS | PASS |
+| rtl | open (105 registers) | PASS |
+| grid, routing, lvs | FAIL (short at the clk entry buffer) | PASS |
+| drc | PASS (258 rules) | PASS (364 of 1,820 windows) |
+| power | PASS, 65.4 mW (failed on a stale pending row) | PASS |
+| ir | open (supply nets split) | PASS, with the legs at 0 mW |
+| parasitics | PASS | open (tool) |
+| corners, sdc, constrained, exceptions | PASS | PASS |
+| slack | FAIL, -22.4 ps | open (tool) |
+| clocks | open | PASS |
+| electrical | open | open (tool) |
+| levels | N/A | open |
+| record | FAIL on a stale pending row (written) | FAIL on a stale pending row (written) |
 
 ## Closed
 
 - Specification, interface, design review (R1 to R10, S1 to S6),
   verification and integration notes in doc/.
-- Full RTL of `rgc` and `rgc_quad`, the reference model, and both benches,
-  which pass every run (15 of 15 items for `rgc`, 4 runs for `rgc_quad`).
+- Full RTL of `rgc` and `rgc_quad`, the reference model, and both benches.
+  The leg's bench passes every run. The stack's bench plays the leg's own
+  cases on chosen legs and tests ring errors, and fails only its
+  delay-commit runs on legs 1 to 3 (see Open).
 - RTL freeze at the RTL of commit ba970dc, and the outline with it
-  (doc/plan.rst, Floorplan).
+  (doc/plan.rst, Floorplan), now held by the floorplan script and its check.
 - Constraints of both modes, synthesis, floorplan, power grid, scan chains,
   placement, clock trees, routing, the ECO stage and the final views of
   `rgc`, each stage saving a database (`make flow-final`).
-- Clock trees inside the targets: every clock gate is split by the location
-  of its registers and hung as a leaf of the register tree (runs r06, r07).
 - The hand-off views (`make views`), the four-high stack (`make quad-final`)
-  and `make signoff`, which runs every level and the project's own checks.
+  and `make signoff`, which ran once from a clean checkout (r08).
+- Whole sign-off runs of both levels on routed GDS, with `--record`
+  (`runs/signoff.csv`, written by the command).
 - The project's own checks, each with a failure demonstration: four-state
   simulation, scan shift, floorplan and utilization, clock tree, SLVT
   share, the views against the full design, and flat timing.
@@ -107,40 +104,36 @@ deck and mutants at this commit):
 Each miss of the command stands in `signoff/pending` with its figure and
 cause. In short:
 
-- `rgc`: the workload run fails on the final netlist because `scan_out`
-  carries each chain's last flop in functional use, where the interface
-  says it is low. Power and static IR drop are therefore not measured yet.
-  The fix is to gate each chain's output with `test_mode` at stitching.
-- `rgc`: on the synthesized netlist, whose SRAMs gate-level simulation fills
-  at random, the replay run reads a coefficient word past the twelve of a
-  set as nonzero where the bench expects 0. The RTL comparison finds 702
-  registers differing around a renamed accumulator array of `u_block_lms`.
-  Whether either is more than the bench's and the names' doing is not
-  settled yet. Six enable pins miss the slew limit at SS by up to 41 ps in
-  r07b (none after the ECO in r07), and 13 clock pins exceed 60 ps of slew
-  at TT by up to 7.4 ps.
-- `rgc`: the views differ from the full design by up to 10.6 ps at
-  `ring_out_frame` (limit 5 ps), whose output buffer sits away from its pin.
+- `rgc` setup, clock insertion, skew and clock slew: one level-4 clock net
+  west of capture bank 0 drives 21 loads on both sides of the macro over
+  180 um of wire (r08). It needs a tree that keeps such nets off the macro,
+  or a buffer on the far side.
+- `rgc` LVS, grid, routing and IR: fixed after r08 (frozen core, entry
+  buffers on their rows), not yet through a whole run.
+- `rgc` RTL comparison: 105 registers of the ring differ because synthesis
+  recoded a state machine; synthesis now keeps the encoding, not yet
+  through a whole run.
+- The views check passes at SS on the r08 layout with `test_mode` left
+  free; TT and FF have not been run on that fix.
+- Flat timing of the stack misses input hold by 16.3 ps at SS on
+  `leg2_ref_i[0]`: each leg pads its inputs against its own mean clock, and
+  the stack's legs differ in clock arrival. The legs need a larger input
+  hold margin.
+- A commit that reaches the clk domain on a reference-write cycle freezes
+  the gains one write earlier in the RTL than in the reference model. The
+  specification leaves that cycle open. The stack's delay-commit runs on
+  legs 1 to 3 fail on it, and hold the stack's coverage, mutants and
+  gate-level runs open. The leg's own bench passes only because its ring
+  timing never lands a commit on such a cycle.
 - `rgc_quad`: the command counts the stack's port budgets from the ideal
-  clock edge, because the stack has no registers of its own, so every port
-  path misses by the legs' clock insertion. Flat timing with every leg's
-  netlist stands in, and misses hold by 8.3 ps at FF on one input port.
-  Every abutted sync and ring path holds by 58 ps or more (review finding
-  R9).
-- `rgc_quad`: ports that land on leg pins have no top wire to extract and no
-  buffer at this level, the locked limits give no cell count, the stack's
-  bench covers 82.9% of branches, and its DRC deck (about 2.7 h) has not
-  finished. Its IR check passes at 0.43% only because it counts each leg at
-  0 mW until the leg's own power is measured.
-- The cell count is 2.4 times the plan's 50,000 (run r01 at synthesis, r07b
+  clock edge, since the stack has no registers of its own; ports that land
+  on leg pins have no wire to extract and no buffer at this level (all
+  three listed as tool faults, with flat timing standing in); the locked
+  limits give no cell count. Its IR check counted the legs at 0 mW in
+  q07b, because the r07b leg had no power figure.
+- The cell count is 2.4 times the plan's 50,000 (run r01 at synthesis, r08
   after routing), so the core is 256 x 160 um rather than the plan's
   205 x 128. The function is kept whole at four taps.
-- The ECO stage routes every net again when it mends anything, because the
-  router took kept wires for shorts. It took r07 from six slew misses to
-  none, but the whole sign-off run was made on r07b, the routed database
-  before the ECO.
-- `make signoff` has not been run from a clean checkout. Its steps were run
-  one by one on the r07b build folder, as `runs/` records.
 - Five mutants survive that no port-level test can show; each is explained
   in the verification notes (Surviving mutants).
 
