@@ -2,6 +2,7 @@ FLOW_BLOCK ?= rgc
 FLOW_OUT ?= build/flow/$(FLOW_BLOCK)
 FLOW_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_CONFIG ?= signoff/$(FLOW_BLOCK).toml
 FLOW_DESIGN ?= $(firstword $(wildcard designs/$(FLOW_BLOCK).json design.json))
 FLOW_SOURCES ?= $(if $(FLOW_DESIGN),$(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_DESIGN)'))['files']))"),$(sort $(wildcard rtl/*.sv)))
