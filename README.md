@@ -20,7 +20,7 @@ ba970dc), and from q07b, the first whole run of `rgc_quad` (on the legs of
 r07b), unless another source is named. Their records are in `runs/`, and
 every miss stands in `signoff/pending` with its figure and cause.
 
-r08 routed clean and signed off 17 checks of `rgc`, and failed on setup by
+r08 routed clean and passed 17 checks of `rgc`, and failed on setup by
 22.4 ps, on a VDD to VSS short at one clock entry buffer, and on a long
 clock net. The short came from a core that the flow re-derived from the new
 netlist instead of keeping the frozen outline. The fixes for the short,
@@ -50,6 +50,7 @@ commit.
 | Liberty against flat port timing | within 5 ps | 3.48 ps at SS (TT and FF not run on the fix) | `make check-views`, r08 layout |
 | power of the workload | none | 65.4 mW at TT | power, r08 |
 | static IR drop | 0.8% in `rgc` | not measured, supply nets split by the short | ir, r08 |
+| static IR drop of the stack | 1.2% in the M8 and M9 grid | 1.16% VDD, 1.19% VSS, each leg at 65.4 mW | ir of `rgc_quad` on the r08 legs |
 | flat timing of `rgc_quad` | slack >= 0 | setup -22.4 ps, hold -16.3 ps (SS) and -7.2 ps (FF) on one input | `make flat-timing`, r08 |
 | abutted sync and ring hold (R9) | slack >= 0 | +77.7 ps at FF, +171.4 ps at SS | `make flat-timing`, r08 |
 
@@ -130,7 +131,8 @@ cause. In short:
   on leg pins have no wire to extract and no buffer at this level (all
   three listed as tool faults, with flat timing standing in); the locked
   limits give no cell count. Its IR check counted the legs at 0 mW in
-  q07b, because the r07b leg had no power figure.
+  q07b, because the r07b leg had no power figure. On the r08 legs, at
+  65.4 mW each, it reads 1.19%, just under the 1.2% share.
 - The cell count is 2.4 times the plan's 50,000 (run r01 at synthesis, r08
   after routing), so the core is 256 x 160 um rather than the plan's
   205 x 128. The function is kept whole at four taps.
