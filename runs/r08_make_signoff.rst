@@ -115,5 +115,25 @@ views misses input hold by 16.3 ps at SS and 7.2 ps at FF on
 ``leg2_ref_i[0]``, and setup by 22.4 ps inside leg 2; every abutted sync and
 ring path holds by 77.7 ps or more at FF. The lock check was N/A, because
 the clone had no lock beside it; ``signoff lock`` passes in the working
-tree. The stack's whole run on these views was still running at this
-commit.
+tree.
+
+The stack
+---------
+
+The stack's whole run on these views ended ``SIGNOFF FAIL rgc_quad (not
+signed off): 17 passed; failed: mutants, crossings, drc, constrained,
+record``. The DRC deck (370 of 1,848 windows) and the record passed and
+failed only on stale pending rows. The mutants were drawn against the
+stack's bench of a6813c5, which then ran only its four set-switch cases
+(14 of 30 caught). Crossings and constrained failed on the 64 stack
+``scan_out`` ports, which the views of r08 left without arcs. Each leg now
+counts with its own 65.41 mW, so the stack draws 261.8 mW, and its grid
+drops 1.16% on VDD and 1.19% on VSS against the 1.2% share.
+
+::
+
+    fail unlisted/func: 64 crossings with no [[crossing]] entry: u_leg0.scan_out[14] (asynchronous) to leg0_scan_out[14] (clk) ...
+    fail endpoints/func: 64 endpoints are unconstrained: leg0_scan_out[0], leg0_scan_out[10] ...
+    Percentage drop  : 1.16 %   (VDD)
+    Percentage drop  : 1.19 %   (VSS)
+    signoff steps failed: signoff-rgc check-clock check-views signoff-quad flat-timing

@@ -16,8 +16,7 @@ LMS into one of 16 stored coefficient sets. The chip stacks four legs as
 
 The design is not signed off. The figures below come from r08, the first
 `make signoff` from a clean checkout (commit a6813c5, with the RTL frozen at
-ba970dc), and from q07b, the first whole run of `rgc_quad` (on the legs of
-r07b), unless another source is named. Their records are in `runs/`, and
+ba970dc), which ran both levels, unless another source is named. Their records are in `runs/`, and
 every miss stands in `signoff/pending` with its figure and cause.
 
 r08 routed clean and passed 17 checks of `rgc`, and failed on setup by
@@ -54,29 +53,35 @@ commit.
 | flat timing of `rgc_quad` | slack >= 0 | setup -22.4 ps, hold -16.3 ps (SS) and -7.2 ps (FF) on one input | `make flat-timing`, r08 |
 | abutted sync and ring hold (R9) | slack >= 0 | +77.7 ps at FF, +171.4 ps at SS | `make flat-timing`, r08 |
 
-The whole sign-off runs:
+The whole sign-off runs. The stack's run on the r08 legs came within
+`make signoff`, with the stack's bench as it stood at commit a6813c5:
 
-| check | `rgc` (r08) | `rgc_quad` (q07b) |
+| check | `rgc` (r08) | `rgc_quad` (r08 legs) |
 |---|---|---|
-| lock | N/A in the clean clone (PASS in the working tree) | PASS |
+| lock | N/A in the clean clone (PASS in the working tree) | N/A, the same |
 | design, bench | PASS | PASS |
 | coverage | PASS | open (bench extended since) |
-| mutants | PASS | FAIL |
+| mutants | PASS | FAIL, 14 of 30 (bench extended since) |
 | gatesim | open (bench fixed since) | PASS |
 | size | PASS | open (no cell count in the lock) |
-| structure, equiv, crossings, placement, macros | PASS | PASS |
+| structure, equiv, placement, macros | PASS | PASS |
+| crossings | PASS | FAIL, scan_out without arcs in the views (fixed since) |
 | rtl | open (105 registers) | PASS |
-| grid, routing, lvs | FAIL (short at the clk entry buffer) | PASS |
-| drc | PASS (258 rules) | PASS (364 of 1,820 windows) |
-| power | PASS, 65.4 mW (failed on a stale pending row) | PASS |
-| ir | open (supply nets split) | PASS, with the legs at 0 mW |
+| grid, lvs, routing | FAIL (short at the clk entry buffer) | PASS |
+| drc | PASS (258 rules) | PASS (370 of 1,848 windows), failed on a stale pending row |
+| power | PASS, 65.4 mW, failed on a stale pending row | PASS, 261.8 mW |
+| ir | open (supply nets split) | PASS, 1.19% |
 | parasitics | PASS | open (tool) |
-| corners, sdc, constrained, exceptions | PASS | PASS |
+| corners, sdc, exceptions | PASS | PASS |
+| constrained | PASS | FAIL, the same scan_out ports (fixed since) |
 | slack | FAIL, -22.4 ps | open (tool) |
 | clocks | open | PASS |
 | electrical | open | open (tool) |
 | levels | N/A | open |
-| record | FAIL on a stale pending row (written) | FAIL on a stale pending row (written) |
+| record | written, failed on a stale pending row | written, failed on a stale pending row |
+
+q07b, the stack's first whole run on the r07b legs, gave the same picture
+with the legs at 0 mW and without the scan_out faults (runs/q07b_quad_whole.rst).
 
 ## Closed
 
