@@ -32,7 +32,10 @@ Views
      - layout, with the SRAMs as empty cells to be filled from the kit
 
 The models were written without the ports' driving cell, so a top adds its
-own drivers. Their setup and hold values include the block's 5% OCV derates
+own drivers. They were written with ``test_mode`` free, so they carry the
+arcs from each chain's last flop to ``scan_out`` as well as the functional
+arcs. ``scan_out`` is low in functional use, through an AND with
+``test_mode`` after each chain. Their setup and hold values include the block's 5% OCV derates
 (10% on the SRAMs), and their clock-to-output is nominal, to be derated by
 the top like any cell. The SRAMs have a typical view only, so every figure
 that rests on them is an estimate.
