@@ -121,3 +121,13 @@ placement.
      - 0
      - 23,912
      - 119,418
+   * - r10
+     - ba970dc (commit 6d19c76)
+     - route, extraction; the ECO stage's reroute was running
+     - -8.6 (extracted), +5.3 after the ECO's repair, before its reroute
+     - -0.01
+     - +3.5
+     - 0
+     - 0
+     - 
+     - 

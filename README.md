@@ -25,8 +25,11 @@ clock net. The short came from a core that the flow re-derived from the new
 netlist instead of keeping the frozen outline. The fixes for the short,
 the outline, the views and the bench are committed after r08 and have not
 yet been through a whole run. The long clock net has no fix yet beyond new
-leaf clusters. r10, a flow run with all of them, was still running at this
-commit.
+leaf clusters. r10, a flow run with all of them, routed with no DRC
+marker and, on its extracted parasitics, missed setup by 8.6 ps with hold
+at +3.5 ps and no slew miss (r08: -18.1 ps, -11.3 ps and three slew
+misses). Its ECO stage repaired setup to +5.3 ps before routing again, and
+was still running at this commit.
 
 | target | limit | measured | from |
 |---|---|---|---|
