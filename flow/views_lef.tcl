@@ -15,8 +15,10 @@ write_abstract_lef -bloat_occupied_layers $out/views/rgc.lef
 
 # PIN ACCESS WINDOWS
 # The stack places its legs 162.27 um apart, which is no whole number of M4 pitches, so the M4 pins of legs 1 to
-# 3 lie off the stack's tracks. The router reaches such a pin only through a via, and finds no access point under
-# a solid obstruction, so each signal pin keeps a window 0.3 um around it on its own layer and the layer above.
+# 3 lie off the stack's tracks. The router finds no access point to such a pin under a solid obstruction, so
+# each signal pin keeps a window 0.3 um around it on its own layer and the layer above. Inside a window the
+# block's own wires of other nets stay obstructed as drawn, because a stack via dropped onto an M5 wire that
+# runs over the west pins shorted four inputs of each off-grid leg.
 set access_margin 0.3
 
 proc read_lef_lines {path} {
@@ -60,6 +62,7 @@ proc open_boxes {boxes width height} {
 }
 
 set windows {}
+set window_nets {}
 set pin ""
 set layer ""
 set supply 0
@@ -80,6 +83,91 @@ foreach line [read_lef_lines $out/views/rgc.lef] {
       dict lappend windows $window_layer [list [expr {max(0.0, $x1 - $access_margin)}] \
         [expr {max(0.0, $y1 - $access_margin)}] [expr {min($width, $x2 + $access_margin)}] \
         [expr {min($height, $y2 + $access_margin)}]]
+      dict lappend window_nets $window_layer [[[$block findBTerm $pin] getNet] getName]
+    }
+  }
+}
+
+# SHAPES INSIDE THE WINDOWS
+# Signal wires and vias, supply straps and macros, clipped to each window that they reach, except the shapes of
+# the window's own pin net.
+set block_shapes {}
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $wire_path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        foreach box [[$shape getTechVia] getBoxes] {
+          set box_layer [$box getTechLayer]
+          if {$box_layer ne "NULL" && [dict exists $windows [$box_layer getName]]} {
+            dict lappend block_shapes [$box_layer getName] [list $name \
+              [expr {([$point getX] + [$box xMin]) / double($dbu)}] [expr {([$point getY] + [$box yMin]) / double($dbu)}] \
+              [expr {([$point getX] + [$box xMax]) / double($dbu)}] [expr {([$point getY] + [$box yMax]) / double($dbu)}]]
+          }
+        }
+      } elseif {[dict exists $windows [[$path_shape cget -layer] getName]]} {
+        dict lappend block_shapes [[$path_shape cget -layer] getName] [list $name \
+          [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}] \
+          [expr {[$shape xMax] / double($dbu)}] [expr {[$shape yMax] / double($dbu)}]]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set box_layer [$box getTechLayer]
+      if {[dict exists $windows [$box_layer getName]]} {
+        dict lappend block_shapes [$box_layer getName] [list $name [expr {[$box xMin] / double($dbu)}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    foreach layer {M1 M2 M3 M4} {
+      if {[dict exists $windows $layer]} {
+        dict lappend block_shapes $layer [list [$inst getName] [expr {[$box xMin] / double($dbu)}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+  }
+}
+
+set window_obstructions {}
+set clipped_count 0
+dict for {layer boxes} $windows {
+  if {![dict exists $block_shapes $layer]} {
+    continue
+  }
+  foreach window $boxes net [dict get $window_nets $layer] {
+    lassign $window wx1 wy1 wx2 wy2
+    foreach shape [dict get $block_shapes $layer] {
+      lassign $shape name sx1 sy1 sx2 sy2
+      if {$name eq $net} {
+        continue
+      }
+      set x1 [expr {max($wx1, $sx1)}]
+      set y1 [expr {max($wy1, $sy1)}]
+      set x2 [expr {min($wx2, $sx2)}]
+      set y2 [expr {min($wy2, $sy2)}]
+      if {$x2 - $x1 > 0.0005 && $y2 - $y1 > 0.0005} {
+        dict lappend window_obstructions $layer [list $x1 $y1 $x2 $y2]
+        incr clipped_count
+      }
     }
   }
 }
@@ -98,6 +186,11 @@ foreach line [read_lef_lines $out/views/rgc.lef] {
       && $x1 <= 0.0005 && $y1 <= 0.0005 && $x2 >= $width - 0.0005 && $y2 >= $height - 0.0005} {
     foreach box [open_boxes [dict get $windows $layer] $width $height] {
       lappend text [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$box]
+    }
+    if {[dict exists $window_obstructions $layer]} {
+      foreach box [lsort -unique [dict get $window_obstructions $layer]] {
+        lappend text [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$box]
+      }
     }
     continue
   }
@@ -183,4 +276,5 @@ if {[llength $faults]} {
 }
 set window_count [llength [concat {*}[dict values $windows]]]
 puts "Views: rgc.lef has [dict size $pin_layers] pins, supplies [join $supply_nets { and }] on M7, obstructions\
-  over the whole outline on [join $signal_layers { }] but for $window_count pin access windows"
+  over the whole outline on [join $signal_layers { }] but for $window_count pin access windows, in which\
+  $clipped_count shapes of other nets stay obstructed"
