@@ -72,12 +72,17 @@ cycles, and that ``scan_out`` stays low.
        ``replay_cycles_per_sample``.
    * - ``saturation``
      - Full-scale inputs, extreme coefficients, ``FAST_SHIFT`` 0, slow-loop
-       saturation, against the model.
+       saturation, against the model. Then 800 samples at ``FAST_SHIFT`` 6
+       with the gains restarted at 1.0 and a set that puts z1, z3 and z5
+       each in the thousands, so that one step of any rounded gain moves
+       the estimate and shows in the outputs.
    * - ``capture_corr``
-     - Capture readback against the pairing rule, correlator peaks at odd and
-       even lags on both paths, a tie that the smallest lag must win, and
-       peak counts that inverted targets must step down and targets with
-       only I inverted must leave unchanged.
+     - Capture readback against the pairing rule, a replay of two passes over
+       the 40 captured pairs at ``SLOW_SHIFT`` 14 (no coefficient near
+       saturation, so every accumulator bit from 14 up reaches the written-back
+       set), correlator peaks at odd and even lags on both paths, a tie that
+       the smallest lag must win, and peak counts that inverted targets must
+       step down and targets with only I inverted must leave unchanged.
    * - ``gaps``
      - Single gaps on each stream (S6), and the cycle at which ``RES_FILL``
        clears.
@@ -111,7 +116,15 @@ is seen.
      - Leg 3 with a slow-loop write-back holding its port at the strobe, at
        the boundary and one cycle either side (S2). No ``SET_LATE``.
    * - ``first_strobe``
-     - With ``SET_DELAY`` at its reset value no leg switches.
+     - With ``SET_DELAY`` at its reset value no leg switches. Then two
+       ``rst_n`` pulses in traffic, released on either sample phase. No leg
+       may take a residual from three cycles after ``rst_n`` falls to one
+       cycle after it rises, every residual before the fall and from five
+       cycles after the rise must give its output, and every output must
+       equal its residual
+       (the active set is zero before the reset, ``MODEL_ENABLE`` is 0
+       after it). ``CONTROL``, ``SET_DELAY`` and ``STROBE_COUNT`` must then
+       read their reset values.
    * - ``arm_straddle``
      - A leg armed as the strobe arrives takes the next strobe, and its
        reported strobe count matches the sample where its output changed.
@@ -142,44 +155,72 @@ Other checks
 - Coverage, by sign-off on the RTL with the benches above: 99.22% of
   lines and 98.25% of branches for the leg, 98.86% and 97.37% for the
   stack.
-- Mutants, by sign-off on the same RTL and benches: 28 of 30 caught over
-  all modules and 17 of 20 in control logic for the leg, 26 of 30 and
-  19 of 20 for the stack.
+- Mutants, by sign-off on the frozen RTL with the benches above (run h5):
+  28 of 30 caught over all modules and 17 of 20 in control logic for the
+  leg, 28 of 30 and 19 of 20 for the stack. The survivors are listed below.
 
 Surviving mutants
 -----------------
 
-Each survivor was read and, where a port-level test could reach it, given a
-test. In the leg these remain, and no test at the ports can show them:
+We traced each survivor of the sign-off draw to the behaviour it changes.
+Two of the stack's had one at the ports: a wrong accumulator bit in leg 1's
+block-LMS engine, which the replay in ``capture_corr`` now shows, and leg 1's
+``clk`` reset synchronizer bypassed, which the ``rst_n`` pulses of
+``first_strobe`` now show. For the ones below we found no input sequence
+within the interface document that tells them from the design.
 
-- A capture SRAM clocked on the falling edge. In a zero-delay simulation it
-  differs only for two accesses to one bank in consecutive cycles, which no
-  unit issues. It is a timing fault, for STA.
-- ``refused_returning`` in ``rgc_capture`` without its reset. Every use is
-  ANDed with signals that are reset in the same cycles.
-- ``stage_valid`` in ``rgc_basis`` without its reset. A leaked valid is tagged
-  as an I part and never raises ``basis_valid``, and each real sample reloads
-  the registers it touches before its Q part uses them.
-- The block-LMS clock gate held open. The gate only saves power.
-- The block-LMS source set loaded in every cycle rather than at the start. It
-  is used only during the working-set load, about 30 cycles, and two ring
-  writes are at least one packet (about 88 cycles) apart.
+In the leg:
 
-In the stack these remain, the last two because the stack runs nothing that
-reaches them:
+- Capture bank 1 clocked on the falling edge. The macro then samples the
+  same register outputs half a cycle early, and its read data arrives half a
+  cycle early and stays until the bank's next access. That differs only when
+  a read of a bank is followed by another access to it in the next cycle,
+  and no unit does that: a capture writes a bank at most every fourth cycle,
+  replay reads come a sample period (12 cycles) apart, and ring reads are
+  refused during both. It is a timing fault, for STA.
+- ``refused_returning`` in ``rgc_capture`` without its reset. It is read
+  only together with ``ring_returning`` in the same cycle, or one cycle later
+  through ``capture_done_read``, and both are reset in the same cycles.
+- ``stage_valid`` in ``rgc_basis`` without its reset. After a reset shorter
+  than the pipe, the valids left in it carry a cleared second-part flag, so
+  they never raise ``basis_valid``. They reload only I-part registers, which
+  the next real sample reloads before its Q part reads them. The reset also
+  clears the active coefficients and ``MODEL_ENABLE`` and restarts the fill.
+- The block-LMS clock gate held open. Outside a replay the gated registers
+  then load nothing, or rotate and flush zeros, and every replay starts by
+  loading the whole working set and clearing every accumulator. The gate only
+  saves power.
+- The block-LMS source set loaded in every cycle but the start cycle, rather
+  than at the start. It is used once, when the replay load is granted. By
+  the port rules (Where requests meet) the grant comes within about 30 cycles
+  of ``REPLAY_START``, behind at most the transaction holding the port and
+  one preload, while a write to ``REPLAY_CONFIG`` can end no sooner than 9
+  ``ring_clk`` cycles (about 88 ``clk`` cycles) after the ``REPLAY_START``
+  packet.
 
-- ``aligned_known`` of an observation delay line inverted. The aligned read
-  is then repeated every fourth cycle and returns the same word, since a
-  word is overwritten only 512 samples later.
-- The rounding carry of another order taken into the x + 16 path of a gain
-  update. It moves the rounded gain by one step only when the updated gain
-  ends in four ones and the two carries differ, and no stack run showed it
-  at the outputs.
-- The ``clk`` reset synchronizer bypassed outside test mode. The stack's
-  runs release ``rst_n`` before any traffic, so no stream sample meets its
-  edges. The leg's ``reset_clk`` run drives samples across both edges.
-- Two faults in the block-LMS engine, which only a replay reaches. The stack
-  runs no replay, while the leg's ``replay`` run does.
+In the stack:
+
+- ``aligned_known`` of leg 0's observation delay line inverted. After the
+  first aligned read that follows a reset, the line reads the aligned word
+  in every fourth cycle rather than only when it changes, and gets the same
+  word. The read moves on after two writes, and a word is rewritten only
+  512 - d (at least 12) writes after the read reaches it. Before that read
+  it may skip word 252, whose two samples fall inside ``OBS_FILL``, so no
+  capture or correlator target meets them.
+- In leg 0's fast loop, the path that rounds the updated order-3 gain x up,
+  x + 16, reads ``step_carry_i[3]``, an element that does not exist. The
+  simulator resolves that read to a fixed value, 0 with the sign-off's
+  seed. A carry of 0 where 1 was due lowers x + 16 by one, which moves
+  (x + 16) >> 4 only when x ends in four zeros, and the path is taken only
+  when bit 3 of x is set, so the mutant is equivalent there. A read that
+  gave 1 would move the rounded gain in updates of ``saturation`` that show
+  at the outputs, and the fast-loop phase of that run shows a wrong carry in
+  the order-5 path too, where z5 is otherwise too small to matter.
+- ``error_q`` of leg 2's block-LMS engine loaded in every slot rather than in
+  ``ERROR_SLOT`` alone. The prediction it uses loads in ``SUM_SLOT``, and the
+  observation shifts only at the period's last edge, where the error still
+  takes the value from before the shift. Slot 0 therefore reads the same
+  error.
 
 Not checked
 -----------

@@ -285,6 +285,8 @@ module rgc_quad_tb;
   int residual_q [MAX_SAMPLES];
   int basis_i [3][MAX_SAMPLES];
   int basis_q [3][MAX_SAMPLES];
+  longint residual_cycle [64] = '{default: -1};  // port cycle and value of recent residuals
+  logic [31:0] residual_word [64];
 
   function automatic int random_sample(int amplitude);
     return int'($urandom_range(2 * amplitude)) - amplitude;
@@ -331,6 +333,8 @@ module rgc_quad_tb;
     obs_i = 16'(random_sample(20000));
     obs_q = 16'(random_sample(20000));
     stream_valid = 1'b1;
+    residual_cycle[cycle & 63] = cycle;
+    residual_word[cycle & 63] = {res_i, res_q};
   endtask
 
   // Every leg sees the same three streams, all valids on the same cycle, one sample every two cycles.
@@ -426,6 +430,7 @@ module rgc_quad_tb;
   int cross_misses [LEGS] = '{default: 0};
   bit reset_checks = 1'b0;
   bit ring_reset_checks = 1'b0;
+  bit edge_checks = 1'b0;                      // outputs judged against rst_n pulses in traffic
   bit running = 1'b0;
   logic [15:0] sync_history = '0;
 
@@ -439,7 +444,7 @@ module rgc_quad_tb;
         fail($sformatf("leg %0d up_valid not low in reset", leg));
       if (running && scan_out[leg] !== 16'h0000)
         fail($sformatf("leg %0d scan_out is %h in functional use", leg, scan_out[leg]));
-      if (running && case_legs == '0 && up_valid[leg] === 1'b1) begin
+      if (running && case_legs == '0 && !edge_checks && up_valid[leg] === 1'b1) begin
         outputs[leg]++;
         n = outputs[leg];
         if (n > samples || sample_cycle[n] + 2 != cycle)
@@ -895,6 +900,90 @@ module rgc_quad_tb;
         fail($sformatf("leg %0d STATUS %h has a sticky flag set", leg, status[leg]));
   endtask
 
+  // RESET IN TRAFFIC
+
+  // rst_n low at the port from cycle fall to cycle rise - 1. The edges reach the logic two to three cycles after
+  // the pin, so a residual at most two cycles after either edge may or may not be taken, and none between is.
+  localparam int KIND_MANDATORY = 0;
+  localparam int KIND_OPTIONAL = 1;
+  localparam int KIND_ABSENT = 2;
+  localparam longint NEVER = 64'h7FFFFFFFFFFFFFFF;
+
+  int edge_pulses = 0;
+  longint edge_fall [4];
+  longint edge_rise [4];
+  int edge_outputs [LEGS] = '{default: 0};
+
+  function automatic int residual_kind(longint t);
+    for (int k = 0; k < edge_pulses; k++) begin
+      if ((t >= edge_fall[k] && t <= edge_fall[k] + 2) || (edge_rise[k] != NEVER && t >= edge_rise[k] + 2 && t <= edge_rise[k] + 4))
+        return KIND_OPTIONAL;
+      if (t >= edge_fall[k] + 3 && (edge_rise[k] == NEVER || t <= edge_rise[k] + 1))
+        return KIND_ABSENT;
+    end
+    return KIND_MANDATORY;
+  endfunction
+
+  // The active set is the zero set throughout, and MODEL_ENABLE is 0 after the reset, so every output equals its residual.
+  always @(negedge clk) begin
+    longint t;
+    int kind;
+    logic present;
+    if (edge_checks) begin
+      t = cycle - 2;
+      present = residual_cycle[t & 63] == t;
+      kind = residual_kind(t);
+      for (int leg = 0; leg < LEGS; leg++) begin
+        if (up_valid[leg] === 1'b1) begin
+          if (!present)
+            fail($sformatf("leg %0d up_valid with no residual two cycles before", leg));
+          else if (kind == KIND_ABSENT)
+            fail($sformatf("leg %0d took the residual of cycle %0d, %0d cycles after rst_n fell and %0d after it rose", leg, t, t - edge_fall[edge_pulses - 1], edge_rise[edge_pulses - 1] == NEVER ? -1 : t - edge_rise[edge_pulses - 1]));
+          else if ({up_i[leg], up_q[leg]} != residual_word[t & 63])
+            fail($sformatf("leg %0d residual of cycle %0d: up %h, expected the residual %h", leg, t, {up_i[leg], up_q[leg]}, residual_word[t & 63]));
+          edge_outputs[leg]++;
+        end else if (up_valid[leg] !== 1'b0) begin
+          fail($sformatf("leg %0d up_valid is unknown", leg));
+        end else if (present && kind == KIND_MANDATORY) begin
+          fail($sformatf("leg %0d residual of cycle %0d gave no output", leg, t));
+        end
+      end
+    end
+  end
+
+  task automatic clk_reset_in_traffic(int length, int parity);
+    longint at_cycle;
+    at_cycle = cycle + 40;
+    if ((at_cycle + length - stream_start_cycle) % 2 != longint'(parity))
+      at_cycle++;
+    do
+      @(negedge clk);
+    while (cycle < at_cycle);
+    rst_n = 1'b0;
+    edge_fall[edge_pulses] = cycle;
+    edge_rise[edge_pulses] = NEVER;
+    edge_pulses++;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+    edge_rise[edge_pulses - 1] = cycle;
+  endtask
+
+  // Two pulses whose releases fall on either sample phase, so that a residual meets the pin's rising edge and the
+  // cycle after it. The stack's own outputs stop being counted here and are judged against the residuals alone.
+  task automatic reset_in_traffic();
+    check_outputs();
+    edge_checks = 1'b1;
+    clk_reset_in_traffic(20, 0);
+    clk_reset_in_traffic(23, 1);
+    wait_cycles(200);
+    expect_all(ADDRESS_CONTROL, 32'h00000A00, 32'hFFFFFFFF, "CONTROL after rst_n");
+    expect_all(ADDRESS_SET_DELAY, 32'h0000FFFF, 32'hFFFFFFFF, "SET_DELAY after rst_n");
+    expect_all(ADDRESS_STROBE_COUNT, 0, 32'h0000FFFF, "STROBE_COUNT after rst_n");
+    for (int leg = 0; leg < LEGS; leg++)
+      if (edge_outputs[leg] < 100)
+        fail($sformatf("leg %0d gave %0d outputs around the rst_n pulses", leg, edge_outputs[leg]));
+  endtask
+
   // START UP
 
   task automatic release_resets();
@@ -1074,7 +1163,8 @@ module rgc_quad_tb;
     check_sticky_clear();
   endtask
 
-  // With SET_DELAY at its reset value an armed leg takes nothing at the first strobe.
+  // With SET_DELAY at its reset value an armed leg takes nothing at the first strobe. rst_n pulsed in the traffic
+  // afterwards must return every leg to its reset state.
   task automatic test_first_strobe();
     logic [31:0] set_status [LEGS];
     start_up();
@@ -1097,6 +1187,7 @@ module rgc_quad_tb;
     expect_all(ADDRESS_STROBE_COUNT, 1, 32'h0000FFFF, "STROBE_COUNT");
     check_outputs();
     check_sticky_clear();
+    reset_in_traffic();
   endtask
 
   // Leg 3's arm reaches it after the strobe, so leg 3 takes the next strobe, as its SET_STATUS count shows.
