@@ -141,3 +141,23 @@ placement.
      - 0 in detailed route; deck, LVS and router check pass after the ECO fix (r11b)
      - 23,786
      - 118,397
+   * - q11b
+     - ba970dc (the legs of r11b, commit b52aa95)
+     - the stack's flow, flat timing and whole sign-off run
+     - +19.7 flat; -217 in the command (tool, port budgets)
+     - 
+     - +10.0 flat at FF; -319 in the command (tool, port budgets)
+     - 0
+     - 0 in detailed route; 3 LVS shorts, 2 deck markers
+     - 17 (stack cells)
+     - 
+   * - q12t
+     - ba970dc (the legs of r11b, abstract of commit abae0d6)
+     - the stack's flow, routing, LVS and DRC deck
+     - 
+     - 
+     - 
+     - 0
+     - 0; LVS and deck pass
+     - 17 (stack cells)
+     - 
