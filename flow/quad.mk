@@ -5,7 +5,7 @@ QUAD_JOBS ?= 2
 QUAD_SDC = $(wildcard constraints/rgc_quad_*.sdc)
 
 .PHONY: synth-quad early-quad quad-floorplan quad-pdn quad-place quad-route quad-final quad-bumps signoff-quad \
-  flat-timing flat-timing-fails
+  flat-timing flat-timing-fails quad-image
 
 synth-quad: $(QUAD_OUT)/1_synth.v
 
@@ -63,6 +63,13 @@ $(QUAD_OUT)/final.odb $(QUAD_OUT)/final.def $(QUAD_OUT)/final.v $(QUAD_OUT)/fina
   $(QUAD_OUT)/5_route.odb flow/rgc_quad/final.tcl flow/rgc_quad/stream.py $(QUAD_LEG_VIEWS)/rgc.gds $(QUAD_COMMON)
 	$(QUAD_ENV) $(QUAD_OPENROAD) flow/rgc_quad/final.tcl > $(QUAD_OUT)/logs/6_final.log 2>&1 \
 	  || (tail -20 $(QUAD_OUT)/logs/6_final.log; exit 1)
+
+# PICTURE
+# The routed stack for the run records, drawn by KLayout from its GDS.
+quad-image: $(QUAD_OUT)/final.gds flow/rgc_quad/image.py
+	klayout -zz -rd gds_file=$(QUAD_OUT)/final.gds -rd png_file=$(QUAD_OUT)/final.png -r flow/rgc_quad/image.py \
+	  > $(QUAD_OUT)/logs/image.log 2>&1 || (tail -5 $(QUAD_OUT)/logs/image.log; exit 1)
+	test -s $(QUAD_OUT)/final.png
 
 # BUMP FEED POINTS
 # Writes the [power] source lists of signoff/rgc_quad.toml for the stack's grid.
