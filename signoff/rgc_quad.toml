@@ -66,371 +66,346 @@ reason = "asynchronous assertion, released in each leg by its own reset synchron
 # The lists are the output of flow/rgc_quad/bumps.tcl (make quad-bumps) on the stack's grid.
 [power]
 sources.VDD = [
-  ["M9", 17.660, 25.000],
-  ["M9", 23.060, 25.000],
-  ["M9", 28.460, 25.000],
-  ["M9", 71.660, 25.000],
-  ["M9", 77.060, 25.000],
-  ["M9", 82.460, 25.000],
-  ["M9", 120.260, 25.000],
-  ["M9", 125.660, 25.000],
-  ["M9", 131.060, 25.000],
-  ["M9", 168.860, 25.000],
-  ["M9", 174.260, 25.000],
-  ["M9", 179.660, 25.000],
-  ["M9", 217.460, 25.000],
-  ["M9", 222.860, 25.000],
-  ["M9", 228.260, 25.000],
-  ["M9", 17.660, 75.000],
-  ["M9", 23.060, 75.000],
-  ["M9", 28.460, 75.000],
-  ["M9", 71.660, 75.000],
-  ["M9", 77.060, 75.000],
-  ["M9", 82.460, 75.000],
-  ["M9", 120.260, 75.000],
-  ["M9", 125.660, 75.000],
-  ["M9", 131.060, 75.000],
-  ["M9", 168.860, 75.000],
-  ["M9", 174.260, 75.000],
-  ["M9", 179.660, 75.000],
-  ["M9", 217.460, 75.000],
-  ["M9", 222.860, 75.000],
-  ["M9", 228.260, 75.000],
-  ["M9", 17.660, 125.000],
-  ["M9", 23.060, 125.000],
-  ["M9", 28.460, 125.000],
-  ["M9", 71.660, 125.000],
-  ["M9", 77.060, 125.000],
-  ["M9", 82.460, 125.000],
-  ["M9", 120.260, 125.000],
-  ["M9", 125.660, 125.000],
-  ["M9", 131.060, 125.000],
-  ["M9", 168.860, 125.000],
-  ["M9", 174.260, 125.000],
-  ["M9", 179.660, 125.000],
-  ["M9", 217.460, 125.000],
-  ["M9", 222.860, 125.000],
-  ["M9", 228.260, 125.000],
-  ["M9", 17.660, 175.000],
-  ["M9", 23.060, 175.000],
-  ["M9", 28.460, 175.000],
-  ["M9", 71.660, 175.000],
-  ["M9", 77.060, 175.000],
-  ["M9", 82.460, 175.000],
-  ["M9", 120.260, 175.000],
-  ["M9", 125.660, 175.000],
-  ["M9", 131.060, 175.000],
-  ["M9", 168.860, 175.000],
-  ["M9", 174.260, 175.000],
-  ["M9", 179.660, 175.000],
-  ["M9", 217.460, 175.000],
-  ["M9", 222.860, 175.000],
-  ["M9", 228.260, 175.000],
-  ["M9", 17.660, 225.000],
-  ["M9", 23.060, 225.000],
-  ["M9", 28.460, 225.000],
-  ["M9", 71.660, 225.000],
-  ["M9", 77.060, 225.000],
-  ["M9", 82.460, 225.000],
-  ["M9", 120.260, 225.000],
-  ["M9", 125.660, 225.000],
-  ["M9", 131.060, 225.000],
-  ["M9", 168.860, 225.000],
-  ["M9", 174.260, 225.000],
-  ["M9", 179.660, 225.000],
-  ["M9", 217.460, 225.000],
-  ["M9", 222.860, 225.000],
-  ["M9", 228.260, 225.000],
-  ["M9", 17.660, 275.000],
-  ["M9", 23.060, 275.000],
-  ["M9", 28.460, 275.000],
-  ["M9", 71.660, 275.000],
-  ["M9", 77.060, 275.000],
-  ["M9", 82.460, 275.000],
-  ["M9", 120.260, 275.000],
-  ["M9", 125.660, 275.000],
-  ["M9", 131.060, 275.000],
-  ["M9", 168.860, 275.000],
-  ["M9", 174.260, 275.000],
-  ["M9", 179.660, 275.000],
-  ["M9", 217.460, 275.000],
-  ["M9", 222.860, 275.000],
-  ["M9", 228.260, 275.000],
-  ["M9", 17.660, 325.000],
-  ["M9", 23.060, 325.000],
-  ["M9", 28.460, 325.000],
-  ["M9", 71.660, 325.000],
-  ["M9", 77.060, 325.000],
-  ["M9", 82.460, 325.000],
-  ["M9", 120.260, 325.000],
-  ["M9", 125.660, 325.000],
-  ["M9", 131.060, 325.000],
-  ["M9", 168.860, 325.000],
-  ["M9", 174.260, 325.000],
-  ["M9", 179.660, 325.000],
-  ["M9", 217.460, 325.000],
-  ["M9", 222.860, 325.000],
-  ["M9", 228.260, 325.000],
-  ["M9", 17.660, 375.000],
-  ["M9", 23.060, 375.000],
-  ["M9", 28.460, 375.000],
-  ["M9", 71.660, 375.000],
-  ["M9", 77.060, 375.000],
-  ["M9", 82.460, 375.000],
-  ["M9", 120.260, 375.000],
-  ["M9", 125.660, 375.000],
-  ["M9", 131.060, 375.000],
-  ["M9", 168.860, 375.000],
-  ["M9", 174.260, 375.000],
-  ["M9", 179.660, 375.000],
-  ["M9", 217.460, 375.000],
-  ["M9", 222.860, 375.000],
-  ["M9", 228.260, 375.000],
-  ["M9", 17.660, 425.000],
-  ["M9", 23.060, 425.000],
-  ["M9", 28.460, 425.000],
-  ["M9", 71.660, 425.000],
-  ["M9", 77.060, 425.000],
-  ["M9", 82.460, 425.000],
-  ["M9", 120.260, 425.000],
-  ["M9", 125.660, 425.000],
-  ["M9", 131.060, 425.000],
-  ["M9", 168.860, 425.000],
-  ["M9", 174.260, 425.000],
-  ["M9", 179.660, 425.000],
-  ["M9", 217.460, 425.000],
-  ["M9", 222.860, 425.000],
-  ["M9", 228.260, 425.000],
-  ["M9", 17.660, 475.000],
-  ["M9", 23.060, 475.000],
-  ["M9", 28.460, 475.000],
-  ["M9", 71.660, 475.000],
-  ["M9", 77.060, 475.000],
-  ["M9", 82.460, 475.000],
-  ["M9", 120.260, 475.000],
-  ["M9", 125.660, 475.000],
-  ["M9", 131.060, 475.000],
-  ["M9", 168.860, 475.000],
-  ["M9", 174.260, 475.000],
-  ["M9", 179.660, 475.000],
-  ["M9", 217.460, 475.000],
-  ["M9", 222.860, 475.000],
-  ["M9", 228.260, 475.000],
-  ["M9", 17.660, 525.000],
-  ["M9", 23.060, 525.000],
-  ["M9", 28.460, 525.000],
-  ["M9", 71.660, 525.000],
-  ["M9", 77.060, 525.000],
-  ["M9", 82.460, 525.000],
-  ["M9", 120.260, 525.000],
-  ["M9", 125.660, 525.000],
-  ["M9", 131.060, 525.000],
-  ["M9", 168.860, 525.000],
-  ["M9", 174.260, 525.000],
-  ["M9", 179.660, 525.000],
-  ["M9", 217.460, 525.000],
-  ["M9", 222.860, 525.000],
-  ["M9", 228.260, 525.000],
-  ["M9", 17.660, 575.000],
-  ["M9", 23.060, 575.000],
-  ["M9", 28.460, 575.000],
-  ["M9", 71.660, 575.000],
-  ["M9", 77.060, 575.000],
-  ["M9", 82.460, 575.000],
-  ["M9", 120.260, 575.000],
-  ["M9", 125.660, 575.000],
-  ["M9", 131.060, 575.000],
-  ["M9", 168.860, 575.000],
-  ["M9", 174.260, 575.000],
-  ["M9", 179.660, 575.000],
-  ["M9", 217.460, 575.000],
-  ["M9", 222.860, 575.000],
-  ["M9", 228.260, 575.000],
-  ["M9", 17.660, 625.000],
-  ["M9", 23.060, 625.000],
-  ["M9", 28.460, 625.000],
-  ["M9", 71.660, 625.000],
-  ["M9", 77.060, 625.000],
-  ["M9", 82.460, 625.000],
-  ["M9", 120.260, 625.000],
-  ["M9", 125.660, 625.000],
-  ["M9", 131.060, 625.000],
-  ["M9", 168.860, 625.000],
-  ["M9", 174.260, 625.000],
-  ["M9", 179.660, 625.000],
-  ["M9", 217.460, 625.000],
-  ["M9", 222.860, 625.000],
-  ["M9", 228.260, 625.000],
+  ["M9", 19.160, 25.000],
+  ["M9", 25.160, 25.000],
+  ["M9", 31.160, 25.000],
+  ["M9", 67.160, 25.000],
+  ["M9", 73.160, 25.000],
+  ["M9", 79.160, 25.000],
+  ["M9", 121.160, 25.000],
+  ["M9", 127.160, 25.000],
+  ["M9", 169.160, 25.000],
+  ["M9", 175.160, 25.000],
+  ["M9", 181.160, 25.000],
+  ["M9", 217.160, 25.000],
+  ["M9", 223.160, 25.000],
+  ["M9", 229.160, 25.000],
+  ["M9", 19.160, 75.000],
+  ["M9", 25.160, 75.000],
+  ["M9", 31.160, 75.000],
+  ["M9", 67.160, 75.000],
+  ["M9", 73.160, 75.000],
+  ["M9", 79.160, 75.000],
+  ["M9", 121.160, 75.000],
+  ["M9", 127.160, 75.000],
+  ["M9", 169.160, 75.000],
+  ["M9", 175.160, 75.000],
+  ["M9", 181.160, 75.000],
+  ["M9", 217.160, 75.000],
+  ["M9", 223.160, 75.000],
+  ["M9", 229.160, 75.000],
+  ["M9", 19.160, 125.000],
+  ["M9", 25.160, 125.000],
+  ["M9", 31.160, 125.000],
+  ["M9", 67.160, 125.000],
+  ["M9", 73.160, 125.000],
+  ["M9", 79.160, 125.000],
+  ["M9", 121.160, 125.000],
+  ["M9", 127.160, 125.000],
+  ["M9", 169.160, 125.000],
+  ["M9", 175.160, 125.000],
+  ["M9", 181.160, 125.000],
+  ["M9", 217.160, 125.000],
+  ["M9", 223.160, 125.000],
+  ["M9", 229.160, 125.000],
+  ["M9", 19.160, 175.000],
+  ["M9", 25.160, 175.000],
+  ["M9", 31.160, 175.000],
+  ["M9", 67.160, 175.000],
+  ["M9", 73.160, 175.000],
+  ["M9", 79.160, 175.000],
+  ["M9", 121.160, 175.000],
+  ["M9", 127.160, 175.000],
+  ["M9", 169.160, 175.000],
+  ["M9", 175.160, 175.000],
+  ["M9", 181.160, 175.000],
+  ["M9", 217.160, 175.000],
+  ["M9", 223.160, 175.000],
+  ["M9", 229.160, 175.000],
+  ["M9", 19.160, 225.000],
+  ["M9", 25.160, 225.000],
+  ["M9", 31.160, 225.000],
+  ["M9", 67.160, 225.000],
+  ["M9", 73.160, 225.000],
+  ["M9", 79.160, 225.000],
+  ["M9", 121.160, 225.000],
+  ["M9", 127.160, 225.000],
+  ["M9", 169.160, 225.000],
+  ["M9", 175.160, 225.000],
+  ["M9", 181.160, 225.000],
+  ["M9", 217.160, 225.000],
+  ["M9", 223.160, 225.000],
+  ["M9", 229.160, 225.000],
+  ["M9", 19.160, 275.000],
+  ["M9", 25.160, 275.000],
+  ["M9", 31.160, 275.000],
+  ["M9", 67.160, 275.000],
+  ["M9", 73.160, 275.000],
+  ["M9", 79.160, 275.000],
+  ["M9", 121.160, 275.000],
+  ["M9", 127.160, 275.000],
+  ["M9", 169.160, 275.000],
+  ["M9", 175.160, 275.000],
+  ["M9", 181.160, 275.000],
+  ["M9", 217.160, 275.000],
+  ["M9", 223.160, 275.000],
+  ["M9", 229.160, 275.000],
+  ["M9", 19.160, 325.000],
+  ["M9", 25.160, 325.000],
+  ["M9", 31.160, 325.000],
+  ["M9", 67.160, 325.000],
+  ["M9", 73.160, 325.000],
+  ["M9", 79.160, 325.000],
+  ["M9", 121.160, 325.000],
+  ["M9", 127.160, 325.000],
+  ["M9", 169.160, 325.000],
+  ["M9", 175.160, 325.000],
+  ["M9", 181.160, 325.000],
+  ["M9", 217.160, 325.000],
+  ["M9", 223.160, 325.000],
+  ["M9", 229.160, 325.000],
+  ["M9", 19.160, 375.000],
+  ["M9", 25.160, 375.000],
+  ["M9", 31.160, 375.000],
+  ["M9", 67.160, 375.000],
+  ["M9", 73.160, 375.000],
+  ["M9", 79.160, 375.000],
+  ["M9", 121.160, 375.000],
+  ["M9", 127.160, 375.000],
+  ["M9", 169.160, 375.000],
+  ["M9", 175.160, 375.000],
+  ["M9", 181.160, 375.000],
+  ["M9", 217.160, 375.000],
+  ["M9", 223.160, 375.000],
+  ["M9", 229.160, 375.000],
+  ["M9", 19.160, 425.000],
+  ["M9", 25.160, 425.000],
+  ["M9", 31.160, 425.000],
+  ["M9", 67.160, 425.000],
+  ["M9", 73.160, 425.000],
+  ["M9", 79.160, 425.000],
+  ["M9", 121.160, 425.000],
+  ["M9", 127.160, 425.000],
+  ["M9", 169.160, 425.000],
+  ["M9", 175.160, 425.000],
+  ["M9", 181.160, 425.000],
+  ["M9", 217.160, 425.000],
+  ["M9", 223.160, 425.000],
+  ["M9", 229.160, 425.000],
+  ["M9", 19.160, 475.000],
+  ["M9", 25.160, 475.000],
+  ["M9", 31.160, 475.000],
+  ["M9", 67.160, 475.000],
+  ["M9", 73.160, 475.000],
+  ["M9", 79.160, 475.000],
+  ["M9", 121.160, 475.000],
+  ["M9", 127.160, 475.000],
+  ["M9", 169.160, 475.000],
+  ["M9", 175.160, 475.000],
+  ["M9", 181.160, 475.000],
+  ["M9", 217.160, 475.000],
+  ["M9", 223.160, 475.000],
+  ["M9", 229.160, 475.000],
+  ["M9", 19.160, 525.000],
+  ["M9", 25.160, 525.000],
+  ["M9", 31.160, 525.000],
+  ["M9", 67.160, 525.000],
+  ["M9", 73.160, 525.000],
+  ["M9", 79.160, 525.000],
+  ["M9", 121.160, 525.000],
+  ["M9", 127.160, 525.000],
+  ["M9", 169.160, 525.000],
+  ["M9", 175.160, 525.000],
+  ["M9", 181.160, 525.000],
+  ["M9", 217.160, 525.000],
+  ["M9", 223.160, 525.000],
+  ["M9", 229.160, 525.000],
+  ["M9", 19.160, 575.000],
+  ["M9", 25.160, 575.000],
+  ["M9", 31.160, 575.000],
+  ["M9", 67.160, 575.000],
+  ["M9", 73.160, 575.000],
+  ["M9", 79.160, 575.000],
+  ["M9", 121.160, 575.000],
+  ["M9", 127.160, 575.000],
+  ["M9", 169.160, 575.000],
+  ["M9", 175.160, 575.000],
+  ["M9", 181.160, 575.000],
+  ["M9", 217.160, 575.000],
+  ["M9", 223.160, 575.000],
+  ["M9", 229.160, 575.000],
+  ["M9", 19.160, 625.000],
+  ["M9", 25.160, 625.000],
+  ["M9", 31.160, 625.000],
+  ["M9", 67.160, 625.000],
+  ["M9", 73.160, 625.000],
+  ["M9", 79.160, 625.000],
+  ["M9", 121.160, 625.000],
+  ["M9", 127.160, 625.000],
+  ["M9", 169.160, 625.000],
+  ["M9", 175.160, 625.000],
+  ["M9", 181.160, 625.000],
+  ["M9", 217.160, 625.000],
+  ["M9", 223.160, 625.000],
+  ["M9", 229.160, 625.000],
 ]
 sources.VSS = [
-  ["M9", 47.360, 50.000],
-  ["M9", 52.760, 50.000],
-  ["M9", 95.960, 50.000],
-  ["M9", 101.360, 50.000],
-  ["M9", 106.760, 50.000],
-  ["M9", 144.560, 50.000],
-  ["M9", 149.960, 50.000],
-  ["M9", 155.360, 50.000],
-  ["M9", 193.160, 50.000],
-  ["M9", 198.560, 50.000],
-  ["M9", 203.960, 50.000],
-  ["M9", 247.160, 50.000],
-  ["M9", 252.560, 50.000],
-  ["M9", 257.960, 50.000],
-  ["M9", 47.360, 100.000],
-  ["M9", 52.760, 100.000],
-  ["M9", 95.960, 100.000],
-  ["M9", 101.360, 100.000],
-  ["M9", 106.760, 100.000],
-  ["M9", 144.560, 100.000],
-  ["M9", 149.960, 100.000],
-  ["M9", 155.360, 100.000],
-  ["M9", 193.160, 100.000],
-  ["M9", 198.560, 100.000],
-  ["M9", 203.960, 100.000],
-  ["M9", 247.160, 100.000],
-  ["M9", 252.560, 100.000],
-  ["M9", 257.960, 100.000],
-  ["M9", 47.360, 150.000],
-  ["M9", 52.760, 150.000],
-  ["M9", 95.960, 150.000],
-  ["M9", 101.360, 150.000],
-  ["M9", 106.760, 150.000],
-  ["M9", 144.560, 150.000],
-  ["M9", 149.960, 150.000],
-  ["M9", 155.360, 150.000],
-  ["M9", 193.160, 150.000],
-  ["M9", 198.560, 150.000],
-  ["M9", 203.960, 150.000],
-  ["M9", 247.160, 150.000],
-  ["M9", 252.560, 150.000],
-  ["M9", 257.960, 150.000],
-  ["M9", 47.360, 200.000],
-  ["M9", 52.760, 200.000],
-  ["M9", 95.960, 200.000],
-  ["M9", 101.360, 200.000],
-  ["M9", 106.760, 200.000],
-  ["M9", 144.560, 200.000],
-  ["M9", 149.960, 200.000],
-  ["M9", 155.360, 200.000],
-  ["M9", 193.160, 200.000],
-  ["M9", 198.560, 200.000],
-  ["M9", 203.960, 200.000],
-  ["M9", 247.160, 200.000],
-  ["M9", 252.560, 200.000],
-  ["M9", 257.960, 200.000],
-  ["M9", 47.360, 250.000],
-  ["M9", 52.760, 250.000],
-  ["M9", 95.960, 250.000],
-  ["M9", 101.360, 250.000],
-  ["M9", 106.760, 250.000],
-  ["M9", 144.560, 250.000],
-  ["M9", 149.960, 250.000],
-  ["M9", 155.360, 250.000],
-  ["M9", 193.160, 250.000],
-  ["M9", 198.560, 250.000],
-  ["M9", 203.960, 250.000],
-  ["M9", 247.160, 250.000],
-  ["M9", 252.560, 250.000],
-  ["M9", 257.960, 250.000],
-  ["M9", 47.360, 300.000],
-  ["M9", 52.760, 300.000],
-  ["M9", 95.960, 300.000],
-  ["M9", 101.360, 300.000],
-  ["M9", 106.760, 300.000],
-  ["M9", 144.560, 300.000],
-  ["M9", 149.960, 300.000],
-  ["M9", 155.360, 300.000],
-  ["M9", 193.160, 300.000],
-  ["M9", 198.560, 300.000],
-  ["M9", 203.960, 300.000],
-  ["M9", 247.160, 300.000],
-  ["M9", 252.560, 300.000],
-  ["M9", 257.960, 300.000],
-  ["M9", 47.360, 350.000],
-  ["M9", 52.760, 350.000],
-  ["M9", 95.960, 350.000],
-  ["M9", 101.360, 350.000],
-  ["M9", 106.760, 350.000],
-  ["M9", 144.560, 350.000],
-  ["M9", 149.960, 350.000],
-  ["M9", 155.360, 350.000],
-  ["M9", 193.160, 350.000],
-  ["M9", 198.560, 350.000],
-  ["M9", 203.960, 350.000],
-  ["M9", 247.160, 350.000],
-  ["M9", 252.560, 350.000],
-  ["M9", 257.960, 350.000],
-  ["M9", 47.360, 400.000],
-  ["M9", 52.760, 400.000],
-  ["M9", 95.960, 400.000],
-  ["M9", 101.360, 400.000],
-  ["M9", 106.760, 400.000],
-  ["M9", 144.560, 400.000],
-  ["M9", 149.960, 400.000],
-  ["M9", 155.360, 400.000],
-  ["M9", 193.160, 400.000],
-  ["M9", 198.560, 400.000],
-  ["M9", 203.960, 400.000],
-  ["M9", 247.160, 400.000],
-  ["M9", 252.560, 400.000],
-  ["M9", 257.960, 400.000],
-  ["M9", 47.360, 450.000],
-  ["M9", 52.760, 450.000],
-  ["M9", 95.960, 450.000],
-  ["M9", 101.360, 450.000],
-  ["M9", 106.760, 450.000],
-  ["M9", 144.560, 450.000],
-  ["M9", 149.960, 450.000],
-  ["M9", 155.360, 450.000],
-  ["M9", 193.160, 450.000],
-  ["M9", 198.560, 450.000],
-  ["M9", 203.960, 450.000],
-  ["M9", 247.160, 450.000],
-  ["M9", 252.560, 450.000],
-  ["M9", 257.960, 450.000],
-  ["M9", 47.360, 500.000],
-  ["M9", 52.760, 500.000],
-  ["M9", 95.960, 500.000],
-  ["M9", 101.360, 500.000],
-  ["M9", 106.760, 500.000],
-  ["M9", 144.560, 500.000],
-  ["M9", 149.960, 500.000],
-  ["M9", 155.360, 500.000],
-  ["M9", 193.160, 500.000],
-  ["M9", 198.560, 500.000],
-  ["M9", 203.960, 500.000],
-  ["M9", 247.160, 500.000],
-  ["M9", 252.560, 500.000],
-  ["M9", 257.960, 500.000],
-  ["M9", 47.360, 550.000],
-  ["M9", 52.760, 550.000],
-  ["M9", 95.960, 550.000],
-  ["M9", 101.360, 550.000],
-  ["M9", 106.760, 550.000],
-  ["M9", 144.560, 550.000],
-  ["M9", 149.960, 550.000],
-  ["M9", 155.360, 550.000],
-  ["M9", 193.160, 550.000],
-  ["M9", 198.560, 550.000],
-  ["M9", 203.960, 550.000],
-  ["M9", 247.160, 550.000],
-  ["M9", 252.560, 550.000],
-  ["M9", 257.960, 550.000],
-  ["M9", 47.360, 600.000],
-  ["M9", 52.760, 600.000],
-  ["M9", 95.960, 600.000],
-  ["M9", 101.360, 600.000],
-  ["M9", 106.760, 600.000],
-  ["M9", 144.560, 600.000],
-  ["M9", 149.960, 600.000],
-  ["M9", 155.360, 600.000],
-  ["M9", 193.160, 600.000],
-  ["M9", 198.560, 600.000],
-  ["M9", 203.960, 600.000],
-  ["M9", 247.160, 600.000],
-  ["M9", 252.560, 600.000],
-  ["M9", 257.960, 600.000],
+  ["M9", 46.160, 50.000],
+  ["M9", 52.160, 50.000],
+  ["M9", 94.160, 50.000],
+  ["M9", 100.160, 50.000],
+  ["M9", 106.160, 50.000],
+  ["M9", 142.160, 50.000],
+  ["M9", 148.160, 50.000],
+  ["M9", 154.160, 50.000],
+  ["M9", 196.160, 50.000],
+  ["M9", 202.160, 50.000],
+  ["M9", 244.160, 50.000],
+  ["M9", 250.160, 50.000],
+  ["M9", 256.160, 50.000],
+  ["M9", 46.160, 100.000],
+  ["M9", 52.160, 100.000],
+  ["M9", 94.160, 100.000],
+  ["M9", 100.160, 100.000],
+  ["M9", 106.160, 100.000],
+  ["M9", 142.160, 100.000],
+  ["M9", 148.160, 100.000],
+  ["M9", 154.160, 100.000],
+  ["M9", 196.160, 100.000],
+  ["M9", 202.160, 100.000],
+  ["M9", 244.160, 100.000],
+  ["M9", 250.160, 100.000],
+  ["M9", 256.160, 100.000],
+  ["M9", 46.160, 150.000],
+  ["M9", 52.160, 150.000],
+  ["M9", 94.160, 150.000],
+  ["M9", 100.160, 150.000],
+  ["M9", 106.160, 150.000],
+  ["M9", 142.160, 150.000],
+  ["M9", 148.160, 150.000],
+  ["M9", 154.160, 150.000],
+  ["M9", 196.160, 150.000],
+  ["M9", 202.160, 150.000],
+  ["M9", 244.160, 150.000],
+  ["M9", 250.160, 150.000],
+  ["M9", 256.160, 150.000],
+  ["M9", 46.160, 200.000],
+  ["M9", 52.160, 200.000],
+  ["M9", 94.160, 200.000],
+  ["M9", 100.160, 200.000],
+  ["M9", 106.160, 200.000],
+  ["M9", 142.160, 200.000],
+  ["M9", 148.160, 200.000],
+  ["M9", 154.160, 200.000],
+  ["M9", 196.160, 200.000],
+  ["M9", 202.160, 200.000],
+  ["M9", 244.160, 200.000],
+  ["M9", 250.160, 200.000],
+  ["M9", 256.160, 200.000],
+  ["M9", 46.160, 250.000],
+  ["M9", 52.160, 250.000],
+  ["M9", 94.160, 250.000],
+  ["M9", 100.160, 250.000],
+  ["M9", 106.160, 250.000],
+  ["M9", 142.160, 250.000],
+  ["M9", 148.160, 250.000],
+  ["M9", 154.160, 250.000],
+  ["M9", 196.160, 250.000],
+  ["M9", 202.160, 250.000],
+  ["M9", 244.160, 250.000],
+  ["M9", 250.160, 250.000],
+  ["M9", 256.160, 250.000],
+  ["M9", 46.160, 300.000],
+  ["M9", 52.160, 300.000],
+  ["M9", 94.160, 300.000],
+  ["M9", 100.160, 300.000],
+  ["M9", 106.160, 300.000],
+  ["M9", 142.160, 300.000],
+  ["M9", 148.160, 300.000],
+  ["M9", 154.160, 300.000],
+  ["M9", 196.160, 300.000],
+  ["M9", 202.160, 300.000],
+  ["M9", 244.160, 300.000],
+  ["M9", 250.160, 300.000],
+  ["M9", 256.160, 300.000],
+  ["M9", 46.160, 350.000],
+  ["M9", 52.160, 350.000],
+  ["M9", 94.160, 350.000],
+  ["M9", 100.160, 350.000],
+  ["M9", 106.160, 350.000],
+  ["M9", 142.160, 350.000],
+  ["M9", 148.160, 350.000],
+  ["M9", 154.160, 350.000],
+  ["M9", 196.160, 350.000],
+  ["M9", 202.160, 350.000],
+  ["M9", 244.160, 350.000],
+  ["M9", 250.160, 350.000],
+  ["M9", 256.160, 350.000],
+  ["M9", 46.160, 400.000],
+  ["M9", 52.160, 400.000],
+  ["M9", 94.160, 400.000],
+  ["M9", 100.160, 400.000],
+  ["M9", 106.160, 400.000],
+  ["M9", 142.160, 400.000],
+  ["M9", 148.160, 400.000],
+  ["M9", 154.160, 400.000],
+  ["M9", 196.160, 400.000],
+  ["M9", 202.160, 400.000],
+  ["M9", 244.160, 400.000],
+  ["M9", 250.160, 400.000],
+  ["M9", 256.160, 400.000],
+  ["M9", 46.160, 450.000],
+  ["M9", 52.160, 450.000],
+  ["M9", 94.160, 450.000],
+  ["M9", 100.160, 450.000],
+  ["M9", 106.160, 450.000],
+  ["M9", 142.160, 450.000],
+  ["M9", 148.160, 450.000],
+  ["M9", 154.160, 450.000],
+  ["M9", 196.160, 450.000],
+  ["M9", 202.160, 450.000],
+  ["M9", 244.160, 450.000],
+  ["M9", 250.160, 450.000],
+  ["M9", 256.160, 450.000],
+  ["M9", 46.160, 500.000],
+  ["M9", 52.160, 500.000],
+  ["M9", 94.160, 500.000],
+  ["M9", 100.160, 500.000],
+  ["M9", 106.160, 500.000],
+  ["M9", 142.160, 500.000],
+  ["M9", 148.160, 500.000],
+  ["M9", 154.160, 500.000],
+  ["M9", 196.160, 500.000],
+  ["M9", 202.160, 500.000],
+  ["M9", 244.160, 500.000],
+  ["M9", 250.160, 500.000],
+  ["M9", 256.160, 500.000],
+  ["M9", 46.160, 550.000],
+  ["M9", 52.160, 550.000],
+  ["M9", 94.160, 550.000],
+  ["M9", 100.160, 550.000],
+  ["M9", 106.160, 550.000],
+  ["M9", 142.160, 550.000],
+  ["M9", 148.160, 550.000],
+  ["M9", 154.160, 550.000],
+  ["M9", 196.160, 550.000],
+  ["M9", 202.160, 550.000],
+  ["M9", 244.160, 550.000],
+  ["M9", 250.160, 550.000],
+  ["M9", 256.160, 550.000],
+  ["M9", 46.160, 600.000],
+  ["M9", 52.160, 600.000],
+  ["M9", 94.160, 600.000],
+  ["M9", 100.160, 600.000],
+  ["M9", 106.160, 600.000],
+  ["M9", 142.160, 600.000],
+  ["M9", 148.160, 600.000],
+  ["M9", 154.160, 600.000],
+  ["M9", 196.160, 600.000],
+  ["M9", 202.160, 600.000],
+  ["M9", 244.160, 600.000],
+  ["M9", 250.160, 600.000],
+  ["M9", 256.160, 600.000],
 ]
 
 

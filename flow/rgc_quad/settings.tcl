@@ -36,10 +36,11 @@ set shared_inputs {clk ring_clk rst_n ring_rst_n scan_en test_mode}
 set distribution_cell BUFx16f_ASAP7_75t_L
 
 # POWER GRID
-# M8 and M9 carry the stack's grid. M8 crosses every M7 supply strap of the legs.
-set grid_strap_width 1.6
-set grid_m8_pitch 5.4  ;# um from one VDD strap to the next
-set grid_m9_pitch 5.4
+# M8 and M9 carry the stack's grid. M8 crosses every M7 supply strap of the legs. Straps are at the layers'
+# maximum width, and straps wider than 1 um need 1 um of spacing, which sets the pitch.
+set grid_strap_width 2.0
+set grid_m8_pitch 6.0  ;# um from one VDD strap to the next
+set grid_m9_pitch 6.0
 set channel_strap_width 0.544
 
 # BUMPS
