@@ -161,3 +161,23 @@ placement.
      - 0; LVS and deck pass
      - 17 (stack cells)
      - 
+   * - r12
+     - ba970dc (make signoff, commit abae0d6)
+     - whole sign-off run of both levels, views, own checks
+     - +15.9 (leg); +19.7 flat (stack)
+     - 0.0
+     - +10.0 (leg and flat stack)
+     - 0
+     - 0; deck, LVS and router check pass at both levels
+     - 23,786
+     - 118,397
+   * - q13t
+     - ba970dc (the stack of r12 with the grid of commit 738b169)
+     - the stack's flow, IR drop, DRC deck, LVS
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 17 (stack cells)
+     - 
