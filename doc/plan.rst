@@ -715,10 +715,21 @@ all four legs. The drop is computed at the typical corner, 0.7 V:
 - `rgc`, from its M7 pins to its cells: 0.8% = 5.6 mV
 - the M8 and M9 grid of `rgc_quad`, down to the legs' M7 pins: 1.2% = 8.4 mV
 
-The workload draws 65.4 mW a leg at TT (r08), 65.4 / 0.7 = 93 mA, and the
-stack on the r08 legs 261.8 mW, 374 mA. At that current the stack's grid
-dropped 1.16% on VDD and 1.19% on VSS (8.3 mV), inside its share by 0.01%.
-The leg's own drop was not measured in r08.
+The workload draws 64.65 mW a leg at TT (r12), 64.65 / 0.7 = 92 mA, and
+the stack 258.8 mW, 370 mA. The leg's own grid drops 0.54% on VDD and 0.74%
+on VSS (r12).
+
+The stack's grid is two rails of M8 and M9 straps. Straps wider than 1 um
+need 1 um of spacing on these layers, and neither layer takes straps wider
+than 2 um. The widest grid is then 2 um straps on a 6 um pitch for each
+rail, which covers 67% of each layer. Bumps of each rail stand 50 um apart
+with 16 um pads, VSS shifted by half a pitch both ways, and each pad feeds
+the straps of its rail that run under it. With 1.6 um straps on a 5.4 um
+pitch (59%) the stack dropped 1.19% on VDD and 1.32% on VSS (r12), and with
+the 2 um straps 1.18% and 0.86% (q13t). The worst nodes are the legs' own
+supply pins, and the drop follows where the feed points lie against them
+more than the metal, so the VDD figure passes by a small margin that a
+different bump plan of the chip can change.
 
 The macros are counted at 2.5 mW (256x128) and 1.5 mW (256x64), 4 x 2.5 +
 3 x 1.5 = 14.5 mW in all, and the sign-off power check adds these figures
@@ -771,12 +782,15 @@ land on the legs' M7 pins as they did without the margin.
      - 2.160 + 258.336 + 12.960 = 273.456
      - 2.160 + 649.080 + 2.160 = 653.400
 
-A stack built from views of the r11 placement routed with the margin and no
-violation, and every port net got a wire (about 2 um on the west, south and
-north edges). On that stack sign-off's routing check found none of its 766
-signal nets open, and its parasitics check found every loaded net annotated
-at SS, TT and FF. The views were taken from the placed leg, so the stack has
-not been through a whole run.
+Legs 1 to 3 stand 162.27 um above each other, which is no whole number of
+M4 pitches, so their east and west pins lie off the stack's tracks. The
+router reaches them with a short M5 stub from a neighbouring track, inside
+the access window that the leg's abstract leaves around each pin. The
+abstract keeps the leg's own wires of other nets obstructed inside each
+window, because stubs that landed on them shorted four inputs of each
+off-grid leg (q11b). With them, the stack of r12 routed with no violation
+and passed LVS and the DRC deck, and every port net got a wire that
+extraction annotates.
 
 Input hold margin
 ~~~~~~~~~~~~~~~~~
