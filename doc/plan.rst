@@ -846,7 +846,9 @@ constraints' delays after each repair. Clocks, resets, ``scan_en`` and
 at SS, where they are largest, and the same margin applies at FF.
 
 The margin is larger than the misses of flat timing on ``leg2_ref_i[0]``,
-8.3 ps at FF on the r07b legs and 16.3 ps at SS on the r08 legs. It does not
+8.3 ps at FF on the r07b legs and 16.3 ps at SS on the r08 legs. On the
+legs of r12, which carry it, the stack's flat timing holds every input, and
+its worst hold paths, +10.0 ps at FF and +36.0 ps at SS, lie inside a leg. It does not
 cover a tree that breaks its own skew target, such as the long clock net of
 r08, whose registers spread over 110.9 ps. None of these figures rests on
 the SRAMs' typical view, since the clock paths and the port paths hold only
