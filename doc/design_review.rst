@@ -3,12 +3,13 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each finding below is a concrete
-case that failed on the plan as it stood. The plan and the specification carry
-every fix. A second reading of the plan later added cases S1 to S6, and
-later changes of the clock plan and of the stack's margins added C1 and C2.
+case that failed on the plan as it stood. The fixes are carried in rgc plan
+and rgc interface. A second reading of the plan later added cases S1 to S6,
+and later changes to the clock plan and to the stack margins added C1 and C2.
 
-The "covered by" column names the bench run (``+test=NAME`` of the `rgc`
-bench, or of the `rgc_quad` bench) or the flow check that shows the case.
+The "covered by" column names the testbench run (``+test=NAME`` of the `rgc`
+testbench, or of the `rgc_quad` testbench) or the flow check that shows the
+case.
 
 .. list-table::
    :header-rows: 1
@@ -21,21 +22,22 @@ bench, or of the `rgc_quad` bench) or the flow check that shows the case.
      - covered by
    * - R1
      - The SRAM pins are on the long west edge on M4. Turned R90 to face north
-       or south, no horizontal M4 wire reaches them, and their M4 supply rails
-       run parallel to the M5 straps, and the macro grid never connects. Upright,
-       two rows of capture SRAMs need 174 um of a 128 um core.
+       or south, they cannot be reached by a horizontal M4 wire. Their M4
+       supply rails then run parallel to the M5 straps, and the macro grid
+       does not connect. Upright, two rows of capture SRAMs need 174 um of a
+       128 um core.
      - high
      - Macros upright only, pins east or west. Capture SRAMs in two pairs along
        the north edge, delay-line and coefficient SRAMs along the south-west
-       edge in their own x range, ring and sync in the east strip.
+       edge in a separate x range, ring and sync in the east strip.
      - floorplan check in CI, ``macros`` and ``grid`` at sign-off
    * - R2
      - With a registered ``sync_in``, two cycles to ``sync_out`` and a
        registered abutment, the strobe moves three cycles a leg, so legs 0 and
        3 switch more than a sample apart under ``SET_DELAY`` = D - 2n.
      - medium
-     - ``sync_out`` loads from the ``sync_in`` register, a hop of exactly two
-       cycles, stated in the plan.
+     - ``sync_out`` loads from the ``sync_in`` register, which gives a hop of
+       two cycles (rgc plan, Coefficient-set switch).
      - `rgc_quad` ``set_switch``
    * - R3
      - A write-back of set 5 interleaved word by word with a preload of set 5
@@ -44,7 +46,7 @@ bench, or of the `rgc_quad` bench) or the flow check that shows the case.
        does the same.
      - high
      - The coefficient port is granted by whole transaction, and the outcome
-       is stated in the interface.
+       is stated in rgc interface, Where requests meet.
      - ``coef_collision``
    * - R4
      - Arming writes reach the four legs about 150 ns apart, so a strobe in
@@ -62,8 +64,8 @@ bench, or of the `rgc_quad` bench) or the flow check that shows the case.
        domain alone clears its copy, and the write runs again after release. A
        ring reset alone drops the toggle to 0, taken as a new request.
      - high
-     - Both handshake ends reset while either domain is, a transfer in flight
-       is lost, and the fetch status reports ``CLK_RESET``.
+     - Both handshake ends reset while either domain is in reset, a transfer
+       in flight is lost, and the fetch status reports ``CLK_RESET``.
      - ``reset_clk``, ``reset_ring``
    * - R6
      - A packet that starts in the first ring cycle after reset loses bytes in
@@ -77,7 +79,7 @@ bench, or of the `rgc_quad` bench) or the flow check that shows the case.
      - A correlator done flag and result behind a closed clock gate survive a
        reset, and stay unknown in a four-state simulation.
      - high
-     - The synchronized reset is ORed into every gate's enable, and state
+     - The synchronized reset is ORed into the enable of each gate, and state
        machines, done flags and readable registers stay on the free clock.
      - ``reset_clk``, four-state simulation
    * - R8
@@ -94,7 +96,7 @@ bench, or of the `rgc_quad` bench) or the flow check that shows the case.
        registers may sit 40 ps from the leg's mean clock, so a leg that passes
        hold alone can fail in the stack.
      - high
-     - Every port's minimum budget is 0 ps, so each leg pads its own inputs
+     - The minimum budget of each port is 0 ps, and each leg pads its inputs
        against data at the mean clock arrival.
      - flat timing of `rgc_quad` at the fast corner
    * - R10
@@ -102,7 +104,7 @@ bench, or of the `rgc_quad` bench) or the flow check that shows the case.
        units. With the seven products of the basis on top, a sample would take
        14 cycles or more.
      - low
-     - A time-shared basis unit of its own in ``rgc_block_lms``.
+     - A dedicated time-shared basis unit in ``rgc_block_lms``.
      - ``replay`` (prints the cycles per replayed sample)
    * - S1
      - A reset asserted asynchronously into synchronously reset logic reaches
@@ -125,7 +127,7 @@ bench, or of the `rgc_quad` bench) or the flow check that shows the case.
        reads of words written before the reset, and the slow loop trains on
        them.
      - high
-     - The observation path has its own fill count, which holds a capture
+     - The observation path has a separate fill count, which holds a capture
        start off, and the correlator waits for 516 writes since reset.
      - ``reset_clk`` (capture after reset)
    * - S4
@@ -153,8 +155,8 @@ bench, or of the `rgc_quad` bench) or the flow check that shows the case.
      - The tree builder grows one tree from a root near the core centre and
        clusters registers by distance alone. One leaf buffer west of capture
        bank 0 drove 21 loads on both sides of the macro over 180 um of wire,
-       and its registers came 110 ps late (r08), and 36 clock nets spanned a
-       macro (r10).
+       and its registers arrived 110 ps late (r08). In r10, 36 clock nets
+       spanned a macro.
      - high
      - A planned tree: macro-free clock regions, trunks in the datapath band,
        one branch per group of a region's sinks on the band's edge, and a level
@@ -162,12 +164,13 @@ bench, or of the `rgc_quad` bench) or the flow check that shows the case.
        channel.
      - ``make check-clock`` (clock nets over macros, insertion and skew)
    * - C2
-     - A leg pads its inputs for hold against data at its own mean clock
-       arrival. In the stack the legs' clocks arrive a few picoseconds apart
-       and the port registers spread about each leg's mean, so
-       ``leg2_ref_i[0]`` missed hold by 16.3 ps at SS in flat timing (r08).
+     - A leg pads its inputs for hold against data at the mean clock arrival
+       of that leg. In the stack the clocks of the legs arrive a few
+       picoseconds apart, and the port registers spread about the mean of
+       each leg. As a result ``leg2_ref_i[0]`` missed hold by 16.3 ps at SS in
+       flat timing (r08).
      - high
      - Hold repair in the leg pads every clocked input for a 40 ps input hold
        margin, the stack's leg-to-leg skew plus the spread of the port
-       registers (plan, Input hold margin).
+       registers (rgc plan, Input hold margin).
      - ``make flat-timing`` at SS and FF

@@ -1,15 +1,17 @@
 rgc interface
 =============
 
-This is what a user of one `rgc` leg sees at its ports and through its
-registers. The plan gives the arithmetic and the cycle timing
-behind it. `rgc_quad` has the same interface per leg, with the prefixes given
-at the end.
+An `rgc` leg takes the reference, observation and residual streams, returns
+the cleaned upstream, and is configured and read over a register ring. This
+document specifies what a user of one leg sees at its ports and through its
+registers, and rgc plan gives the arithmetic and cycle timing behind it. Each
+leg of `rgc_quad` has the same interface, with the port prefixes given under
+rgc_quad below.
 
 Ports
 -----
 
-Every input is registered at the edge, inside the block, and every output comes
+Every input is registered at the edge, inside the block, and each output comes
 straight from a register. Times are budgets from the mean clock arrival at the
 port registers.
 
@@ -121,18 +123,18 @@ Streams
 -------
 
 The front-end DSP presents the reference, the residual and the observation in
-lockstep: when two of them run, their valids come on the same cycle. The
-block still defines what happens otherwise.
+lockstep. When two of them run, their valids are asserted in the same cycle.
+The block still defines what happens otherwise.
 
 - The delay lines advance by accepted reference samples, and a delay counts
   accepted reference samples.
-- Each accepted residual gives exactly one output sample, two cycles later
+- Each accepted residual gives one output sample, two cycles later
   (``res_valid`` at the port on cycle t, ``up_valid`` at the port on cycle
   t + 2). ``up_i`` and ``up_q`` hold their value between outputs and are 0
   after reset. The residual is corrected with the estimate that is in the
-  estimate register at that moment (plan, Fast loop). When the
-  reference has a gap, the residual is therefore corrected with the estimate
-  of the latest reference sample, and the gains adapt as usual.
+  estimate register at that moment (rgc plan, Fast loop). When the reference
+  has a gap, the residual is therefore corrected with the estimate of the
+  latest reference sample, and the gains adapt as usual.
 - A reference sample with no residual updates the estimate and nothing else.
 - A capture stores one pair for each accepted observation sample, with the
   aligned reference present at that moment. Reference samples with no
@@ -142,7 +144,7 @@ With valids on the same cycle, residual sample n is paired with the reference
 interpolated at n - 19 - d - mu, where d and mu are the committed integer
 and fractional delay of the residual path, and observation sample n is
 captured with reference n - 4 - d, where d is the committed delay of the
-observation path. The derivation is in the plan (Alignment).
+observation path. The derivation is in rgc plan, Alignment.
 
 Register ring
 -------------
@@ -180,29 +182,29 @@ significant first.
      - 4 bytes
      - 8 bytes
 
-Every leg forwards every packet that it has started, two ``ring_clk`` cycles
+Each leg forwards each packet that it has started two ``ring_clk`` cycles
 later, with the hop count decremented by one (modulo 256). A leg executes a
-packet whose hop count arrives as 0, so the controller addresses leg n of a
-chain with hop count n, and the four legs are identical.
+packet whose hop count arrives as 0. The controller therefore addresses leg n
+of a chain with hop count n, and the four legs are identical.
 
 - A packet starts only on a rising edge of ``ring_in_frame``. A byte with
   frame high that does not follow a start is ignored and not forwarded.
 - After ``ring_rst_n`` the leg starts nothing, and forwards nothing, until it
-  has sampled ``ring_in_frame`` low. The sampling runs during reset too, so a
+  has sampled ``ring_in_frame`` low. The sampling also runs during reset. A
   packet that starts in the first cycle after the ring domain leaves reset
-  (three ``ring_clk`` cycles after ``ring_rst_n`` rises) is accepted, one that
-  starts earlier is ignored whole, and the tail of a packet that was cut by
-  the reset is neither forwarded nor parsed.
+  (three ``ring_clk`` cycles after ``ring_rst_n`` rises) is therefore
+  accepted, and one that starts earlier is ignored whole. The tail of a
+  packet that was cut by the reset is neither forwarded nor parsed.
 - A write or read runs only at the end of its packet (the cycle where frame
-  falls), and only if the packet had exactly its command's length.
+  falls), and only if the packet length matches its command.
 - A fetch addressed to this leg has bytes 2 to 7 replaced, as it passes, by
   the status byte, the drop count and the read data. Its length is checked at
   its end, and a wrong length counts as a drop.
-- A packet addressed to this leg that is cut or has the wrong length, an
-  unknown command, and a write or read that finds the previous request still
-  in flight or the ``clk`` domain in reset, are dropped. Each drop adds one
-  to the drop count, an 8-bit count that saturates at 255 and clears only at
-  ``ring_rst_n``. Dropped packets are still forwarded.
+- A packet addressed to this leg is dropped if it is cut, has the wrong length
+  or carries an unknown command. A write or read is also dropped if it finds
+  the previous request still in flight or the ``clk`` domain in reset. Each
+  drop adds one to the drop count, an 8-bit count that saturates at 255 and
+  clears only at ``ring_rst_n``. Dropped packets are still forwarded.
 
 A read posts a request into the ``clk`` domain and returns nothing. A later
 fetch collects the result.
@@ -291,8 +293,8 @@ domain. Unused bits read 0 and are ignored on write.
      - [0] ``COMMIT_PENDING``, [1] ``RES_FILL``, [2] ``OBS_FILL``, [3]
        ``CAPTURE_BUSY``, [4] ``CAPTURE_DONE``, [5] ``CORR_BUSY``, [6]
        ``CORR_DONE``, [7] ``REPLAY_BUSY``, [8] ``REPLAY_DONE``, [9]
-       ``ARMED``, [10] ``SWITCH_PENDING``; sticky: [16] ``SET_LATE``, [17]
-       ``START_REFUSED``, [18] ``WRITE_IGNORED``
+       ``ARMED``, [10] ``SWITCH_PENDING``. Sticky bits: [16] ``SET_LATE``,
+       [17] ``START_REFUSED``, [18] ``WRITE_IGNORED``
    * - ``0x0006``
      - ``SET_NEXT``
      - RW
@@ -302,8 +304,8 @@ domain. Unused bits read 0 and are ignored on write.
      - ``SET_DELAY``
      - RW
      - ``0x0000FFFF``
-     - [15:0] cycles from the strobe to the switch; ``0xFFFF`` disables the
-       switch
+     - [15:0] cycles from the strobe to the switch. ``0xFFFF`` disables the
+       switch.
    * - ``0x0008``
      - ``SET_STATUS``
      - RO
@@ -320,8 +322,8 @@ domain. Unused bits read 0 and are ignored on write.
      - ``CAPTURE_LENGTH``
      - RW
      - ``0x00000800``
-     - [11:0] pairs to capture; values above 2048 capture 2048, and 0
-       captures nothing and sets ``CAPTURE_DONE`` at once
+     - [11:0] pairs to capture. Values above 2048 capture 2048, and 0
+       captures nothing and sets ``CAPTURE_DONE`` at once.
    * - ``0x000B``
      - ``CORR_LENGTH``
      - RW
@@ -348,24 +350,25 @@ domain. Unused bits read 0 and are ignored on write.
      - ``COEF_STORE``
      - RW
      - 
-     - word 16s + k of the coefficient SRAM: [29:16] I, [13:0] Q; reads
-       sign-extend to [31:16] and [15:0]
+     - word 16s + k of the coefficient SRAM, with I in [29:16] and Q in
+       [13:0]. Reads sign-extend to [31:16] and [15:0].
    * - ``0x0200`` to ``0x020E``
      - ``ACTIVE_COEF``
      - RO
      - 0
-     - active coefficient k, as ``COEF_STORE``; a read of k from 3 x
-       ``MODEL_TAPS`` on reports ``BAD_ADDRESS``
+     - active coefficient k, in the format of ``COEF_STORE``. A read of k
+       from 3 x ``MODEL_TAPS`` on reports ``BAD_ADDRESS``.
    * - ``0x1000`` to ``0x1FFF``
      - ``CAPTURE``
      - RO
      - 
      - pair p at ``0x1000 + 2p`` (reference) and ``0x1001 + 2p``
-       (observation): [31:16] I, [15:0] Q
+       (observation), with I in [31:16] and Q in [15:0]
 
 Coefficient k of a set is order index o = k div ``MODEL_TAPS`` (0, 1, 2 for
 orders 1, 3, 5) and memory tap m = k mod ``MODEL_TAPS``. Words 3 x
-``MODEL_TAPS`` to 15 of each set are plain storage. Passes 0 means one pass.
+``MODEL_TAPS`` to 15 of each set are plain storage. A passes value of 0
+means one pass.
 
 Integer delays are clamped to 8 to 500 when they are committed. A fraction
 applies to the residual path only.
@@ -376,12 +379,14 @@ Control sequences
 Delay change
    Write ``DELAY_RES`` and ``DELAY_OBS``, then ``COMMAND.COMMIT``. The commit
    takes effect in one ``clk`` cycle, called c below. For a ring write, c
-   follows the end of the packet by the crossing into the ``clk`` domain, which
-   the ports do not show. A commit written while a capture runs waits for the
-   capture to end, with ``COMMIT_PENDING`` set, and c is then the third cycle
-   after the observation of the last pair (taken in cycle t, c = t + 3).
+   follows the end of the packet by the crossing into the ``clk`` domain,
+   which is not visible at the ports. A commit written while a capture runs
+   waits for the capture to end, with ``COMMIT_PENDING`` set. Cycle c is then
+   the third cycle after the observation of the last pair (for an observation
+   taken in cycle t, c = t + 3).
 
-   In cycle terms, a sample in cycle t is one taken at its port in cycle t:
+   In the list below, a sample in cycle t is one taken at its port in
+   cycle t.
 
    - Reference samples from cycle c on are written with both staged values,
      and the first of them starts the fill. A reference sample in cycle c - 1
@@ -405,21 +410,24 @@ Delay change
 Capture
    ``CAPTURE_START`` waits while ``OBS_FILL`` is set, then stores
    ``CAPTURE_LENGTH`` pairs from pair 0 on, and sets ``CAPTURE_DONE``.
-   ``CAPTURE_BUSY`` covers the wait too. The capture can then be read over the
-   ring, and a replay uses the number of pairs actually captured.
+   ``CAPTURE_BUSY`` is also set during the wait. The capture can then be read
+   over the ring, and a replay uses the number of pairs actually captured.
 
 Coarse delay search
    ``CORR_START`` sweeps lags 0 to 511 of the path that ``CORR_SOURCE``
-   selects, in 16 windows of 32 lags, ``CORR_LENGTH`` target samples each,
-   and sets ``CORR_DONE`` with ``CORR_RESULT``. The sweep waits until 516
-   reference samples have been written since reset, so no probe reads a word
-   from before the reset, and ``CORR_BUSY`` covers the wait. Each window
-   first lets the probe settle and refills its 32 lags, so a sweep takes
-   somewhat more than 16 x ``CORR_LENGTH`` target samples. The counts are
-   meaningful for a stationary signal, since the window bounds are not tied
-   to any sample. For the residual, write ``DELAY_RES`` = peak lag -
-   15; for the observation, ``DELAY_OBS`` = peak lag (plan,
-   Alignment).
+   selects, in 16 windows of 32 lags with ``CORR_LENGTH`` target samples
+   each. It then sets ``CORR_DONE`` and ``CORR_RESULT``.
+
+   The sweep waits until 516 reference samples have been written since
+   reset, so that no probe reads a word from before the reset.
+   ``CORR_BUSY`` is also set during the wait. Each window first lets the
+   probe settle and refills its 32 lags, and a sweep therefore takes somewhat
+   more than 16 x ``CORR_LENGTH`` target samples. Because the window bounds
+   are not tied to any sample, the counts are meaningful for a stationary
+   signal.
+
+   For the residual path, write ``DELAY_RES`` = peak lag - 15, and for the
+   observation path ``DELAY_OBS`` = peak lag (rgc plan, Alignment).
 
 Slow-loop replay
    ``REPLAY_START`` latches ``REPLAY_CONFIG``, loads the source set into the
@@ -431,11 +439,11 @@ Each ``DONE`` bit stays set until the next start of its operation or a reset.
 ``CORR_SOURCE`` and ``CORR_LENGTH`` are latched at ``CORR_START``.
 
 Set switch
-   Write ``SET_NEXT`` and ``COMMAND.ARM`` in every leg within one frame, and
-   ``SET_DELAY`` = D - 2n in leg n once. At the next strobe an armed leg
+   Write ``SET_NEXT`` and ``COMMAND.ARM`` in each leg within one frame, and
+   write ``SET_DELAY`` = D - 2n in leg n once. At the next strobe an armed leg
    latches ``SET_NEXT``, disarms, and preloads that set into its shadow bank.
-   The switch then takes effect as the plan (Coefficient-set switch)
-   states, and ``SET_STATUS`` reports it. D must be at least 46.
+   The switch then takes effect as stated in rgc plan, Coefficient-set
+   switch, and ``SET_STATUS`` reports it. D must be at least 46.
 
 Where requests meet
 -------------------
@@ -448,9 +456,9 @@ Where requests meet
      - outcome
    * - coefficient SRAM port
      - set preload, replay load, replay write-back, ring access
-     - Granted by whole transaction: a preload, a replay load (3 x
+     - Granted by whole transaction. A preload, a replay load (3 x
        ``MODEL_TAPS`` words) and a write-back (3 x ``MODEL_TAPS`` words) hold
-       the port for all their words, a ring access for one word. When the
+       the port for all their words, and a ring access for one word. When the
        port is free the order of grant is preload, then write-back or replay
        load, then ring. A preload waits only for the one transaction already
        holding the port (a write-back, a replay load or a ring access). A
@@ -473,8 +481,8 @@ Where requests meet
    * - arming and strobe
      - ``ARM`` write, sync strobe
      - An arm that reaches the ``clk`` domain before the strobe's cycle at
-       the ``sync_in`` register is taken at that strobe; otherwise at the
-       next. The strobe count in ``SET_STATUS`` says which. While
+       the ``sync_in`` register is taken at that strobe, and a later one at
+       the next strobe. The strobe count in ``SET_STATUS`` says which. While
        ``SET_DELAY`` is ``0xFFFF`` a strobe takes no arm, and the leg stays
        armed.
    * - switch and strobe
@@ -497,9 +505,9 @@ logic synchronously, two to three cycles after the pin.
 - ``rst_n`` alone resets every register of the ``clk`` domain to the values
   above: delays, gains, active and shadow coefficients, fill counters,
   capture, correlator and replay state, the set switch and the strobe count.
-  The SRAM contents are kept, but nothing reads a word written before the
-  reset: the fill counters hold the model and captures off, and the sweep
-  waits. The ring keeps running, and forwards packets. A write or read
+  The SRAM contents are kept, but no word written before the reset is read,
+  because the fill counters hold the model and captures off and the sweep
+  waits. The ring keeps running and forwards packets. A write or read
   addressed to the leg while its ``clk`` domain is in reset is dropped, and
   a fetch reports ``CLK_RESET``.
 - ``ring_rst_n`` alone resets the ring parser, the drop count, the fetch
@@ -507,11 +515,11 @@ logic synchronously, two to three cycles after the pin.
   domain keeps running with its registers unchanged.
 - Either reset also resets both ends of the handshake between the domains.
   Neither end leaves reset until the other end has been seen in reset through
-  a synchronizer, so a request in flight at a reset is lost and never runs,
-  however short the reset pulse. A read lost so reports ``CLK_RESET``. A read
-  that had already run in the ``clk`` domain when the reset came returns its
-  data as ``VALID``. A read posted while the handshake is leaving reset waits
-  for it and then runs.
+  a synchronizer. A request in flight at a reset is therefore lost and does
+  not run, however short the reset pulse, and a read lost this way reports
+  ``CLK_RESET``. A read that had already run in the ``clk`` domain when the
+  reset came returns its data as ``VALID``. A read posted while the handshake
+  is leaving reset waits for it and then runs.
 - In ``test_mode`` both synchronizers are bypassed, and the pins drive the
   resets directly.
 
@@ -521,8 +529,10 @@ rgc_quad
 Four legs stand north to south, leg 0 at the south. ``clk``, ``ring_clk``,
 ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``test_mode`` are shared. The
 stream and scan ports of leg n carry the prefix ``legN_`` (``leg2_res_i``,
-``leg0_scan_in``). ``sync_in`` and ``ring_in_*`` enter leg 0, each leg's
-``sync_out`` and ``ring_out_*`` drive the next leg's inputs by abutment, and
-leg 3 drives ``sync_out`` and ``ring_out_*``. The strobe moves exactly two
-cycles from one leg's ``sync_in`` register to the next leg's, and a ring byte
-two ``ring_clk`` cycles.
+``leg0_scan_in``).
+
+``sync_in`` and ``ring_in_*`` enter leg 0. The ``sync_out`` and
+``ring_out_*`` of each leg drive the inputs of the next leg by abutment, and
+leg 3 drives ``sync_out`` and ``ring_out_*``. The strobe takes two cycles
+from the ``sync_in`` register of one leg to that of the next, and a ring byte
+takes two ``ring_clk`` cycles.

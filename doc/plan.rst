@@ -1,16 +1,17 @@
 rgc plan
 ========
 
-`rgc` removes the downstream amplifier's spectral regrowth from one RF leg's
-upstream band (108 to 684 MHz). It predicts the regrowth from the transmit
-reference with a memory polynomial and subtracts it from the echo-cancelled
-residual. A fast loop tracks one complex gain per polynomial order, and a slow
-loop fits the polynomial from a capture of the reference and the amplifier's
-coupled-tap observation. The chip stacks four legs as `rgc_quad`.
+`rgc` removes the spectral regrowth of the downstream amplifier from the
+upstream band (108 to 684 MHz) of one RF leg. It predicts the regrowth from
+the transmit reference with a memory polynomial and subtracts it from the
+echo-cancelled residual. A fast loop tracks one complex gain per polynomial
+order, and a slow loop fits the polynomial from a capture of the reference and
+the amplifier's coupled-tap observation. The chip stacks four legs as
+`rgc_quad`.
 
-This document is the specification. The ports, registers and control
-sequences are in the interface document, and the review of the plan in the
-design review.
+This plan is the specification. Ports, registers and control sequences are
+specified in rgc interface, and the review findings are kept in Design
+review.
 
 Data flow
 ---------
@@ -63,12 +64,12 @@ capture, the slow loop.
 Arithmetic
 ----------
 
-All values are two's complement. Two operations recur, and every unit output
+All values are two's complement. Two operations recur, and each unit output
 uses both.
 
-- rnd(v, s) divides v by 2^s and rounds to nearest, ties away from zero:
-  (v + 2^(s-1)) >> s for v >= 0, and -((-v + 2^(s-1)) >> s) for v < 0. For
-  s = 0 it is v.
+- rnd(v, s) divides v by 2^s and rounds to nearest, with ties away from
+  zero. It is (v + 2^(s-1)) >> s for v >= 0 and -((-v + 2^(s-1)) >> s) for
+  v < 0, and v for s = 0.
 - satW(v) clamps v to the range of a W-bit signed number.
 
 A complex product (a + jb)(c + jd) is (ac - bd) + j(ad + bc), computed at full
@@ -106,7 +107,7 @@ Farrow interpolator
 ~~~~~~~~~~~~~~~~~~~
 
 Let a(w) be the aligned sample for reference write w, and p0 = a(w), p1 =
-a(w-1), p2 = a(w-2), p3 = a(w-3). Each of I and Q is interpolated alone, with
+a(w-1), p2 = a(w-2), p3 = a(w-3). I and Q are interpolated separately, with
 mu the committed fraction (0 to 255, in units of 1/256):
 
 - C3 = -p0 + 3 p1 - 3 p2 + p3
@@ -131,7 +132,7 @@ From x = y(w) with parts I and Q:
 - b3 = sat12(rnd(x m2, 18))
 - b5 = sat12(rnd(x m4, 18))
 
-where x m2 and x m4 scale I and Q alike. These are seven real products a
+Here x m2 and x m4 scale I and Q alike. These are seven real products a
 sample: I^2, Q^2, m2^2, I m2, Q m2, I m4, Q m4.
 
 Model
@@ -166,13 +167,13 @@ Slow loop
 ~~~~~~~~~
 
 For a capture of L pairs, reference r(n) and observation v(n), n = 0 to L -
-1, the replay forms the basis b_o(n) of r(n) exactly as above (b_o(n) = 0 for
+1, the replay forms the basis b_o(n) of r(n) as above (b_o(n) = 0 for
 n < 0), and with the working set W:
 
 - prediction p(n) = sat16(rnd(sum over o and m of W(o, m) b_o(n - m), 8))
 - error d(n) = sat16(v(n) - p(n))
-- gradient A(o, m) = sum over n of d(n) conj(b_o(n - m)), 40 bits, never
-  saturating at L = 2048
+- gradient A(o, m) = sum over n of d(n) conj(b_o(n - m)), 40 bits wide,
+  which does not saturate at L = 2048
 - after each pass, W(o, m) = sat14(W(o, m) + rnd(A(o, m), SLOW_SHIFT)) for each
   part, and A is cleared
 
@@ -216,7 +217,7 @@ reference write w be at cycle c(w).
        write w, are held from cycle c(w) + 8. An observation or target at
        cycle t is paired with those held in cycle t + 1.
 
-With all valids on the same cycle every two cycles:
+When all valids are high on the same cycle, once every two cycles:
 
 - residual n is corrected with z(n - 18), whose newest term comes from the
   reference at n - 18 - d - 1 - mu = n - 19 - d - mu
@@ -227,7 +228,7 @@ With all valids on the same cycle every two cycles:
 The residual path can therefore align echo delays from 27 samples (d = 8) to
 519 samples (d = 500).
 
-The RTL holds these latencies exactly, whatever the phase of the valids
+The RTL keeps these latencies fixed, whatever the phase of the valids
 against the SRAM schedule, by padding the shorter paths.
 
 Fast loop, cycle by cycle
@@ -260,8 +261,8 @@ For a residual at the port in cycle t:
 The estimate of cycle t + 7 is the first that reflects the residual, 7 cycles
 after it was at the port, within the limit of 8. The ``up_`` outputs are at the
 port in cycle t + 2. The gain update uses an error that is about three
-samples older than the estimate it changes, a delayed LMS, so the step
-(``FAST_SHIFT``) must stay small against the loop's bandwidth.
+samples older than the estimate it changes. Because this is a delayed LMS,
+the step (``FAST_SHIFT``) must stay small against the loop bandwidth.
 
 Delay lines
 -----------
@@ -300,14 +301,16 @@ clamped to 8 to 500 on commit.
 
 After a reset or a commit, the writes are numbered from 1. For the residual
 path with delay d, writes 1 to d + 4 give y(w) = 0 (the model input is held
-at zero). ``RES_FILL`` is set in the cycle in which write 1 is in the input
-register and clears in the cycle after write d + 4 leaves it, and a gain
-update in a cycle with ``RES_FILL`` set is skipped. A capture needs
-``OBS_FILL`` clear in the cycle in which the observation is in its input
-register. The fill covers the d writes whose aligned read would return
-a stale word, and the three older Farrow taps. The observation path has its
-own count, and ``OBS_FILL`` holds a capture start off the same way. The
-correlator waits for 516 writes since reset.
+at zero). The fill covers the d writes whose aligned read would return a
+stale word, and the three older Farrow taps. ``RES_FILL`` is set in the cycle
+in which write 1 is in the input register and clears in the cycle after
+write d + 4 leaves it. A gain update in a cycle with ``RES_FILL`` set is
+skipped.
+
+The observation path has a separate count, and ``OBS_FILL`` holds a capture
+start off the same way. A capture needs ``OBS_FILL`` clear in the cycle in
+which the observation is in its input register. The correlator waits for 516
+writes since reset.
 
 Coefficient-set switch
 ----------------------
@@ -315,56 +318,64 @@ Coefficient-set switch
 The coefficient SRAM holds set s at words 16s to 16s + 15, coefficient k =
 ``MODEL_TAPS`` o + m at word 16s + k (I in [29:16], Q in [13:0]).
 
-- Strobe: a cycle in which the ``sync_in`` register is 1 and was 0 the cycle
-  before. The ``sync_out`` register loads from the ``sync_in`` register, so
-  the strobe moves exactly two cycles from one leg's ``sync_in`` register to
-  the next leg's. ``STROBE_COUNT`` counts strobes.
+- A strobe is a cycle in which the ``sync_in`` register is 1 and was 0 the
+  cycle before. The ``sync_out`` register loads from the ``sync_in``
+  register, and the strobe therefore takes two cycles from the ``sync_in``
+  register of one leg to that of the next. ``STROBE_COUNT`` counts strobes.
 - At a strobe in register cycle k, an armed leg latches ``SET_NEXT``, disarms
   and starts the preload of that set into the shadow bank, at top priority.
   The preload waits only for a write-back or ring access already holding the
   port, and ends within 40 cycles of k for ``MODEL_TAPS`` up to 5.
-- The switch point is X = k + ``SET_DELAY``. Every estimate z(w) of a
+- The switch point is X = k + ``SET_DELAY``. Each estimate z(w) of a
   reference write at cycle X or later uses the new set in all its terms, and
-  every earlier one the old set. The shadow bank is copied to the active
-  registers in one cycle, when write w's data reaches the model, so no
-  estimate mixes the sets.
+  each earlier one uses the old set. The shadow bank is copied to the active
+  registers in one cycle, when the data of write w reaches the model, and no
+  estimate therefore mixes the sets.
 - A preload still running at X is late. The new set then applies from the
   first write after it completes, and ``SET_LATE`` is set.
 - ``SET_STATUS`` takes the set number and the strobe count of k when the copy
   is made.
 
-Leg n sees the strobe 2n cycles after leg 0, so ``SET_DELAY`` = D - 2n puts X
-on the same cycle in every leg. D follows from the worst preload wait, which
-comes at five taps, with 3 x 5 = 15 coefficients a set:
+Because leg n sees the strobe 2n cycles after leg 0, ``SET_DELAY`` = D - 2n
+puts X on the same cycle in all legs. D follows from the worst preload wait,
+which comes at five taps, with 3 x 5 = 15 coefficients a set.
 
-- the strobe register and the grant: 3 cycles
-- a write-back or replay load that has just taken the port: 15 words, 15
-  cycles
-- the preload of 15 words: 15 cycles
-- the last read's data: 2 cycles after the read
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - strobe register and grant
+     - 3
+   * - a write-back or replay load that has just taken the port (15 words)
+     - 15
+   * - preload of 15 words
+     - 15
+   * - data of the last read, after the read
+     - 2
 
 That is 3 + 15 + 15 + 2 = 35 cycles, or 3 + 12 + 12 + 2 = 29 at four taps.
 The preload bound of 40 cycles above lies 5 cycles over it. The smallest
 programmed value is D - 6 in leg 3, and D - 6 >= 40 gives D >= 46. We use
-D = 48, which leaves leg 3 42 cycles, 7 more than the worst wait.
+D = 48, which leaves 42 cycles in leg 3, 7 more than the worst wait.
 
 Slow loop
 ---------
 
 The replay takes 3 x ``MODEL_TAPS`` cycles a sample (12 at four taps). In each
-it uses one complex multiply-accumulate for the prediction and one for the
-gradient of the previous sample, and its own basis unit, which forms the seven
-real products of the next sample on one real multiplier. A pass over 2,048
-pairs takes about 24,600 cycles (20 us) at four taps. The replay reads two
-pairs a word from the capture SRAMs.
+sample period it uses one complex multiply-accumulate for the prediction, one
+for the gradient of the previous sample, and a dedicated basis unit, which
+forms the seven real products of the next sample on one real multiplier. A
+pass over 2,048 pairs takes about 24,600 cycles (20 us) at four taps. The
+replay reads two pairs a word from the capture SRAMs.
 
 Capture
 -------
 
-Pair p (reference and observation, 64 bits) is stored in bank p div 512,
-word (p mod 512) div 2, bits [63:0] for even p and [127:64] for odd p, each
-sample with I above Q and the reference above the observation. The writer
-collects two pairs and writes one word.
+Pair p (reference and observation, 64 bits) is stored in bank p div 512 at
+word (p mod 512) div 2. An even pair takes bits [63:0] and an odd pair bits
+[127:64]. Within a pair the reference is above the observation, and within
+a sample I is above Q. The writer collects two pairs and writes one word.
 
 Clocks, resets and test
 -----------------------
@@ -377,36 +388,36 @@ Clocks, resets and test
 - Every clock gate is split by region and location into copies of at most
   24 registers, or 6 other gates, within 25 um, each at the centre of its
   group. The copies take the place of leaf buffers in the tree.
-- ``ring_clk`` has its own small tree. Every crossing between the domains
-  passes through ``rgc_cdc``, whose request and response words are held
-  stable while the toggles cross two-flop synchronizers.
-- Each reset passes an asynchronous synchronizer stage and two plain
-  flip-flops of its clock before any use, clock-gate enables included, so
-  assertion and release are both timed. ``test_mode`` bypasses the
+- ``ring_clk`` has a separate small tree. All crossings between the domains
+  pass through ``rgc_cdc``, whose request and response words are held stable
+  while the toggles cross two-flop synchronizers.
+- Each reset passes through an asynchronous synchronizer stage and two plain
+  flip-flops of its clock before any use, including the clock-gate enables.
+  Assertion and release are therefore both timed. ``test_mode`` bypasses the
   synchronizers.
 - Clock gates with a test enable stop the correlator datapath, the slow-loop
   datapath and the capture write path when idle. The synchronized reset is
   ORed into each gate's enable, so gated registers see their reset. State
   machines, done flags and registers read over the ring stay on the free
   clock. ``scan_en`` drives the gates' test enable.
-- Full scan: 16 chains, each within one clock domain, the ring domain on a
-  chain of its own. The scan ports are declared in the RTL, with ``scan_out``
-  tied low, and the chains are stitched after placement. Each chain's last
-  flop reaches its ``scan_out`` port through an AND gate with ``test_mode``,
-  so the port stays low in functional use, as the RTL has it.
+- Full scan uses 16 chains, each within one clock domain, with the ring
+  domain on a separate chain. The scan ports are declared in the RTL, with
+  ``scan_out`` tied low, and the chains are stitched after placement. The
+  last flop of each chain reaches its ``scan_out`` port through an AND gate
+  with ``test_mode``. The port therefore stays low in functional use, as in
+  the RTL.
 
 Clock tree
 ~~~~~~~~~~
 
-The macros cut the core into rectangles without a macro. We cut the core at
-every macro's top and bottom edge and split each slab at the macros in it.
+The macros divide the core into macro-free rectangles. We cut the core at the
+top and bottom edge of each macro and split each slab at the macros in it.
 Each rectangle is a clock region. One of them, the datapath band between the
-tops of the south-west group (y = 43.1 um) and the bottom of the capture
-band (y = 77.2 um), crosses the core from west to east, and both trunks run
-in it. The rule is that every clock net has its pins in one region, or in
-the band and one region beside it. No clock net therefore crosses a macro
-or its pin channel, and ``make check-clock`` fails on any clock net whose
-pins span a macro.
+tops of the south-west group (y = 43.1 um) and the bottom of the capture band
+(y = 77.2 um), crosses the core from west to east, and both trunks run in it.
+Each clock net must have its pins in one region, or in the band and one region
+beside it. No clock net therefore crosses a macro or its pin channel, and
+``make check-clock`` fails on any clock net whose pins span a macro.
 
 .. list-table:: Clock regions (r11 placement, um)
    :header-rows: 1
@@ -480,18 +491,18 @@ and a gate copy, or two gate copies in series.
      - the next trim or the branch or leaf
 
 The cells are SLVT, because LVT clock buffers made the latest register 75 ps
-later at the slow corner in an early tree (647 against 572 ps). Two trims then even out the arrivals. Each
-branch whose registers are early on average against the latest branch gets
-trim buffers at its input until its mean is within half a buffer (22 ps)
-of that branch's. Each leaf that is early against the latest tenth of
-leaves then gets trim buffers the same way, unless its latest register,
-through any gates, would pass that mark.
+later at the slow corner in an early tree (647 against 572 ps). Two trims
+then even out the arrivals. Each branch whose registers are early on average
+against the latest branch gets trim buffers at its input until its mean is
+within half a buffer (22 ps) of the mean of that branch. Each leaf that is
+early against the latest tenth of leaves then gets trim buffers the same
+way, unless its latest register, through any gates, would pass that mark.
 
-Each SRAM clock pin gets a copy of the nearest leaf buffer of its region's
-tree, fed from that leaf's input, so the macro sees the registers' latency
-and its 25 fF pin loads no register leaf. The delay-line and coefficient
-SRAMs sit in pin channels without registers, and their copies come from the
-band's tree beside the channel.
+Each SRAM clock pin is driven by a copy of the nearest leaf buffer in the tree
+of its region, fed from the input of that leaf. The macro then sees the same
+latency as the registers, and its 25 fF pin loads no register leaf. The
+delay-line and coefficient SRAMs sit in pin channels without registers, and
+their copies come from the band's tree beside the channel.
 
 Clock nets are routed on M4 to M7 and estimated on M5 before routing. They
 have the default width and spacing, because ``repair_timing`` after the tree
@@ -501,8 +512,8 @@ Clock budget
 ^^^^^^^^^^^^
 
 The budget is counted at the slow corner with placement parasitics, from
-the trial of the tree on the r11 placement (ck6), and the routed figures
-stand in the run records.
+the trial of the tree on the r11 placement (ck6). The routed figures are in
+the run records.
 
 .. list-table:: ``clk`` at SS, trial ck6 on the r11 placement
    :header-rows: 1
@@ -533,10 +544,10 @@ stand in the run records.
      - 49.1 at most
 
 The three stages below a branch take 98 to 145 ps, and the trunk to the
-westmost branch about 165 ps, so the latest region, the north-west, sets the
-insertion. The skew of 26.0 ps leaves most of the 80 ps for routing, and
-the latest pin 16.6 ps for the routed wires. ``ring_clk`` arrives at 191.0
-to 210.5 ps.
+westmost branch about 165 ps. The latest region (the north-west) therefore
+sets the insertion delay. The skew of 26.0 ps leaves most of the 80 ps for
+routing, and the latest pin leaves 16.6 ps for the routed wires. ``ring_clk``
+arrives at 191.0 to 210.5 ps.
 
 Scan chains
 -----------
@@ -558,17 +569,17 @@ chains kept each one is longer than planned (r07):
      - ``ring_clk``
      - 188
 
-The 11,595 ``clk`` flops fill 15 chains of exactly 773, 1.19 times the
+The 11,595 ``clk`` flops fill 15 chains of 773 flops each, 1.19 times the
 planned 650. One load at the 100 MHz shift clock takes 773 cycles, 7.73 us
 instead of 6.5 us.
 
 The specification gives the scan ports no budget. The block constraints
-give every ``scan_in`` and ``scan_out`` 300 ps in and out against the mean
-arrival of its chain's clock (``clk`` for chains 0 to 14, ``ring_clk`` for
+give each ``scan_in`` and ``scan_out`` 300 ps in and out against the mean
+arrival of the chain clock (``clk`` for chains 0 to 14, ``ring_clk`` for
 chain 15), with a minimum of 0 ps. In shift mode both clocks run at 10 ns,
-so the 300 ps leave 9.7 ns of the period to the block's own path, and the
-0 ps minimum is the binding part. Each leg therefore pads its scan inputs
-for hold against data at the mean clock arrival, as it does for the
+and the 300 ps leave 9.7 ns of the period to the path inside the block. The
+0 ps minimum is therefore the binding part, and each leg pads its scan
+inputs for hold against data at the mean clock arrival, as it does for the
 streams.
 
 Floorplan
@@ -578,22 +589,40 @@ The floorplan is derived from the synthesized area and is fixed from RTL
 freeze on. The first estimate was a core of about 205 x 128 um at 54% starting
 utilization, with about 6,500 um2 of cells and 7,725 um2 of macros, at an
 aspect of 1.6:1. The first synthesis gave more than twice the cells (run
-r01), and the floorplan script now derives the core as follows (run r04):
+r01), and the floorplan script now derives the core as below (run r04).
 
-- cells, with every flop counted at its scan flop's size: 14,389 um2
-- macros: 4 x (16.72 x 84.0) + 3 x (16.72 x 42.0) = 4 x 1,404.5 + 3 x 702.2
-  = 7,725 um2
-- core area at 54%: (14,389 + 7,725) / 0.54 = 40,952 um2
-- height sqrt(40,952 / 1.6) = 160.0 um, rounded up to 593 rows of 0.27 um,
-  160.110 um
-- width 1.6 x 160.110 = 256.176 um, exactly 4,744 sites of 0.054 um
-- die: the core with 1.08 um (four rows) on every side, 258.336 x 162.270 um
-- utilization of that core: (14,389 + 7,725) / 41,016 = 53.9%, and 54.0%
-  with the netlist of r10
-- aspect: 256.176 / 160.110 = 1.60 for the core, 258.336 / 162.270 = 1.59
-  for the die
+.. list-table::
+   :header-rows: 1
 
-The RTL is frozen at the RTL of commit ba970dc, and with it the outline:
+   * - quantity
+     - derivation
+     - result
+   * - cells
+     - each flop counted at the size of its scan flop
+     - 14,389 um2
+   * - macros
+     - 4 x (16.72 x 84.0) + 3 x (16.72 x 42.0) = 4 x 1,404.5 + 3 x 702.2
+     - 7,725 um2
+   * - core area at 54%
+     - (14,389 + 7,725) / 0.54
+     - 40,952 um2
+   * - core height
+     - sqrt(40,952 / 1.6) = 160.0 um, rounded up to 593 rows of 0.27 um
+     - 160.110 um
+   * - core width
+     - 1.6 x 160.110, a whole number of sites (4,744 of 0.054 um)
+     - 256.176 um
+   * - die
+     - the core with 1.08 um (four rows) on each side
+     - 258.336 x 162.270 um
+   * - utilization of that core
+     - (14,389 + 7,725) / 41,016, and 54.0% with the netlist of r10
+     - 53.9%
+   * - aspect
+     - 256.176 / 160.110 for the core, 258.336 / 162.270 for the die
+     - 1.60, 1.59
+
+The RTL is frozen at commit ba970dc, and the outline with it:
 
 .. list-table::
    :header-rows: 1
@@ -636,21 +665,21 @@ Macro channels
 ~~~~~~~~~~~~~~
 
 Each SRAM has its signal pins on one long edge, on M4 at a 0.288 um pitch
-(six M4 tracks of 0.048 um): 267 pins on the 84 um edge of a 256x128 and
-139 on the 42 um edge of a 256x64. M1 to M4 are blocked over the macro, so
+(six M4 tracks of 0.048 um). A 256x128 has 267 pins on its 84 um edge, and
+a 256x64 has 139 on its 42 um edge. M1 to M4 are blocked over the macro, so
 a wire leaves its pin on M4 into the channel in front of it and turns onto
 a vertical layer there. M5 (0.048 um pitch) and M3 (0.036 um pitch) give
 1 / 0.048 + 1 / 0.036 = 48.6 vertical tracks per um, and 36.5 per um once
 global routing has kept 25% of each layer free. M7 is left out of the
 count.
 
-The floorplan script places the south-west group from the core's west
-edge at x = 1.080 um, each macro mirrored (MY) with its pins facing east,
-and each next macro one channel further, snapped up to the 0.054 um site
-grid. The capture band starts one channel east of the coefficient store,
-banks 0 and 2 mirrored and banks 1 and 3 upright. Each pair then faces one
-channel, and banks 1 and 2 stand back to back. The nets are counted in
-the synthesized netlist of r11.
+The floorplan script places the south-west group from the west edge of the
+core at x = 1.080 um. Each macro is mirrored (MY) with its pins facing east,
+and each next macro is placed one channel further east, snapped up to the
+0.054 um site grid. The capture band starts one channel east of the
+coefficient store, with banks 0 and 2 mirrored (MY) and banks 1 and 3 in R0. Each
+pair then faces one channel, and banks 1 and 2 stand back to back. The nets
+are counted in the synthesized netlist of r11.
 
 .. list-table::
    :header-rows: 1
@@ -686,14 +715,14 @@ the synthesized netlist of r11.
      - 2 x 267
      - 396
 
-- A facing pair of capture banks shares 138 nets (write data, address,
-  write enable and clock), and each bank has its own chip enable and 128
-  read-data bits. That makes 138 + 2 x 129 = 396 nets, and all of them
-  leave at the south end of the channel, because the macros' tops are flush
-  with the core's north edge. They need 396 / 36.5 = 10.8 um, which rules
-  out 10 um. At 15 um the channel gives 548 tracks, 38% over the need, and
-  keeps a tapped row (14 um of row and a 0.4 um halo on each side, 14.8 um)
-  for cells beside the pins.
+- A facing pair of capture banks shares 138 nets (write data, address, write
+  enable and clock), and each bank has its own chip enable and 128 read-data
+  bits. That makes 138 + 2 x 129 = 396 nets, and all of them leave at the
+  south end of the channel, because the tops of the macros are flush with the
+  north edge of the core. They need 396 / 36.5 = 10.8 um, which rules out
+  10 um. At 15 um the channel gives 548 tracks, 38% over the need, and keeps
+  a tapped row (14 um of row and a 0.4 um halo on each side, 14.8 um) for
+  cells beside the pins.
 - A 10 um south-west channel is narrower than a tapped row and carries
   wires only. Its 365 usable tracks take the 139 nets of one 256x64 with
   more than half to spare.
@@ -709,35 +738,49 @@ SRAMs' M4 rails, and M7 straps that are the block's supply pins. M8 and M9
 belong to the chip. The static IR-drop limit of 2% per rail is shared as 0.8%
 in `rgc` and 1.2% in the M8 and M9 grid of `rgc_quad`, because the two drops
 add. The stack's grid gets the larger share since it carries the current of
-all four legs. The drop is computed at the typical corner, 0.7 V:
+all four legs. The drop is computed at the typical corner, 0.7 V.
 
-- whole rail: 2% of 0.7 V = 14 mV
-- `rgc`, from its M7 pins to its cells: 0.8% = 5.6 mV
-- the M8 and M9 grid of `rgc_quad`, down to the legs' M7 pins: 1.2% = 8.4 mV
+.. list-table::
+   :header-rows: 1
 
-The workload draws 64.65 mW a leg at TT (r12), 64.65 / 0.7 = 92 mA, and
-the stack 258.8 mW, 370 mA. The leg's own grid drops 0.54% on VDD and 0.74%
-on VSS (r12).
+   * - part
+     - share
+     - drop
+   * - whole rail
+     - 2%
+     - 14 mV
+   * - `rgc`, from its M7 pins to its cells
+     - 0.8%
+     - 5.6 mV
+   * - the M8 and M9 grid of `rgc_quad`, down to the M7 pins of the legs
+     - 1.2%
+     - 8.4 mV
+
+In the workload each leg draws 64.65 mW at TT (r12), or 64.65 / 0.7 = 92 mA,
+and the stack draws 258.8 mW (370 mA), four legs and 0.17 mW of its own
+cells. The grid of the leg drops 0.54% on VDD and 0.74% on VSS (r12).
 
 The stack's grid is two rails of M8 and M9 straps. Straps wider than 1 um
 need 1 um of spacing on these layers, and neither layer takes straps wider
 than 2 um. The widest grid is then 2 um straps on a 6 um pitch for each
-rail, which covers 67% of each layer. Bumps of each rail stand 50 um apart
-with 16 um pads, VSS shifted by half a pitch both ways, and each pad feeds
-the straps of its rail that run under it. With 1.6 um straps on a 5.4 um
-pitch (59%) the stack dropped 1.19% on VDD and 1.32% on VSS (r12), and with
-the 2 um straps 1.18% and 0.86% (q13t). The worst nodes are the legs' own
-supply pins, and the drop follows where the feed points lie against them
-more than the metal, so the VDD figure passes by a small margin that a
-different bump plan of the chip can change.
+rail, which covers 67% of each layer. The bumps of each rail stand 50 um
+apart with 16 um pads, and the VSS bumps are shifted by half a pitch in both
+directions. Each pad feeds the straps of its rail that run under it. With
+1.6 um straps on a 5.4 um pitch (59%) the stack dropped 1.19% on VDD and
+1.32% on VSS (r12), and with the 2 um straps 1.18% and 0.86% (q13t).
+
+The worst nodes are the supply pins of the legs. The drop depends more on
+where the feed points lie against these pins than on the metal, and the VDD
+figure passes by a small margin that a different bump plan of the chip can
+change.
 
 The macros are counted at 2.5 mW (256x128) and 1.5 mW (256x64), 4 x 2.5 +
-3 x 1.5 = 14.5 mW in all, and the sign-off power check adds these figures
-to each macro on top of what its Liberty gives. The typical view charges
+3 x 1.5 = 14.5 mW in all. The sign-off power check adds these figures to
+each macro on top of what its Liberty gives. The typical view charges
 1.345 pJ for each edge of the clock pin and 0.13 mW of leakage, the same for
-both sizes. A macro whose clock runs on every ``clk`` cycle therefore draws
+both sizes. A macro whose clock runs in each ``clk`` cycle therefore draws
 2 x 1.345 pJ x 1.2288 GHz + 0.13 mW = 3.4 mW from the view before any data
-pin toggles, and seven such draw 24 mW, more than the 14.5 mW assumed. The
+pin toggles. Seven such macros draw 24 mW, more than the 14.5 mW assumed. The
 leg's power and the IR drop computed from it rest on the SRAMs' typical
 view and are estimates.
 
@@ -755,19 +798,20 @@ Stack
 -----
 
 `rgc_quad` holds four legs, leg 0 at the south, each upright (R0) with its
-west edge on one line. A leg's north pins land on the south pins of the leg
-above, so the 30 sync and ring nets between legs join by abutment. A channel
-of rows east of the legs carries the trees of the shared clock, reset and
-test inputs, with a leaf buffer beside each leg pin.
+west edge on one line. The north pins of each leg land on the south pins of
+the leg above, and the 30 sync and ring nets between legs therefore join by
+abutment. A channel of rows east of the legs carries the trees of the shared
+clock, reset and test inputs, with a leaf buffer beside each leg pin.
 
 The die leaves a margin of 2.16 um west, south and north of the legs, so
-that every stream and chain-end port reaches its leg pin through a routed
+that each stream and chain-end port reaches its leg pin through a routed
 wire, which extraction annotates. With each port drawn on its leg pin, those
 284 nets had no wire, and a wire drawn over the two pins stopped extraction
-(q07b). The margin is eight rows and 45 tracks of M4 and M5, so leg 0's pins
-stay on the track grid and a south or north port lies on the track of its
-leg pin. The core keeps its place against the legs, so the stack's straps
-land on the legs' M7 pins as they did without the margin.
+(q07b). The margin is eight rows and 45 tracks of M4 and M5. The pins of
+leg 0 therefore stay on the track grid, and a south or north port lies on
+the track of its leg pin. The core keeps its place against the legs, so
+the straps of the stack land on the M7 pins of the legs as they did without
+the margin.
 
 .. list-table::
    :header-rows: 1
@@ -782,33 +826,34 @@ land on the legs' M7 pins as they did without the margin.
      - 2.160 + 258.336 + 12.960 = 273.456
      - 2.160 + 649.080 + 2.160 = 653.400
 
-Legs 1 to 3 stand 162.27 um above each other, which is no whole number of
-M4 pitches, so their east and west pins lie off the stack's tracks. The
-router reaches them with a short M5 stub from a neighbouring track, inside
-the access window that the leg's abstract leaves around each pin. The
-abstract keeps the leg's own wires of other nets obstructed inside each
-window, because stubs that landed on them shorted four inputs of each
-off-grid leg (q11b). With them, the stack of r12 routed with no violation
-and passed LVS and the DRC deck, and every port net got a wire that
-extraction annotates.
+Legs 1 to 3 stand 162.27 um above each other, which is not a whole number
+of M4 pitches, and their east and west pins therefore lie off the tracks of
+the stack. The router reaches them with a short M5 stub from a neighbouring
+track, inside the access window that the abstract of the leg leaves around
+each pin. The abstract keeps the wires of other nets in the leg obstructed
+inside each window, because stubs that landed on them shorted four inputs of
+each off-grid leg (q11b). With these obstructions the stack of r12 routed
+with no violation and passed LVS and the DRC deck, and each port net got a
+wire that extraction annotates.
 
 Input hold margin
 ~~~~~~~~~~~~~~~~~
 
-Every minimum input budget is 0 ps, so each leg pads its inputs for hold
-against data that arrives at its own mean clock arrival. In the stack the
-data arrives at the stack's mean instead, and a leg loses hold on its inputs
-by two amounts:
+Because every minimum input budget is 0 ps, each leg pads its inputs for
+hold against data that arrives at the mean clock arrival of that leg. In the
+stack the data arrives at the mean of the stack instead, and a leg loses
+hold margin on its inputs by two amounts:
 
-- Leg-to-leg skew. The stack's trees reach the legs' clock pins at different
-  times, and the stack's mean lies among them.
+- Leg-to-leg skew. The trees of the stack reach the clock pins of the legs
+  at different times, and the mean of the stack lies among them.
 - The register that stands for the mean. The constraints take one register
-  near the mean arrival as the reference of every input, and each session
-  picks its own on the parasitics that it has when it reads them. The
-  leg's route and ECO stages and the stack's flat timing read the
-  constraints before their parasitics, so the leg's reference and the
-  stack's can lie apart by as much as the leg's registers spread about
-  their mean. The port registers are among them.
+  near the mean arrival as the reference for all inputs, and each tool
+  session picks this register on the parasitics that it has when it reads
+  the constraints. The route and ECO stages of the leg and the flat timing
+  of the stack read the constraints before their parasitics. The reference
+  of the leg and that of the stack can therefore lie apart by as much as the
+  registers of the leg spread about their mean, and the port registers are
+  among them.
 
 .. list-table::
    :header-rows: 1
@@ -835,21 +880,21 @@ by two amounts:
      - not recorded
      - r08
 
-The margin is the larger skew plus the larger spread of each clock:
-4 + 35.3 = 39.3 ps on ``clk`` and 10.6 + 15.7 = 26.3 ps on ``ring_clk``.
-We round the larger up to 40 ps and use it for every input. The flow's hold
-repair at the clock tree, route and ECO stages pads every input that has a
+For each clock the margin is the larger skew plus the larger spread, which
+gives 4 + 35.3 = 39.3 ps on ``clk`` and 10.6 + 15.7 = 26.3 ps on ``ring_clk``.
+We round the larger up to 40 ps and use it for all inputs. Hold repair at the
+clock tree, route and ECO stages of the flow pads each input that has a
 clocked minimum delay (the streams, ``sync_in``, ``ring_in_*`` and
 ``scan_in``) for 40 ps more than the constraints ask, and restores the
-constraints' delays after each repair. Clocks, resets, ``scan_en`` and
-``test_mode`` have no input delay and get no margin. The spreads are taken
-at SS, where they are largest, and the same margin applies at FF.
+constrained delays after each repair. Clocks, resets, ``scan_en`` and
+``test_mode`` have no input delay and get no margin. The spreads are taken at
+SS, where they are largest, and the same margin applies at FF.
 
-The margin is larger than the misses of flat timing on ``leg2_ref_i[0]``,
-8.3 ps at FF on the r07b legs and 16.3 ps at SS on the r08 legs. On the
-legs of r12, which carry it, the stack's flat timing holds every input, and
-its worst hold paths, +10.0 ps at FF and +36.0 ps at SS, lie inside a leg. It does not
-cover a tree that breaks its own skew target, such as the long clock net of
-r08, whose registers spread over 110.9 ps. None of these figures rests on
-the SRAMs' typical view, since the clock paths and the port paths hold only
-standard cells.
+The margin is larger than the hold misses of flat timing on ``leg2_ref_i[0]``
+(8.3 ps at FF on the r07b legs and 16.3 ps at SS on the r08 legs). On the legs
+of r12, which carry the margin, flat timing of the stack meets hold on all
+inputs. Its worst hold paths, with slacks of +10.0 ps at FF and +36.0 ps at
+SS, lie inside a leg. The margin does not cover a tree that misses its skew
+target, such as the long clock net of r08, whose registers spread over
+110.9 ps. None of these figures rests on the typical view of the SRAMs,
+because the clock paths and the port paths contain only standard cells.

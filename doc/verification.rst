@@ -1,19 +1,20 @@
 Verification
 ============
 
-The benches were written from the plan and the interface document, apart from
-the RTL. They drive and observe only the ports, and the register ring is
+The testbenches were written from rgc plan and rgc interface, separately
+from the RTL. They drive and observe only the ports, and the register ring is
 driven as a controller would drive it. Expected values come from the
 bit-accurate reference model in model/, which generates the vectors in
 tests/cases/ (``make cases``).
 
-rgc bench
----------
+rgc testbench
+-------------
 
-``tb/rgc_tb.sv``, twelve runs, about 5 s of simulation together. Every run
-also checks that each packet leaves ``ring_out`` two ``ring_clk`` cycles later
-with its hop count decremented, that ``sync_out`` follows ``sync_in`` by two
-cycles, and that ``scan_out`` stays low.
+The leg testbench, ``tb/rgc_tb.sv``, has twelve runs that take about 5 s of
+simulation together. Each run also checks that each packet leaves
+``ring_out`` two ``ring_clk`` cycles later with its hop count decremented,
+that ``sync_out`` follows ``sync_in`` by two cycles, and that ``scan_out``
+stays low.
 
 .. list-table::
    :header-rows: 1
@@ -55,13 +56,13 @@ cycles, and that ``scan_out`` stays low.
    * - ``commit_phase``
      - The commit cycle against the streams (rgc interface, Delay change), with
        ``FAST_SHIFT`` 6 so that one gain update more or less shows in the
-       outputs. Twelve ring commits in lockstep traffic, each play starting
-       one cycle later against ``ring_clk`` than the one before, every
-       output and the order-1 gains against the model for each candidate
+       outputs. Twelve ring commits in lockstep traffic, each launched
+       one cycle later against ``ring_clk`` than the one before, all
+       outputs and the order-1 gains against the model for each candidate
        cycle. Six commits held by a capture, which take effect at a known
        cycle: between samples and on a sample, with the residual beside its
        reference or one cycle behind it, and in a pause of the reference,
-       then every gain. A capture started during a fill, whose first pair
+       then all gains. A capture started during a fill, whose first pair
        must be the first observation after ``OBS_FILL`` clears. The ring
        commits arrive 99 to 108 cycles after their launch (nine of those ten
        values), six on a cycle with a reference sample and six between
@@ -89,19 +90,19 @@ cycles, and that ``scan_out`` stays low.
 
 A command that lands in mid-traffic (a ring commit) reaches the ``clk``
 domain at a cycle that the ports do not show. For it the model is run once
-for each cycle in which it may arrive, and the bench requires exactly one
-candidate to match every output and register read. ``commit_phase`` prints,
-for each ring commit, the matching cycle's distance from the launch and
-whether it carried a reference sample, and fails unless both kinds
-occurred. Other commands are sent with the streams paused.
+for each cycle in which it may arrive, and the testbench requires exactly
+one candidate to match every output and register read. For each ring commit,
+``commit_phase`` prints the distance of the matching cycle from the launch
+and whether that cycle carried a reference sample. The run fails unless both
+kinds occurred. Other commands are sent with the streams paused.
 
-rgc_quad bench
---------------
+rgc_quad testbench
+------------------
 
-``tb/rgc_quad_tb.sv`` drives identical streams and sets into the four legs
-in its set-switch runs. Legs on the same set must give equal outputs on every sample, and
-the old and new sets differ at each switch sample, so a leg one sample late
-is seen.
+In its set-switch runs, the stack testbench ``tb/rgc_quad_tb.sv`` drives
+identical streams and sets into the four legs. Legs on the same set must give
+equal outputs on every sample. The old and new sets differ at each switch
+sample, and a leg that switches one sample late is therefore detected.
 
 .. list-table::
    :header-rows: 1
@@ -119,17 +120,16 @@ is seen.
      - With ``SET_DELAY`` at its reset value no leg switches. Then two
        ``rst_n`` pulses in traffic, released on either sample phase. No leg
        may take a residual from three cycles after ``rst_n`` falls to one
-       cycle after it rises, every residual before the fall and from five
-       cycles after the rise must give its output, and every output must
-       equal its residual
-       (the active set is zero before the reset, ``MODEL_ENABLE`` is 0
-       after it). ``CONTROL``, ``SET_DELAY`` and ``STROBE_COUNT`` must then
-       read their reset values.
+       cycle after it rises. Each residual before the fall and from five
+       cycles after the rise must give its output, and each output must
+       equal its residual (the active set is zero before the reset, and
+       ``MODEL_ENABLE`` is 0 after it). ``CONTROL``, ``SET_DELAY`` and
+       ``STROBE_COUNT`` must then read their reset values.
    * - ``arm_straddle``
      - A leg armed as the strobe arrives takes the next strobe, and its
        reported strobe count matches the sample where its output changed.
    * - ``leg_case``
-     - A case of the leg's bench (``+case=``) played on the legs named by
+     - A case of the leg testbench (``+case=``) played on the legs named by
        ``+legs=``, each addressed over the shared ring by its hop count, and
        checked against the case's expected outputs and registers. Legs left
        out stay silent and keep their reset values. Runs: ``capture_corr``
@@ -142,32 +142,51 @@ is seen.
        capture, and an ``rst_n`` pulse swept across a read, which must show
        both the lost and the executed outcome.
 
-The stack's timing moves each leg's streams against the ring, so the
-mid-traffic commit of ``delay_commit`` takes effect on a cycle with a
-reference sample on leg 0 and between two samples on legs 1 to 3.
+In the stack the streams of each leg have a different timing against the
+ring. The mid-traffic commit of ``delay_commit`` therefore takes effect on a
+cycle with a reference sample on leg 0 and between two samples on legs 1
+to 3.
 
 Other checks
 ------------
 
-- Four-state simulation (``make four-state``, Icarus): no control output of
-  `rgc` is unknown after reset, and no ``up_`` bit after the first output.
-  ``make four-state-fails`` shows it refusing an output forced unknown.
-- Coverage, by sign-off on the RTL with the benches above: 99.22% of
-  lines and 98.25% of branches for the leg, 98.86% and 97.37% for the
-  stack.
-- Mutants, by sign-off on the frozen RTL with the benches above (run h5):
-  28 of 30 caught over all modules and 17 of 20 in control logic for the
-  leg, 28 of 30 and 19 of 20 for the stack. The survivors are listed below.
+The four-state simulation (``make four-state``, Icarus) checks that no
+control output of `rgc` is unknown after reset, and no ``up_`` bit after the
+first output. ``make four-state-fails`` shows that it fails on an output
+forced unknown.
+
+Coverage is measured by sign-off on the RTL, and mutants by sign-off on the
+frozen RTL (run h5), both with the testbenches above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - `rgc`
+     - `rgc_quad`
+   * - line coverage
+     - 99.22%
+     - 98.86%
+   * - branch coverage
+     - 98.25%
+     - 97.37%
+   * - mutants caught, all modules
+     - 28 of 30
+     - 28 of 30
+   * - mutants caught, control logic
+     - 17 of 20
+     - 19 of 20
 
 Surviving mutants
 -----------------
 
 We traced each survivor of the sign-off draw to the behaviour it changes.
-Two of the stack's had one at the ports: a wrong accumulator bit in leg 1's
-block-LMS engine, which the replay in ``capture_corr`` now shows, and leg 1's
-``clk`` reset synchronizer bypassed, which the ``rst_n`` pulses of
-``first_strobe`` now show. For the ones below we found no input sequence
-within the interface document that tells them from the design.
+Two of the survivors in the stack changed behaviour at the ports. One was a
+wrong accumulator bit in the block-LMS engine of leg 1, which the replay in
+``capture_corr`` now shows. The other was the ``clk`` reset synchronizer of
+leg 1 bypassed, which the ``rst_n`` pulses of ``first_strobe`` now show. For
+the mutants below we found no input sequence within rgc interface that
+distinguishes them from the design.
 
 In the leg:
 
@@ -175,64 +194,65 @@ In the leg:
   same register outputs half a cycle early, and its read data arrives half a
   cycle early and stays until the bank's next access. That differs only when
   a read of a bank is followed by another access to it in the next cycle,
-  and no unit does that: a capture writes a bank at most every fourth cycle,
+  and no unit does that. A capture writes a bank at most every fourth cycle,
   replay reads come a sample period (12 cycles) apart, and ring reads are
-  refused during both. It is a timing fault, for STA.
+  refused during both. The mutant is a timing fault and is left to STA.
 - ``refused_returning`` in ``rgc_capture`` without its reset. It is read
   only together with ``ring_returning`` in the same cycle, or one cycle later
   through ``capture_done_read``, and both are reset in the same cycles.
 - ``stage_valid`` in ``rgc_basis`` without its reset. After a reset shorter
   than the pipe, the valids left in it carry a cleared second-part flag, so
-  they never raise ``basis_valid``. They reload only I-part registers, which
+  they do not raise ``basis_valid``. They reload only I-part registers, which
   the next real sample reloads before its Q part reads them. The reset also
   clears the active coefficients and ``MODEL_ENABLE`` and restarts the fill.
 - The block-LMS clock gate held open. Outside a replay the gated registers
-  then load nothing, or rotate and flush zeros, and every replay starts by
-  loading the whole working set and clearing every accumulator. The gate only
+  then load nothing, or rotate and flush zeros, and each replay starts by
+  loading the whole working set and clearing all accumulators. The gate only
   saves power.
 - The block-LMS source set loaded in every cycle but the start cycle, rather
   than at the start. It is used once, when the replay load is granted. By
-  the port rules (Where requests meet) the grant comes within about 30 cycles
-  of ``REPLAY_START``, behind at most the transaction holding the port and
-  one preload, while a write to ``REPLAY_CONFIG`` can end no sooner than 9
-  ``ring_clk`` cycles (about 88 ``clk`` cycles) after the ``REPLAY_START``
-  packet.
+  the port rules (rgc interface, Where requests meet) the grant comes within
+  about 30 cycles of ``REPLAY_START``, behind at most the transaction holding
+  the port and one preload. A write to ``REPLAY_CONFIG`` can end no sooner
+  than 9 ``ring_clk`` cycles (about 88 ``clk`` cycles) after the
+  ``REPLAY_START`` packet.
 
 In the stack:
 
-- ``aligned_known`` of leg 0's observation delay line inverted. After the
+- ``aligned_known`` of the observation delay line of leg 0 inverted. After the
   first aligned read that follows a reset, the line reads the aligned word
   in every fourth cycle rather than only when it changes, and gets the same
   word. The read moves on after two writes, and a word is rewritten only
   512 - d (at least 12) writes after the read reaches it. Before that read
   it may skip word 252, whose two samples fall inside ``OBS_FILL``, so no
   capture or correlator target meets them.
-- In leg 0's fast loop, the path that rounds the updated order-3 gain x up,
-  x + 16, reads ``step_carry_i[3]``, an element that does not exist. The
-  simulator resolves that read to a fixed value, 0 with the sign-off's
-  seed. A carry of 0 where 1 was due lowers x + 16 by one, which moves
-  (x + 16) >> 4 only when x ends in four zeros, and the path is taken only
-  when bit 3 of x is set, so the mutant is equivalent there. A read that
-  gave 1 would move the rounded gain in updates of ``saturation`` that show
-  at the outputs, and the fast-loop phase of that run shows a wrong carry in
-  the order-5 path too, where z5 is otherwise too small to matter.
-- ``error_q`` of leg 2's block-LMS engine loaded in every slot rather than in
-  ``ERROR_SLOT`` alone. The prediction it uses loads in ``SUM_SLOT``, and the
-  observation shifts only at the period's last edge, where the error still
-  takes the value from before the shift. Slot 0 therefore reads the same
+- In the fast loop of leg 0, the path that rounds the updated order-3 gain
+  x up (x + 16) reads ``step_carry_i[3]``, an element that does not exist.
+  The simulator resolves that read to a fixed value, which is 0 with the
+  seed used by sign-off. A carry of 0 where 1 was due lowers x + 16 by one.
+  That changes (x + 16) >> 4 only when x ends in four zeros, and the path is
+  taken only when bit 3 of x is set, so the mutant is equivalent there. A
+  read that gave 1 would move the rounded gain in updates of ``saturation``
+  that show at the outputs. The fast-loop phase of that run also shows a
+  wrong carry in the order-5 path, where z5 is otherwise too small to
+  matter.
+- ``error_q`` of the block-LMS engine of leg 2 loaded in every slot rather
+  than in ``ERROR_SLOT`` alone. The prediction it uses loads in ``SUM_SLOT``,
+  and the observation shifts only at the period's last edge, where the error
+  still takes the value from before the shift. Slot 0 therefore reads the same
   error.
 
 Not checked
 -----------
 
-- ``MODEL_TAPS`` other than 4 in the benches (the units were checked at 3, 4
-  and 5 in unit tests that are not part of the project).
+- ``MODEL_TAPS`` other than 4. No testbench run and no sign-off check builds
+  the design at 3 or 5 taps.
 - Correlator counts away from the peak, and which targets form each window.
 - Capture lengths of 0 and above 2048.
 - Commands in mid-traffic other than commit, ``ARM``, the capture after reset
   and the resets.
 - Scan shift, and anything that only timing shows (clock gates, SRAM clock
   edges).
-- The `rgc_quad` bench's set-switch runs model only ``FAST_ENABLE`` 0, mu 0
-  and a delay of 8; its ``leg_case`` runs take gains, the Farrow and commits
-  from the leg's cases.
+- The set-switch runs of the `rgc_quad` testbench model only
+  ``FAST_ENABLE`` 0, mu 0 and a delay of 8. Its ``leg_case`` runs take gains,
+  the Farrow and commits from the cases of the leg testbench.
