@@ -324,8 +324,9 @@ The coefficient SRAM holds set s at words 16s to 16s + 15, coefficient k =
   register of one leg to that of the next. ``STROBE_COUNT`` counts strobes.
 - At a strobe in register cycle k, an armed leg latches ``SET_NEXT``, disarms
   and starts the preload of that set into the shadow bank, at top priority.
-  The preload waits only for a write-back or ring access already holding the
-  port, and ends within 40 cycles of k for ``MODEL_TAPS`` up to 5.
+  The preload waits only for a write-back, a replay load or a ring access
+  already holding the port, and ends within 40 cycles of k for
+  ``MODEL_TAPS`` up to 5.
 - The switch point is X = k + ``SET_DELAY``. Each estimate z(w) of a
   reference write at cycle X or later uses the new set in all its terms, and
   each earlier one uses the old set. The shadow bank is copied to the active
