@@ -121,8 +121,9 @@ the stack of r12 rebuilt with that grid:
      - 195, 168
      - 182, 156
 
-VSS moved far more than the metal did, because the feed points moved with
-the straps under the pads. VDD passes by 0.016 points, and a bump plan of
+On q13t the command's grid, LVS and DRC deck (370 of 1,848 windows) also
+pass. VSS moved far more than the metal did, because the feed points moved
+with the straps under the pads. VDD passes by 0.016 points, and a bump plan of
 the chip that differs from the modelled one (50 um pitch, 16 um pads) may
 change it in either direction. The fix is commit 738b169.
 
