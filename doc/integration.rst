@@ -8,10 +8,9 @@ as ``rgc_quad``, leg 0 at the south, and the legs join their frame sync
 strobe and register ring by abutment. The ports and registers are specified
 in the rgc interface document.
 
-The block is not signed off. Every figure below comes from run r08, the
-first ``make signoff`` from a clean checkout, unless another run is named.
-It is the last whole run, and its views are the last that a run wrote.
-The views script has changed the abstract since (see Hand-off).
+Every figure below comes from run r13, the ``make signoff`` of release 1.0
+from a clean checkout, unless another run is named. The sign-off verdicts
+of that run are in the README.
 
 Hand-off
 --------
@@ -72,8 +71,8 @@ A few points hold for every hand-off:
 
 - The ASAP7 extraction rules have a single corner. The three SPEF files
   are therefore one extraction under three names, with equal checksums in
-  the manifest. Sign-off read the same 85.46 pF of wire capacitance at SS,
-  TT and FF (r08). Only the 5% net derate of the constraints separates early
+  the manifest. Sign-off read the same 83.01 pF of wire capacitance at
+  SS, TT and FF (r13). Only the 5% net derate of the constraints separates early
   and late wire delays.
 - The SDC files name cells inside the block (synchronizer first stages, the
   handshake words, the SRAMs), so they time the leg's netlist with its SPEF,
@@ -88,44 +87,30 @@ A few points hold for every hand-off:
 - The LEF obstructs each layer from M1 to M7 over the whole outline,
   except a window 0.3 um around each signal pin on the pin's layer and the
   layer above (M4 and M5 for the east and west pins, M5 and M6 for the
-  south and north pins). A top therefore routes over the block on M8 and
-  M9 only and reaches the pins from outside the outline. The writer also
-  puts a rectangle over the outline on each threshold implant layer that
-  the block uses (``LVTN``, ``LVTP``, ``SLVTN``, ``SLVTP``).
+  south and north pins). Inside each window the block's own wires, vias,
+  supply straps and macros of other nets stay obstructed as drawn. A top
+  therefore routes over the block on M8 and M9 only and reaches the pins
+  from outside the outline. The writer also puts a rectangle over the
+  outline on each threshold implant layer that the block uses (``LVTN``,
+  ``LVTP``, ``SLVTN``, ``SLVTP``).
 - The windows are there for the stack. Its legs stand 162.27 um apart,
   which is no whole number of the 0.048 um M4 pitch, so the M4 pins of legs
-  1 to 3 lie off the stack's tracks. The router reaches such a pin through
-  a via, and under a solid obstruction it stops with ``DRT-0073`` (no
-  access point).
+  1 to 3 lie off the stack's tracks. The router reaches such a pin from a
+  nearby track with a short M5 stub and a via, and under a solid
+  obstruction it stops with ``DRT-0073`` (no access point). With the
+  block's own wires left out of the windows, such stubs landed on the
+  leg's M5 wires over the west pins and shorted four inputs of each
+  off-grid leg (q11b). With them written in, the stack routes, and passes
+  LVS and the DRC deck (q12t, r13).
 
-On a copy of the r08 build, ``make handoff`` wrote all 14 files and the
-manifest. Both SDC files read on the hand-off's netlist and SPEF at SS, with
-no warning beyond OpenSTA's note that ``clk`` and ``ring_clk`` have no
-common period, and the functional one gives the sign-off's worst setup
-slack of -22.4 ps (r08). Because the r08 build is older than the checkout's
-scripts, its final database, netlist and GDS were marked old for make
-(``make -o``). That manifest names the checkout's commit, not a6813c5, from
-which r08 was built. That hand-off still had the r08 abstract, whose
-obstructions followed the block's own shapes and left free tracks between
-them. The new abstract was written and checked on a copy of the placed
-database of r11 only (192 pins, ``VDD`` and ``VSS`` on M7, 380 pin access
-windows). In routing trials, a top with one leg and a top with two legs
-abutted at the stack's pitch connected buffers to leg pins on all four
-edges with no violation. Without the windows the two-leg trial stopped
-with ``DRT-0073`` on the ``clk`` pin of the upper leg. The stack q11, on
-views of the r11 placement, routed on the new abstract with no violation,
-and r11 wrote it from its routed leg. No stack of routed legs has been
-built on it yet.
+``make handoff`` on the r13 build wrote all 14 files and the manifest
+(manifest of commit 738b169, tree clean).
 
 Outline and pins
 ----------------
 
-The table below comes from the LEF of r11, whose outline is the frozen
-258.336 x 162.270 um. In r08 the flow re-derived the core from the netlist,
-and its LEF had an outline of 258.768 x 162.540 um. Against r08 the west
-pins and the ``res_*`` pins keep their offsets, the other east pins sit
-0.144 um lower, and the south and north pins 0.192 um further west. The
-script refuses the r08 LEF, because of its open obstructions.
+The table below comes from the LEF of r13, whose outline is the frozen
+258.336 x 162.270 um.
 
 Signal pins are 0.024 um wide and reach 0.24 um into the block.
 
@@ -136,9 +121,9 @@ Abutment
 
 ``sync_in``, ``ring_in_frame`` and ``ring_in_data[7:0]`` on the south edge
 sit at the same x offsets as ``sync_out``, ``ring_out_frame`` and
-``ring_out_data[7:0]`` on the north edge, from 215.628 to 219.516 um in
-r11 (215.820 to 219.708 um in r08). The north pins of one leg therefore
-land on the south pins of the leg above when the die edges meet. The west edges are flush, and each leg's
+``ring_out_data[7:0]`` on the north edge, from 215.628 to 219.516 um. The
+north pins of one leg therefore land on the south pins of the leg above
+when the die edges meet. The west edges are flush, and each leg's
 front-end DSP still abuts it. No wire or buffer is placed between the
 legs.
 
@@ -149,8 +134,7 @@ cycles. The leg's own minimum budget at these pins is 0 ps, and between
 legs the launching leg's clock-to-output adds to that margin.
 
 Flat timing of ``rgc_quad`` with every leg's netlist and parasitics (``make
-flat-timing``, the stack on the r08 legs) gives these margins for the 30
-abutted nets:
+flat-timing``, r13) gives these margins for the 30 abutted nets:
 
 .. list-table::
    :header-rows: 1
@@ -163,22 +147,22 @@ abutted nets:
      - worst setup at SS (ps)
    * - ``sync_out`` to ``sync_in``
      - 3
-     - 78.2
-     - 171.4
-     - 421.8
+     - 128.0
+     - 244.5
+     - 317.6
    * - ``ring_out_data`` to ``ring_in_data``
      - 24
-     - 77.7
-     - 174.8
-     - 7,616.0
+     - 121.7
+     - 240.5
+     - 7,503.5
    * - ``ring_out_frame`` to ``ring_in_frame``
      - 3
-     - 126.2
-     - 233.6
-     - 7,565.5
+     - 136.2
+     - 265.2
+     - 7,528.6
 
-Every abutted sync and ring path holds by 77.7 ps or more at FF and by
-171.4 ps or more at SS (r08).
+Every abutted sync and ring path holds by 121.7 ps or more at FF and by
+240.5 ps or more at SS (r13).
 
 Clocks and port timing
 ----------------------
@@ -236,60 +220,62 @@ insertion.
   SRAMs). Clock-to-output is nominal and is derated by the top like any
   cell.
 - The models agree with the flat port timing of the full design within
-  3.48 ps at SS (``make check-views``, r08). TT and FF were not compared on
-  the current views script.
-- The r08 models were written with ``test_mode`` held at 0 and have no arcs
-  to ``scan_out``. The views script now leaves ``test_mode`` free and writes
-  them, which has not yet been through a whole run.
+  3.22, 3.36 and 3.05 ps at SS, TT and FF (``make check-views``, r13),
+  over all 184 compared ports, ``scan_out`` included. The models are written with ``test_mode`` free, so
+  that a top can time its scan outputs.
+
+The clock arrivals at the block's port registers, from the sign-off's clock
+check of r13:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 8 26 26 24
+   :widths: 16 10 30 44
 
    * - clock
      - corner
-     - clock tree path in the model, rise, min to max (ps)
      - mean arrival at the registers (ps)
-     - source
+     - port register farthest from the mean (ps)
    * - ``clk``
      - SS
-     - 248.2 to 372.8
-     - 281.2
-     - r08
+     - 282.1
+     - 293.6 (``obs_in_i[10]``)
    * - ``clk``
      - TT
-     - 197.9 to 316.3
-     - 225.5
-     - r08
+     - 226.0
+     - 239.8 (``obs_in_i[10]``)
    * - ``clk``
      - FF
-     - 171.7 to 291.4
-     - 196.7
-     - r08
+     - 196.2
+     - 213.1 (``obs_in_i[9]``)
    * - ``ring_clk``
      - SS
-     - 154.8 to 211.2
-     - 189.7
-     - r08
+     - 175.7
+     - 189.2 (``ring_out_data[0]``)
    * - ``ring_clk``
      - TT
-     - 125.4 to 174.7
-     - 156.0
-     - r08
+     - 141.1
+     - 145.7 (``ring_out_data[0]``)
    * - ``ring_clk``
      - FF
-     - 110.5 to 156.1
-     - 138.7
-     - r08
+     - 122.9
+     - 119.2 (``ring_out_data[7]``)
 
-.. admonition:: Not yet settled
+Input hold margin
+~~~~~~~~~~~~~~~~~
 
-   The leg-to-leg clock skew that the stack is closed with, and the input
-   hold margin that each leg must carry for it, are being derived and are
-   not part of this hand-off. In r08 the stack's flat timing missed input
-   hold by 16.3 ps at SS and by 7.2 ps at FF on ``leg2_ref_i[0]``, because
-   each leg pads its inputs against its own mean clock arrival and the legs
-   of the stack differ in clock arrival.
+Every minimum input budget is 0 ps, and each leg pads its inputs for hold
+against data at its own mean clock arrival. In the stack, data arrives
+against the stack's mean, which differs from each leg's by the leg-to-leg
+skew of the stack's trees and by the spread of the leg's registers about
+its mean. The leg's hold repair therefore pads every clocked input (the
+streams, ``sync_in``, ``ring_in_*`` and ``scan_in``) for 40 ps more than
+the constraints ask (rgc plan, Input hold margin). The margin covers a
+leg-to-leg skew of up to 4 ps on ``clk`` and 10.6 ps on ``ring_clk``, the
+largest measured on stacks of these legs, and the stack was closed with
+it. Flat timing of r13 gives hold of +10.0 ps at FF and
++36.0 ps at SS, both inside a leg, and no stack input is among the worst
+paths. A chip that places the legs with a larger leg-to-leg skew must
+check its input hold in flat timing.
 
 Resets
 ------
@@ -355,15 +341,13 @@ chain of odd length inverted.
      - ``clk``
      - 773
      - 773
-     - r07, chain trace of ``make scan-shift``
+     - r13, chain trace of ``make scan-shift``
    * - 15
      - ``ring_clk``
-     - 188
-     - 188
-     - r07, chain trace of ``make scan-shift``
+     - 187
+     - 187
+     - r13, chain trace of ``make scan-shift``
 
-The same trace on the placed database of r11, whose synthesis keeps the
-state machines' encoding, gives 15 chains of 773 and 187 flops on chain 15.
 Each scan port has a budget of 300 ps against the mean arrival of its
 chain's clock (see Clocks and port timing).
 
@@ -377,7 +361,7 @@ chain's clock (see Clocks and port timing).
   ``scan_out`` is low.
 
 A shift simulation of the final netlist passed on all 16 chains (``make
-scan-shift``, r08). In ``rgc_quad`` each leg keeps its own
+scan-shift``, r13). In ``rgc_quad`` each leg keeps its own
 chains as ``legN_scan_in`` and ``legN_scan_out``, 64 in all, with
 ``scan_en`` and ``test_mode`` shared.
 
@@ -385,7 +369,7 @@ Power
 -----
 
 The supply pins are the M7 straps of the supply table above, 24 on each
-rail at a 10.8 um pitch (r08). The chip's M8 and M9 grid lands on them, and
+rail at a 10.8 um pitch (r13). The chip's M8 and M9 grid lands on them, and
 the block puts no wiring on M8 or M9. Because the two drops add, the static
 IR-drop limit of 2% per rail is shared between the levels.
 
@@ -398,34 +382,32 @@ IR-drop limit of 2% per rail is shared between the levels.
      - result
    * - static IR drop inside ``rgc``
      - 0.8%
-     - not measured in r08, whose supply nets were split by a short at the
-       ``clk`` entry buffer
+     - 0.54% on VDD, 0.74% on VSS (r13), estimate
    * - static IR drop in the M8 and M9 grid of ``rgc_quad``
      - 1.2%
-     - 1.16% on VDD, 1.19% on VSS (``rgc_quad`` on the r08 legs), estimate
+     - 1.18% on VDD, 0.86% on VSS (r13), estimate
    * - power of the workload at TT, one leg
      - none
-     - 65.4 mW (r08), estimate
+     - 64.65 mW (r13), estimate
    * - power of the four-leg stack at TT
      - none
-     - 261.8 mW (``rgc_quad`` on the r08 legs), estimate
+     - 258.8 mW (r13), estimate
 
 The power check adds 2.5 mW to each 256x128 SRAM and 1.5 mW to each
 256x64, 14.5 mW in all, on top of what their typical view gives. That view
 alone charges about 3.4 mW to a macro whose clock runs on each ``clk``
-cycle (rgc plan, Power). The leg's 65.4 mW therefore holds both the view's
-figure and the added 14.5 mW.
+cycle (rgc plan, Power). The leg's 64.65 mW therefore holds both the
+view's figure and the added 14.5 mW.
 
 North-west keep-out
 -------------------
 
 An 18 x 18 um square at the north-west corner of the die is kept for the
 leg's thermal sensor and process monitor. It lies at x 0 to 18 um and y
-144.540 to 162.540 um in the r08 LEF, and at y 144.270 to 162.270 um with
-the frozen outline. The block puts no cells and no wiring on M1 to M7 in
+144.270 to 162.270 um. The block puts no cells and no wiring on M1 to M7 in
 it, and the M7 straps in its columns (two on each rail) stop below it, at
-144.468 um in r08 and 144.198 um in the placed database of r11. The LEF
-obstructs the square on M1 to M7 like the rest of the block.
+144.198 um (r13). The LEF obstructs the square on M1 to M7 like the rest of
+the block.
 
 Estimates
 ---------
@@ -433,8 +415,8 @@ Estimates
 The SRAMs have a typical view only, which the block times at every corner
 with a 10% derate. These figures rest on that view and are estimates:
 
-- the power of the workload, 65.4 mW a leg and 261.8 mW for the stack
-- the IR drop of the stack's grid, which was computed from that power
+- the power of the workload, 64.65 mW a leg and 258.8 mW for the stack
+- the IR drop of the leg and of the stack's grid, computed from that power
 - the timing of the paths inside the leg that start or end at an SRAM
 
 The port arcs of the Liberty models run between the pins and the port
@@ -444,23 +426,21 @@ register. Both rest on the kit's cells alone.
 Open
 ----
 
-The pending list holds every miss with its figure. For integration the
-following matter:
+``rgc`` is signed off in r13 (release 1.0). ``rgc_quad`` is open on two
+checks that the pending list names as faults of the sign-off command:
 
-- The leg misses setup by 22.4 ps at SS, and its clock insertion (377.1 ps)
-  and skew (110.9 ps) miss 350 ps and 80 ps, all from one long clock net
-  west of capture bank 0 (r08).
-- The short at the ``clk`` entry buffer and the outline drift are fixed in
-  the flow but not yet through a whole run. The leg's IR drop, the frozen
-  pin offsets and the ``scan_out`` arcs wait for that run.
-- The leg-to-leg skew and input hold margin of the stack are not settled
-  (see Clocks and port timing).
-- The new abstract has not been through a routed leg or a stack build.
-  The stack's own blockages leave a 0.5 um band inside each leg edge open
-  for pin access, and the LEF now obstructs that band except at the pin
-  access windows.
-- The stack's bench fails its delay-commit runs on legs 1 to 3, because the
-  specification does not yet fix the cycle on which a commit freezes the
-  gains.
+- Port budgets of the stack count from the ideal clock edge, because the
+  stack has no registers of its own, while the legs' models count from
+  their clock pins. Flat timing with every leg's netlist and parasitics
+  passes in its place.
+- The electrical check wants a buffer of the stack at each port, and every
+  port meets a leg pin that the leg buffers inside.
+
+For integration the following matter as well:
+
+- The stack's VDD drop passes its 1.2% share by 0.016 points on the
+  modelled bump plan (50 um pitch, 16 um pads). A different bump plan of
+  the chip must be checked again.
+- The power and IR figures rest on the SRAMs' typical view.
 - How the chip places its sensor and monitor in the keep-out is not yet
   agreed, since the LEF is a plain rectangle that obstructs the square.

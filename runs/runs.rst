@@ -181,3 +181,13 @@ placement.
      - 0
      - 17 (stack cells)
      - 
+   * - r13
+     - ba970dc (make signoff, commit 738b169, tag v1.0)
+     - whole sign-off run of both levels, views, own checks, hand-off
+     - +15.9 (leg); +19.7 flat (stack)
+     - 0.0
+     - +10.0 (leg and flat stack)
+     - 0
+     - 0; deck, LVS and router check pass at both levels
+     - 23,786
+     - 118,397

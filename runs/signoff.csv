@@ -16,14 +16,15 @@ rgc,synth_cells,107838
 rgc,timed_endpoints,49077
 rgc,wire_length_um,512280
 rgc_quad,cell_area_um2,17.321
-rgc_quad,core_area_um2,175380
-rgc_quad,die_area_um2,176667
+rgc_quad,core_area_um2,174808
+rgc_quad,die_area_um2,178676
 rgc_quad,excepted_endpoints,32
 rgc_quad,exceptions,8
-rgc_quad,hold_slack_ns,-0.389665
+rgc_quad,hold_slack_ns,-0.319119
 rgc_quad,max_delays_ns,10.8138
 rgc_quad,period_ns,0.8138
-rgc_quad,power_mw,261.782
-rgc_quad,setup_slack_ns,-0.244514
-rgc_quad,timed_endpoints,1300
-rgc_quad,wire_length_um,9192.81
+rgc_quad,power_mw,258.78
+rgc_quad,setup_slack_ns,-0.216785
+rgc_quad,synth_cells,0
+rgc_quad,timed_endpoints,1428
+rgc_quad,wire_length_um,9777.8
