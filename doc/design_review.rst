@@ -6,6 +6,8 @@ and saw only the requirements and the plan. Each finding below is a concrete
 case that failed on the plan as it stood. The fixes are carried in rgc plan
 and rgc interface. A second reading of the plan later added cases S1 to S6,
 and later changes to the clock plan and to the stack margins added C1 and C2.
+The plan after release 1.0 (power at service activity, and the area work
+planned for release 1.2) added P1 to P5.
 
 The "covered by" column names the testbench run (``+test=NAME`` of the `rgc`
 testbench, or of the `rgc_quad` testbench) or the flow check that shows the
@@ -174,3 +176,49 @@ case.
        margin, the stack's leg-to-leg skew plus the spread of the port
        registers (rgc plan, Input hold margin).
      - ``make flat-timing`` at SS and FF
+   * - P1
+     - The power settings set no window, so the 64.65 mW of release 1.0
+       covers the whole ``workload`` run. The streams stop for each of its
+       ring commands, so samples flow in about a fifth of its cycles, and the
+       slow loop is idle. The stack's 1.2% VDD share is spent at 65.7 mW a
+       leg.
+     - high
+     - The power window is bounded on a stretch of gapless streams with a
+       replay and a correlator sweep running, release 1.0 is measured there
+       first with a breakdown by unit, and the power goal follows from that
+       baseline and the IR shares (rgc plan, Service activity).
+     - ``workload`` (heavy stretch), r14
+   * - P2
+     - In the heavy window the correlator, the block-LMS engine and the sample
+       datapath are busy in every cycle, so a gate enabled by a unit's busy
+       state is open throughout, and only the SRAM gates act.
+     - high
+     - Register banks are gated by the cycle conditions that load them, and
+       each gate is judged by the breakdown by unit (rgc plan, Power
+       recovery).
+     - power breakdown by unit, r14 against the release 1.1 run
+   * - P3
+     - After a sweep the probe base stays at 480, so each delay line keeps a
+       probe read in every four cycles as long as the streams run, about
+       1.65 mW of macro clock in every window without a sweep.
+     - low
+     - The probe stops when the sweep ends.
+     - the delay-line gates' enable duty in the power run of release 1.1
+   * - P4
+     - Deriving the outline again at 54% for the smaller release 1.2 design
+       fails the die-area goal and the rule that the outline is fixed at RTL
+       freeze.
+     - high
+     - Release 1.2 is a derivative with its own RTL freeze, at which the
+       die-area goal is replaced, not relaxed.
+     - no run yet
+   * - P5
+     - The estimate in cycle c uses the gains and basis values of cycle c - 4
+       in every cycle. A multiplier shared over two cycles refreshes each
+       product in one cycle of two, so the estimate misses the new basis value
+       or the new gain, and the fast loop then takes 8 or 9 cycles against 8.
+     - high
+     - The fast loop keeps its twelve multipliers in release 1.2. Booth
+       recoding and three-multiplier complex products keep every product
+       exact.
+     - no run yet

@@ -785,6 +785,90 @@ pin toggles. Seven such macros draw 24 mW, more than the 14.5 mW assumed. The
 leg's power and the IR drop computed from it rest on the SRAMs' typical
 view and are estimates.
 
+Service activity
+~~~~~~~~~~~~~~~~
+
+The figures above come from the whole ``workload`` run of release 1.0. That
+run stops the streams while it sends each ring command, so samples flow in
+about a fifth of its cycles and the slow loop is idle. In service the streams
+never stop, and the slow loop captures, correlates and replays beside them.
+Static drop scales with the current, so the IR drop is judged on the heaviest
+sustained activity:
+
+- the four streams without a gap, one sample every two cycles
+- the fast loop adapting
+- a replay pass through the block-LMS engine, from its start to its end,
+  with a correlator sweep beside it
+
+The ``workload`` case carries such a stretch, and the power settings of the
+sign-off bound their window on it (rgc verification, Workload). The IR
+targets keep a tenth of each share in hand, because the chip's bump plan can
+move the stack's drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - target at the heavy window
+   * - `rgc`
+     - 0.8%
+     - 0.72%
+   * - `rgc_quad`
+     - 1.2%
+     - 1.08%
+
+The drop of a given grid scales with the current that it carries, and the
+current follows the power at the fixed supply. From r13, the stack's VDD
+drop of 1.18% at 64.65 mW a leg reaches 1.08% at 64.65 x 1.08 / 1.18 =
+59.2 mW, and the leg's VSS drop of 0.74% reaches 0.72% at 62.9 mW. The stack
+binds, so the power goal at TT on the heavy window is 59.2 mW a leg. This
+assumes that the current keeps its spread over the leg, which the heavier
+datapath activity changes somewhat, and the IR figures themselves are what
+is judged.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+Each measure below is judged by the breakdown of the heavy window by group
+(clock, sequential, combinational, macro, leakage) and by unit, before and
+after, in the run record.
+
+- SRAM clock gates. Each SRAM wrapper has a clock gate (ICG with test
+  enable, as every other gate) in front of the macro's clock pin. Its enable
+  is the register that drives the macro's chip enable, so the gate passes
+  the edge at which the macro samples that enable and no other. The gate is
+  placed beside the macro's clock pin and fed from the register tree of its
+  region, as the buffer copy of the SRAM pin was before (Clock tree), so the
+  insertion delay at the macro pin grows by the gate's delay less the
+  buffer's. ``scan_en`` opens every SRAM gate in shift, as it does every
+  other gate. ``make check-clock`` counts the gated SRAM pins with the
+  registers.
+- Macro clock energy. With a gate, a macro's clock pin charges only in
+  cycles that access it. At one sample every two cycles a delay line writes
+  in one cycle of four, reads the aligned word in one, and reads the
+  correlator's probe in one while a sweep runs. The capture banks see one
+  write or replay read in four cycles at most, and the coefficient store
+  only preloads, write-backs and ring accesses. In the heavy window the view
+  then charges about 3.3 mW x (0.75 + 0.75) = 5.0 mW for the delay lines and
+  well under 1 mW for the other five macros, against 23.1 mW ungated.
+- Correlator probe. The probe reads the delay lines only while a sweep
+  runs, and stops when the sweep ends. Outside a sweep the delay lines are
+  then accessed in two cycles of four.
+- Register banks. A bank is gated by the cycle condition that loads it, not
+  by its unit's busy state. In the heavy window every unit is busy, while a
+  bank that loads once a sample needs its clock in one cycle of two.
+  Synthesis infers a gate for every bank of at least eight registers that
+  shares one load condition, so the load condition must be written as the
+  register's enable.
+- Hold buffers. Hold repair at the clock tree stage of r11 inserted 6,565
+  buffers. Each buffer sits on a path that toggles, so its class and cause
+  are found and fixed in the tree or the chain order.
+
+If recovery alone cannot reach the IR targets, the grid of the leg and the
+modelled bump plan of the stack are the next levers, each derived here
+before it is used.
+
 Corners and extraction
 ----------------------
 
@@ -899,3 +983,25 @@ SS, lie inside a leg. The margin does not cover a tree that misses its skew
 target, such as the long clock net of r08, whose registers spread over
 110.9 ps. None of these figures rests on the typical view of the SRAMs,
 because the clock paths and the port paths contain only standard cells.
+
+Changes after freeze
+--------------------
+
+The RTL was frozen for release 1.0 (commit 738b169). Every later change to
+the RTL is listed here with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - change
+     - reason
+     - release
+   * - A clock gate in each SRAM wrapper, enabled by the chip-enable register
+     - The seven macros charge 23.1 mW of clock-pin energy when clocked in
+       every cycle (Power, Service activity). Review finding P2.
+     - 1.1
+   * - The correlator's probe stops reading the delay lines at the end of a
+       sweep
+     - Review finding P3.
+     - 1.1

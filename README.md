@@ -13,12 +13,28 @@ strobe by abutment.
 
 <img src="runs/img/rgc_final_r11.png" width="480" alt="rgc as routed in r11 to r13, cells coloured by unit, the SRAMs in dark grey">
 
-**Release 1.0 (tag `v1.0`, commit 738b169): `rgc` is signed off, and
-`rgc_quad` is open only on two faults of the sign-off command.** `make
-signoff` from a clean clone of that commit (r13) gave SIGNOFF PASS on
-`rgc` and SIGNOFF OPEN on `rgc_quad`, with every own check passing. The
-stack's two open checks stand in `signoff/pending` as `tool:` rows, each
-with an own check passing in its place (see Open).
+**Release 1.0 (commit 738b169): `rgc` is signed off, and `rgc_quad` is
+open only on two faults of the sign-off command.** `make signoff` from a
+clean clone of that commit (r13) gave SIGNOFF PASS on `rgc` and SIGNOFF
+OPEN on `rgc_quad`, with every own check passing. The stack's two open
+checks stand in `signoff/pending` as `tool:` rows, each with an own check
+passing in its place (see Open).
+
+Release 1.0 took its power, and the IR drop with it, from the whole
+`workload` bench run. That run stops the streams while it sends each ring
+command, so samples flow in about a fifth of its cycles, and the slow loop
+is idle. Its power and IR figures therefore do not cover the block at
+service activity, and the IR drop at service activity stands open in
+`signoff/pending`.
+
+## Releases
+
+A release is named by its commit and the `make signoff` run that signed it
+off, since tags do not travel with the repository.
+
+| release | commit | run | verdicts |
+|---|---|---|---|
+| 1.0 | 738b169 | r13 | `rgc` SIGNOFF PASS, `rgc_quad` SIGNOFF OPEN on two `tool:` rows |
 
 ## Targets and results
 
@@ -48,7 +64,7 @@ The run records are in `runs/`.
 | Liberty against flat port timing | within 5 ps | 3.22, 3.36 and 3.05 ps at SS, TT and FF, 184 ports | r13 |
 | static IR drop in `rgc` | 0.8% | 0.54% VDD, 0.74% VSS (estimate) | r13 |
 | static IR drop, M8 and M9 grid of `rgc_quad` | 1.2% | 1.18% VDD, 0.86% VSS (estimate) | r13 |
-| power of the workload at TT | none | 64.65 mW a leg, 258.8 mW the stack (estimate) | r13 |
+| power of the whole `workload` run at TT | none | 64.65 mW a leg, 258.8 mW the stack (estimate) | r13 |
 | flat timing of `rgc_quad` | slack >= 0 | setup +19.7 ps (SS), hold +10.0 ps (FF) | r13 |
 | abutted sync and ring hold | slack >= 0 | +121.7 ps at FF, +240.5 ps at SS | r13 |
 | DRC deck, LVS, router check of `rgc_quad` | pass | pass, the deck in 370 of 1,848 windows; the 30 abutted nets open in neither | r13 |
@@ -90,6 +106,9 @@ that the build reads.
 
 From `signoff/pending` and the runs:
 
+- The IR drop at service activity is not measured yet. The figures of
+  release 1.0 come from a window in which samples flow in about a fifth of
+  the cycles and the slow loop is idle.
 - Two checks of `rgc_quad` stay open as faults of the command, each with
   an own check passing in its place. `slack`: the stack has no registers
   of its own, so its port budgets count from the ideal clock edge, while
