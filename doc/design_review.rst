@@ -7,7 +7,8 @@ case that failed on the plan as it stood. The fixes are carried in rgc plan
 and rgc interface. A second reading of the plan later added cases S1 to S6,
 and later changes to the clock plan and to the stack margins added C1 and C2.
 The plan after release 1.0 (power at service activity, and the area work
-planned for release 1.2) added P1 to P5.
+planned for release 1.2) added P1 to P5, and a reading of the power plan of
+release 1.1 against the rest of the plan added Q1 to Q8.
 
 The "covered by" column names the testbench run (``+test=NAME`` of the `rgc`
 testbench, or of the `rgc_quad` testbench) or the flow check that shows the
@@ -222,3 +223,65 @@ case.
        recoding and three-multiplier complex products keep every product
        exact.
      - no run yet
+   * - Q1
+     - A bank gated by its load condition alone misses a ``clk`` reset in
+       mid-traffic: during the reset no copy is made and no gain update runs,
+       so ``SET_STATUS`` and the gains keep their old values, and the ring
+       reads them in the first cycle after the reset.
+     - high
+     - Load conditions are written under the synchronous reset, so the
+       inferred gate's enable holds the reset (rgc plan, Power recovery).
+     - ``reset_clk``, the four-state run, ``equiv`` and ``rtl``
+   * - Q2
+     - The channels of the delay lines and the coefficient store are 10 um
+       wide and have no rows, so a gate cannot stand beside those clock pins,
+       and the channels have no register tree to feed it.
+     - medium
+     - Those gates stand on the band's bottom row at the channel, fed from
+       the band's tree, where the buffer copies stood.
+     - ``make check-clock`` and the ``macros`` check of the release 1.1 run
+   * - Q3
+     - The SRAM gate adds its delay less the buffer's to the macro pins, and
+       the clock budget of the trial tree left 16.6 ps below 350 ps at the
+       latest pin. The read path beside the macro and the hold at its inputs
+       move with it.
+     - medium
+     - The gated pins count in the insertion delay of ``make check-clock``,
+       and timing at SS and FF covers both paths. The budget is restated
+       from the first run with the gates.
+     - ``make check-clock`` and ``slack`` of the release 1.1 run
+   * - Q4
+     - The heavy window was not shown to be the heaviest activity. A capture
+       beside the replay would add the bank being written, and the length of
+       the sweep against the replay pass was not given.
+     - medium
+     - A capture cannot start during a replay (rgc interface, Where requests
+       meet), and the sweep runs beside the whole pass.
+     - ``workload`` (heavy stretch)
+   * - Q5
+     - The list of changes after freeze named two freeze commits, left out
+       the bank enables, and did not say whether release 1.1 is an ECO.
+     - medium
+     - One freeze commit, every RTL change with its reason, and release 1.1
+       rebuilt from its RTL, since inferred gates need synthesis.
+     - rgc plan, Changes after freeze
+   * - Q6
+     - The residual-path line feeds no correlator target, yet both lines
+       issued probe reads, 0.83 mW of macro clock for data that nothing
+       reads.
+     - low
+     - The probe reads only the line that the sweep compares.
+     - the delay-line gates' enable duty in the power run of release 1.1
+   * - Q7
+     - The facing capture banks shared one clock net. With a gate in each
+       wrapper each bank has its own gated clock, one more net in the
+       channel.
+     - low
+     - 397 nets in a 15 um channel that holds 548 tracks.
+     - ``routing`` of the release 1.1 run
+   * - Q8
+     - The power figures cited r13 and a section for figures that come from
+       r12, q13t and another section.
+     - low
+     - References corrected.
+     - rgc plan, Power

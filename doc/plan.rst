@@ -709,18 +709,19 @@ are counted in the synthesized netlist of r11.
      - 97.990 to 113.022
      - 15.03
      - 2 x 267
-     - 396
+     - 397
    * - capture banks 2 and 3
      - 146.462 to 161.514
      - 15.05
      - 2 x 267
-     - 396
+     - 397
 
-- A facing pair of capture banks shares 138 nets (write data, address, write
-  enable and clock), and each bank has its own chip enable and 128 read-data
-  bits. That makes 138 + 2 x 129 = 396 nets, and all of them leave at the
-  south end of the channel, because the tops of the macros are flush with the
-  north edge of the core. They need 396 / 36.5 = 10.8 um, which rules out
+- A facing pair of capture banks shares 137 nets (write data, address and
+  write enable), and each bank has its own chip enable, gated clock and 128
+  read-data bits. That makes 137 + 2 x 130 = 397 nets (396 before the SRAM
+  clock gates of release 1.1), and all of them leave at the south end of the
+  channel, because the tops of the macros are flush with the north edge of
+  the core. They need 397 / 36.5 = 10.9 um, which rules out
   10 um. At 15 um the channel gives 548 tracks, 38% over the need, and keeps
   a tapped row (14 um of row and a 0.4 um halo on each side, 14.8 um) for
   cells beside the pins.
@@ -798,10 +799,13 @@ sustained activity:
 - the four streams without a gap, one sample every two cycles
 - the fast loop adapting
 - a replay pass through the block-LMS engine, from its start to its end,
-  with a correlator sweep beside it
+  with a correlator sweep running beside it throughout
 
-The ``workload`` case carries such a stretch, and the power settings of the
-sign-off bound their window on it (rgc verification, Workload). The IR
+A capture cannot run during a replay (rgc interface, Where requests meet), and
+a set switch or ring traffic is too brief to weigh against a replay pass of
+24,576 cycles. The ``workload`` case carries such a stretch, and the power
+settings of the sign-off bound their window on it (rgc verification,
+Workload). The IR
 targets keep a tenth of each share in hand, because the chip's bump plan can
 move the stack's drop.
 
@@ -819,9 +823,10 @@ move the stack's drop.
      - 1.08%
 
 The drop of a given grid scales with the current that it carries, and the
-current follows the power at the fixed supply. From r13, the stack's VDD
-drop of 1.18% at 64.65 mW a leg reaches 1.08% at 64.65 x 1.08 / 1.18 =
-59.2 mW, and the leg's VSS drop of 0.74% reaches 0.72% at 62.9 mW. The stack
+current follows the power at the fixed supply. In release 1.0 (r13, the
+same figures as r12 on the leg and q13t on the stack), the stack's VDD drop
+of 1.18% at 64.65 mW a leg reaches 1.08% at 64.65 x 1.08 / 1.18 = 59.2 mW,
+and the leg's VSS drop of 0.74% reaches 0.72% at 62.9 mW. The stack
 binds, so the power goal at TT on the heavy window is 59.2 mW a leg. This
 assumes that the current keeps its spread over the leg, which the heavier
 datapath activity changes somewhat, and the IR figures themselves are what
@@ -837,30 +842,41 @@ after, in the run record.
 - SRAM clock gates. Each SRAM wrapper has a clock gate (ICG with test
   enable, as every other gate) in front of the macro's clock pin. Its enable
   is the register that drives the macro's chip enable, so the gate passes
-  the edge at which the macro samples that enable and no other. The gate is
-  placed beside the macro's clock pin and fed from the register tree of its
-  region, as the buffer copy of the SRAM pin was before (Clock tree), so the
-  insertion delay at the macro pin grows by the gate's delay less the
-  buffer's. ``scan_en`` opens every SRAM gate in shift, as it does every
-  other gate. ``make check-clock`` counts the gated SRAM pins with the
-  registers.
+  the edge at which the macro samples that enable and no other. Each gate
+  takes the place of the buffer copy that fed its SRAM pin in release 1.0
+  (Clock tree). A capture bank's gate stands in the pin channel beside the
+  clock pin. The channels of the delay lines and the coefficient store are
+  too narrow for rows, so their gates stand on the band's bottom row at the
+  channel and are fed from the band's tree. The arrival at a macro pin
+  changes by the gate's delay less the buffer's, and the read path to the
+  register beside the macro and the hold at the macro's inputs move with it.
+  Both are timed at SS and FF, and the clock budget is restated from the
+  first run with the gates. ``scan_en`` opens every SRAM gate in shift, as
+  it does every other gate. ``make check-clock`` counts the gated SRAM pins
+  in the insertion delay and fails unless each is driven by its gate.
 - Macro clock energy. With a gate, a macro's clock pin charges only in
   cycles that access it. At one sample every two cycles a delay line writes
-  in one cycle of four, reads the aligned word in one, and reads the
-  correlator's probe in one while a sweep runs. The capture banks see one
-  write or replay read in four cycles at most, and the coefficient store
-  only preloads, write-backs and ring accesses. In the heavy window the view
-  then charges about 3.3 mW x (0.75 + 0.75) = 5.0 mW for the delay lines and
-  well under 1 mW for the other five macros, against 23.1 mW ungated.
-- Correlator probe. The probe reads the delay lines only while a sweep
-  runs, and stops when the sweep ends. Outside a sweep the delay lines are
-  then accessed in two cycles of four.
+  in one cycle of four and reads the aligned word in one. The line whose
+  reference the correlator compares also reads the probe in one cycle of
+  four while a sweep runs. The capture banks see one write or replay read in
+  four cycles at most, and the coefficient store only preloads, write-backs
+  and ring accesses. In the heavy window the view then charges about
+  3.3 mW x (0.5 + 0.75) = 4.1 mW for the delay lines and well under 1 mW
+  for the other five macros, against 23.1 mW ungated (24.0 mW with
+  leakage).
+- Correlator probe. The probe reads only the delay line that the sweep
+  compares, only while the sweep runs, and stops when it ends. Outside a
+  sweep both delay lines are then accessed in two cycles of four.
 - Register banks. A bank is gated by the cycle condition that loads it, not
   by its unit's busy state. In the heavy window every unit is busy, while a
   bank that loads once a sample needs its clock in one cycle of two.
   Synthesis infers a gate for every bank of at least eight registers that
   shares one load condition, so the load condition must be written as the
-  register's enable.
+  register's enable. It is written under the synchronous reset
+  (``if (rst) ... else if (load) ...``), so the inferred gate's enable holds
+  the reset too, and a bank takes its reset value whatever its load
+  condition. The gates of the units' busy states, which the state machines,
+  done flags and registers read over the ring stay clear of, are kept.
 - Hold buffers. Hold repair at the clock tree stage of r11 inserted 6,565
   buffers. Each buffer sits on a path that toggles, so its class and cause
   are found and fixed in the tree or the chain order.
@@ -987,8 +1003,11 @@ because the clock paths and the port paths contain only standard cells.
 Changes after freeze
 --------------------
 
-The RTL was frozen for release 1.0 (commit 738b169). Every later change to
-the RTL is listed here with its reason.
+The RTL was frozen at commit ba970dc and is unchanged in release 1.0
+(commit 738b169). Every later change to the RTL is listed here with its
+reason. Release 1.1 is not an ECO on the frozen database, because the gates
+that synthesis infers need synthesis to run again. It is a rebuild of the
+whole flow from its RTL with the outline, pins and macro places kept.
 
 .. list-table::
    :header-rows: 1
@@ -999,9 +1018,11 @@ the RTL is listed here with its reason.
      - release
    * - A clock gate in each SRAM wrapper, enabled by the chip-enable register
      - The seven macros charge 23.1 mW of clock-pin energy when clocked in
-       every cycle (Power, Service activity). Review finding P2.
+       every cycle (Power, Power recovery). Review finding P2.
      - 1.1
-   * - The correlator's probe stops reading the delay lines at the end of a
-       sweep
-     - Review finding P3.
+   * - The correlator's probe reads only the line that the sweep compares,
+       and stops at the end of a sweep
+     - After a sweep both delay lines kept a probe read in every four
+       cycles, about 1.65 mW of macro clock with nothing reading the
+       result. Review finding P3.
      - 1.1
