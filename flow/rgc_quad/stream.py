@@ -59,6 +59,9 @@ for cell in final.each_cell():
         print(f"ERROR: cell {cell.name} is a second copy of a cell")
         errors += 1
 
-final.write(gds_file)
+# No time stamps in the library and structure headers, so the same layout always gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(gds_file, save_options)
 print(f"Streamed {def_file} with {leg_gds} to {gds_file}: {final.cells()} cells, {errors} errors")
 sys.exit(1 if errors else 0)
