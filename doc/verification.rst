@@ -23,10 +23,12 @@ stays low.
      - checks
    * - ``workload``
      - All four streams at one sample every two cycles, a coefficient set
-       written, armed and switched in twice in traffic, every output
-       bit-exact against the model, gains, ``SET_STATUS`` and
-       ``ACTIVE_COEF``. Prints ``cycles_per_sample`` and, from a directed
-       probe, ``fast_loop_cycles``.
+       written, armed and switched in twice in traffic, a full capture, and
+       a heavy stretch with a replay pass and a correlator sweep started in
+       traffic (Workload, below). Every output bit-exact against the model,
+       gains, ``SET_STATUS``, ``ACTIVE_COEF``, ``CORR_RESULT`` and the
+       replayed set. Prints ``cycles_per_sample`` over the heavy stretch
+       and, from a directed probe, ``fast_loop_cycles``.
    * - ``reset_clk``
      - ``rst_n`` alone in traffic (R8), the first sample after release in
        normal and test mode, a read posted in reset (``CLK_RESET``), reset
@@ -94,7 +96,155 @@ for each cycle in which it may arrive, and the testbench requires exactly
 one candidate to match every output and register read. For each ring commit,
 ``commit_phase`` prints the distance of the matching cycle from the launch
 and whether that cycle carried a reference sample. The run fails unless both
-kinds occurred. Other commands are sent with the streams paused.
+kinds occurred. The ``CORR_START`` and ``REPLAY_START`` of the workload's
+heavy stretch also go in traffic, in a form whose outcome does not depend on
+their arrival (Workload). Other commands are sent with the streams paused.
+
+Workload
+~~~~~~~~
+
+The ``workload`` run measures the throughput and the fast-loop latency, and
+its heavy stretch gives the activity for power, on which the power settings
+of the sign-off bound their window. It has five sections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - contents
+   * - 1
+     - Set 3 written and switched in at the first strobe, 300 samples on
+       all four streams.
+   * - 2
+     - Set 4 armed and switched in traffic, 1,600 samples.
+   * - 3
+     - Fast-loop probe at ``FAST_SHIFT`` 2.
+   * - 4
+     - Capture of 2,048 pairs from 2,060 samples, ``FAST_SHIFT`` 9 again.
+   * - 5
+     - Heavy stretch.
+
+The heavy stretch is 13,300 samples on the reference, residual and
+observation without a gap, one sample every two cycles, so its first and
+last samples lie 26,598 cycles apart. Each residual gives its output, and
+every output is checked against the model. The model and the fast loop are
+enabled at ``FAST_SHIFT`` 9, and the residual carries the regrowth of the
+active set 4 scaled by gains a little off unity (1.08, 0.93 and 1.1 on
+orders 1, 3 and 5), so the gains adapt throughout.
+
+Two commands start the slow loop beside the streams. Both are background
+writes of ``COMMAND``, launched at samples 10 and 110 of the stretch:
+
+- ``CORR_START``, a sweep of the observation path with ``CORR_LENGTH`` 768
+- ``REPLAY_START``, one pass over the 2,048 pairs from set 4 into set 5 at
+  ``SLOW_SHIFT`` 16
+
+The interface lets the two run together. The sweep reads the delay lines
+through the probe, and the replay reads the capture SRAMs and holds the
+coefficient port for its load and write-back. The rules of rgc interface,
+Where requests meet, refuse a capture start and a second replay start during
+a replay, and the correlator and the replay share no resource.
+
+The ports do not show the cycle at which either command reaches the ``clk``
+domain, and the run is built so that no checked value depends on it. The
+observation in the stretch has no added noise, so the signs of each target
+equal those of the reference 44 samples earlier (``DELAY_OBS`` 40). Every
+window of 768 targets then counts 2 x 768 = 1,536 at lag 40 wherever it
+falls, and the case generator checks that no other lag reaches that count in
+any 768 consecutive targets of the stretch. The replay reads a complete
+capture and a source set that nothing writes while it runs. The model
+therefore applies both commands at a fixed sample, and the run needs no
+branch.
+
+The model completes a replay at once, so the two ``STATUS`` reads in traffic
+give the busy bits themselves. The read launched at sample 400 must show the
+sweep and the replay busy. The read launched at sample 12,700 must show the
+replay done and the sweep still busy. The sweep starts before the replay,
+so this second read shows that it runs beside the whole pass. After the
+stretch, ``STATUS``, ``CORR_RESULT`` (lag 40, value 1,536), the twelve words
+of set 5, the active set and the gains are read against the model. We ran
+two bad variants of the case, one with the second read launched at sample
+12,000 (before the pass ends) and one with ``CORR_LENGTH`` 700 (the sweep
+ends before the pass). Each failed on the second read.
+
+Power window
+^^^^^^^^^^^^
+
+The power window runs from the cycle in which the replay starts to the one
+in which it ends. The streams are gapless and the sweep is busy throughout.
+We derive the window by cycle arithmetic from the first sample of the
+stretch (cycle 29,145 of the testbench's count):
+
+- ``REPLAY_START`` is launched with sample 110, at 29,145 + 2 x 110 =
+  29,365. Its packet ends 84 cycles later and reaches the ``clk`` domain
+  after 19 more, so the replay starts at cycle 29,468.
+- The pass loads the 12 words of set 4 in 16 cycles, replays 2,048 pairs in
+  24,636 cycles (12.03 a pair, as the ``replay`` run prints), drains in 18
+  and writes set 5 back in 14. That is 24,684 cycles, and ``REPLAY_BUSY``
+  falls at cycle 54,152.
+
+The testbench's clock is not exactly 813.8 ps. Its half period of 0.4069 ns
+rounds to 0.407 ns at the 1 ps precision of the timescale, so the simulated
+period is 0.814 ns. The rising edge at which the testbench's count passes
+from N to N + 1 lies at (N + 0.5) x 0.814 ns. At 813.8 ps the bounds would
+land 7 and 13 cycles early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``clk`` cycle
+     - time (ns)
+   * - first sample of the stretch
+     - 29,145
+     - 23,724.437
+   * - ``CORR_START`` reaches the ``clk`` domain, sweep busy
+     - 29,272
+     - 23,827.815
+   * - ``REPLAY_START`` reaches the ``clk`` domain, replay busy
+     - 29,468
+     - 23,987.359
+   * - pass starts after the set load
+     - 29,484
+     - 24,000.383
+   * - ``REPLAY_BUSY`` falls after the write-back
+     - 54,152
+     - 44,080.135
+   * - sweep ends
+     - 55,164
+     - 44,903.903
+   * - last sample of the stretch
+     - 55,743
+     - 45,375.209
+
+The window is therefore ``from_ns`` = 23,987.359 and ``to_ns`` = 44,080.135,
+24,684 cycles (20,092.8 ns). The streams run without a gap for 323 cycles
+before it and 1,591 after it. The power settings take the whole nanoseconds
+inside it, 23,988 to 44,080. The figures come from the bench run of r14. The testbench printed the launch cycles of
+both writes and the end of their packets (29,165 and 29,252 for
+``CORR_START``, 29,365 and 29,449 for ``REPLAY_START``), and we read the busy
+edges and the stream runs from a copy of the testbench with monitors added,
+which prints the same cycles and is not part of the project.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - value
+   * - outputs checked
+     - 17,278
+   * - ``cycles_per_sample`` over the heavy stretch
+     - 2.00
+   * - ``fast_loop_cycles``
+     - 7
+   * - simulated time of the run
+     - 50 us
+
+A netlist run without cell delays takes the same cycles, because every
+register and crossing then acts on the same edge as in RTL. No ``ring_clk``
+edge meets a ``clk`` edge, since the ``ring_clk`` edges lie at 3.1 + 4k ns
+and the ``clk`` edges at 0.407 + 0.814n ns, which never coincide on the 1 ps
+grid. We did not run the case on a netlist.
 
 rgc_quad testbench
 ------------------
@@ -249,8 +399,8 @@ Not checked
   the design at 3 or 5 taps.
 - Correlator counts away from the peak, and which targets form each window.
 - Capture lengths of 0 and above 2048.
-- Commands in mid-traffic other than commit, ``ARM``, the capture after reset
-  and the resets.
+- Commands in mid-traffic other than commit, ``ARM``, the capture after reset,
+  the workload's ``CORR_START`` and ``REPLAY_START``, and the resets.
 - Scan shift, and anything that only timing shows (clock gates, SRAM clock
   edges).
 - The set-switch runs of the `rgc_quad` testbench model only

@@ -593,7 +593,7 @@ def residual_path(seed, n, words, d, mu):
 
 
 def case_workload():
-    case = Case("workload", watchdog_us=80)
+    case = Case("workload", watchdog_us=100)
     rng = np.random.default_rng(5)
     first = coefficient_set(rng)
     second = coefficient_set(rng, scale=0.8)
@@ -612,9 +612,7 @@ def case_workload():
     case.write_set(4, second)
     case.write(ADDR_SET_NEXT, 4)
     case.write(ADDR_COMMAND, ARM)
-    case.op(OP_MARK, a=1)
     case.play(lockstep(ref[300:1900], res[300:1900], obs[300:1900], sync_at=(700, 1300)))
-    case.op(OP_MARK, a=2)
     check_gains(case)
     case.check(ADDR_SET_STATUS)
     case.check(ADDR_STROBE_COUNT)
@@ -634,6 +632,60 @@ def case_workload():
         events.append(Event(gap=k, res=(500, -300), probe=1))
     case.play(events)
     case.op(OP_PROBE)
+    check_gains(case)
+
+    # The observation of the heavy stretch has no noise, so every correlator window counts 2 x 768 at lag 40
+    # wherever it falls, and CORR_RESULT does not depend on the cycle at which CORR_START arrives.
+    heavy = Streams(12)
+    ref = heavy.reference(2060 + 13300)
+    res = heavy.residual(ref, second, 26, 77)
+    obs = heavy.observation(ref, 40)[:2060] + quantize(observed(ref, 40))[2060:]
+
+    # full capture for the replay
+    case.title(4)
+    case.write(ADDR_CONTROL, control(9, source=1))
+    case.write(ADDR_CAPTURE_LENGTH, 2048)
+    case.write(ADDR_COMMAND, CAPTURE_START)
+    case.play(lockstep(ref[:2060], res[:2060], obs[:2060]))
+    case.poll(ADDR_STATUS, ST_CAPTURE_DONE, ST_CAPTURE_DONE | ST_CAPTURE_BUSY, 2000)
+    check_words(case, ADDR_CAPTURE, 8)
+    check_words(case, ADDR_CAPTURE + 4088, 8)
+
+    # Heavy stretch. Four streams without a gap, the fast loop adapting, a one-pass replay of the 2048 pairs
+    # and a sweep of the observation path beside the whole pass. Both starts go over the ring in traffic.
+    case.title(5)
+    length = 768
+    case.write(ADDR_REPLAY_CONFIG, 16 << 16 | 1 << 8 | 5 << 4 | 4)
+    case.write(ADDR_CORR_LENGTH, length)
+    case.bg_write(ADDR_COMMAND, CORR_START)
+    case.bg_write(ADDR_COMMAND, REPLAY_START)
+
+    # The model completes a replay at once, so the busy bits that the two reads in traffic expect are written
+    # out here. The second read falls between the end of the pass and the end of the sweep.
+    mask = (ST_COMMIT_PENDING | ST_RES_FILL | ST_OBS_FILL | ST_CAPTURE_BUSY | ST_CAPTURE_DONE | ST_CORR_BUSY
+            | ST_CORR_DONE | ST_REPLAY_BUSY | ST_REPLAY_DONE | ST_START_REFUSED)
+    case.bg_check(ADDR_STATUS, ST_CAPTURE_DONE | ST_CORR_BUSY | ST_REPLAY_BUSY, mask)
+    case.bg_check(ADDR_STATUS, ST_CAPTURE_DONE | ST_CORR_BUSY | ST_REPLAY_DONE, mask)
+    events = lockstep(ref[2060:], res[2060:], obs[2060:])
+    for k in (10, 110, 400, 12700):
+        events[k].launch = 1
+
+    def corr_start(leg):
+        leg.write(ADDR_COMMAND, CORR_START)
+
+    def replay_start(leg):
+        leg.write(ADDR_COMMAND, REPLAY_START)
+    base = len(case.leg.reference)
+    case.op(OP_MARK, a=1)
+    case.play(events, actions={60: corr_start, 160: replay_start})
+    case.op(OP_MARK, a=2)
+    case.check(ADDR_STATUS)
+    case.check(ADDR_CORR_RESULT)
+    peak = unique_peak(case.leg.reference, base, obs[2060:], length, 40)
+    if case.leg.corr_result != 40 | peak << 16 or peak != 2 * length:
+        raise ScenarioError("correlator peak %08x" % case.leg.corr_result)
+    check_words(case, ADDR_COEF_STORE + 16 * 5, 12)
+    check_words(case, ADDR_ACTIVE_COEF, 12)
     check_gains(case)
     return case
 

@@ -24,6 +24,13 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
+# POWER WINDOW
+# The heavy stretch of the workload run, from the replay's start to its end, with gapless streams, the fast loop
+# adapting and a correlator sweep beside the replay (rgc verification, Workload).
+[power]
+from_ns = 23988
+to_ns = 44080
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
