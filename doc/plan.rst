@@ -1026,3 +1026,43 @@ whole flow from its RTL with the outline, pins and macro places kept.
        cycles, about 1.65 mW of macro clock with nothing reading the
        result. Review finding P3.
      - 1.1
+   * - ``scan_en`` enters the delay lines and the coefficient store, for the
+       test enable of their SRAM gates
+     - Scan shift opens every clock gate.
+     - 1.1
+   * - The sample registers of the reference, observation and residual ports
+       load only with their valid
+     - They change once a sample but were loaded in every cycle. The valid
+       input now also reaches a clock gate's enable within its budget.
+       Review finding P2.
+     - 1.1
+   * - In the fast loop, the z delay, sum and difference stages load one
+       after another behind the z register, and the step registers load with
+       the residual
+     - Each changes once a sample but was loaded in every cycle. Review
+       finding P2.
+     - 1.1
+   * - The gain and active-coefficient readback registers load with a ring
+       request (``read_request`` from ``rgc_regs``)
+     - They were loaded in every cycle and are used only by a ring read.
+     - 1.1
+   * - In the basis generator, m4 squared, the x m4 products and their
+       rounding stage load once a sample, with the I part
+     - Only the values loaded with the I part are used. Review finding P2.
+     - 1.1
+   * - In the block-LMS engine, the replay pair address loads with its read,
+       the basis multiplier's stages only for a scheduled product, and the
+       coefficient update stages in their own cycle of the update sequence
+     - They were loaded in every cycle of a replay, while the multiplier is
+       scheduled in 7 cycles of 12 and the update takes 12 cycles after each
+       pass. Review finding P2.
+     - 1.1
+   * - The correlator's target count clears as a window's count starts, and
+       the peak candidate registers load only during the peak scan
+     - The count was cleared in every cycle outside a window's count, and
+       the candidate registers were loaded in every cycle of a sweep.
+     - 1.1
+   * - In the delay lines, the read delay loads in the cycle after a commit,
+       and the SRAM address only with an access
+     - Both were loaded in every cycle.
+     - 1.1

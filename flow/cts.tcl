@@ -14,18 +14,25 @@ foreach region $regions {
   incr index
 }
 
-# SRAM CLOCK PINS OFF THE TREE
-# The SRAM clock pins are taken off the net before the tree is planned, so they join no branch group, and are
-# hung on the register tree once it is built.
+# SRAM CLOCK GATES OFF THE TREE
+# Each SRAM wrapper gates its macro's clock. The gate's clock pin is taken off the net before the tree is planned,
+# so the gate joins no branch group, and is hung on the register tree beside its macro once the tree is built.
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    lappend sram_clocks $iterm [$iterm getNet]
-    $iterm disconnect
+    set macro_pin [sta::sta_to_db_pin $pin]
+    set gate [[[$macro_pin getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [llength [[$macro_pin getNet] getITerms]] != 2} {
+      error "SRAM clock: [$inst getName] is not driven by a clock gate of its own"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_clocks $gate_clock [$gate_clock getNet] $macro_pin
+    lappend sram_gates $gate
+    $gate_clock disconnect
   }
 }
 
@@ -55,7 +62,7 @@ set gates_added 0
 set inner_gates {}
 set outer_gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $sram_gates} {
     continue
   }
   set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
@@ -334,9 +341,9 @@ proc add_clock_buffer {master input_net load name x y} {
   $buffer setPlacementStatus PLACED
 }
 
-# SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM gets a copy of the nearest flop leaf buffer of its own region's tree, fed from that leaf's input,
-# so the macro's 25 fF clock pin loads no register leaf and sees the registers' latency.
+# SRAM CLOCK GATES ON THE REGISTER TREE
+# Each SRAM's gate stands beside its clock pin, fed from the input of the nearest flop leaf buffer of its own
+# region's tree, so the macro's 25 fF clock pin loads no register leaf and sees about the registers' latency.
 proc leaf_buffers {net} {
   set leaves {}
   set nets [list $net]
@@ -365,10 +372,11 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
-# An SRAM in a pin channel without registers takes its copy from the band's tree, next to the channel.
-set index 0
-foreach {iterm net} $sram_clocks {
-  lassign [$iterm getAvgXY] found pin_x pin_y
+# An SRAM in a pin channel without registers or rows takes its gate from the band's tree, and the gate is
+# legalized onto the band's nearest row at the channel.
+set sram_gate_master [[ord::get_db] findMaster $clock_gate_split_cell]
+foreach {iterm net macro_pin} $sram_clocks {
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
   set port [[lindex [$net getBTerms] 0] getName]
   set region [region_of $regions $pin_x $pin_y]
   if {![dict exists $trunk_branches $port,$region]} {
@@ -392,10 +400,13 @@ foreach {iterm net} $sram_clocks {
       set nearest_distance $distance
     }
   }
-  add_clock_buffer [[$nearest getMaster] getName] [[$nearest findITerm A] getNet] $iterm sram_clock_$index $pin_x $pin_y
-  puts [format "SRAM clock: %s from a copy of %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] \
-    [expr {$nearest_distance / double($dbu)}]]
-  incr index
+  set gate [$iterm getInst]
+  $gate swapMaster $sram_gate_master
+  $iterm connect [[$nearest findITerm A] getNet]
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "SRAM clock: %s through %s, fed beside %s, %.1f um away" [[$macro_pin getInst] getName] \
+    [$gate getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
 }
 detailed_placement
 
@@ -540,6 +551,183 @@ set ::clock_tree_built 1
 foreach sdc $flow_sdc_files {
   read_sdc $sdc
 }
+
+# SCAN CHAIN ORDER
+# Each chain is reordered leaf by leaf, and keeps its flops, its ends and its serpentine. The chains are stitched at
+# placement, before the leaves exist, and in r11 half of the hops went from one leaf to another. A hop's only delay
+# is the flop's clock-to-output, so at the fast corner 84% of those hops fell short of the hold repair margin,
+# against 63% of the hops within one leaf.
+proc scan_load {net} {
+  global visited_buffers
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_out_*_gate [$inst getName]]} {
+          return $iterm
+        }
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend visited_buffers $inst
+          lappend next [[$inst findITerm [lindex $::buffer_cell 2]] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+
+# A flop that samples the other domain or a flop outside the chains keeps the flop that follows it, as stitched,
+# so a synchronizer's first stage still feeds nothing but its second stage.
+proc samples_outside {inst domains} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] findMTerm QN] ne "NULL"} {
+      return [expr {![dict exists $domains $driver] || [dict get $domains $driver] ne [dict get $domains $inst]}]
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+proc clock_leaf {inst} {
+  return [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+}
+
+set visited_buffers {}
+set chains {}
+set domains {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set first_net [[[$block findInst scan_in_${index}_buffer] findITerm [lindex $buffer_cell 2]] getNet]
+  set net $first_net
+  set chain {}
+  while {1} {
+    set load [scan_load $net]
+    if {$load eq ""} {
+      error "Scan order: chain $index stops at [$net getName]"
+    }
+    if {[string match scan_out_* [[$load getInst] getName]]} {
+      break
+    }
+    lappend chain [$load getInst]
+    dict set domains [$load getInst] [expr {$index == $scan_chain_ring}]
+    set net [[[$load getInst] findITerm QN] getNet]
+  }
+  dict set chains $index [list $first_net $chain $load]
+}
+
+set hops_across_before 0
+set hops_across_after 0
+dict for {index found} $chains {
+  lassign $found first_net chain end_input
+
+  # Units and their leaves
+  set units {}
+  foreach inst $chain {
+    if {[llength $units] && [llength [lindex $units end]] == 1 && [samples_outside [lindex $units end end] $domains]} {
+      lset units end [concat [lindex $units end] [list $inst]]
+    } else {
+      lappend units [list $inst]
+    }
+  }
+  set leaves {}
+  set half [expr {[llength $units] / 2}]
+  set position 0
+  foreach unit $units {
+    set leaf [clock_leaf [lindex $unit 0]]
+    dict lappend leaves $leaf [list $unit [lindex [[lindex $unit 0] getLocation] 0] [expr {$position < $half}]]
+    incr position
+  }
+
+  # The westward half runs in falling x and the eastward half in rising x, as stitched. A leaf goes to the half
+  # that holds most of its flops.
+  set westward {}
+  set eastward {}
+  dict for {leaf members} $leaves {
+    set xs [lmap member $members {lindex $member 1}]
+    set mean [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set west_count [tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]]
+    if {2 * $west_count >= [llength $members]} {
+      lappend westward [list $mean [lsort -integer -decreasing -index 1 $members]]
+    } else {
+      lappend eastward [list $mean [lsort -integer -index 1 $members]]
+    }
+  }
+  # Within a leaf, each unit is followed by the nearest one left.
+  set order {}
+  lassign [[[$first_net getFirstOutput] getInst] getLocation] here_x here_y
+  foreach group [concat [lsort -integer -decreasing -index 0 $westward] [lsort -integer -index 0 $eastward]] {
+    set left [lmap member [lindex $group 1] {lindex $member 0}]
+    while {[llength $left]} {
+      set best 0
+      set best_distance inf
+      set candidate 0
+      foreach unit $left {
+        lassign [[lindex $unit 0] getLocation] x y
+        set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+        if {$distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+        incr candidate
+      }
+      set unit [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend order {*}$unit
+      lassign [[lindex $unit end] getLocation] here_x here_y
+    }
+  }
+  if {[llength $order] != [llength $chain]} {
+    error "Scan order: chain $index has [llength $chain] flops, reordered [llength $order]"
+  }
+
+  for {set i 1} {$i < [llength $chain]} {incr i} {
+    incr hops_across_before [expr {[clock_leaf [lindex $chain $i]] ne [clock_leaf [lindex $chain [expr {$i - 1}]]]}]
+    incr hops_across_after [expr {[clock_leaf [lindex $order $i]] ne [clock_leaf [lindex $order [expr {$i - 1}]]]}]
+  }
+
+  # Restitch
+  set previous $first_net
+  foreach inst $order {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $end_input disconnect
+  $end_input connect $previous
+}
+
+# Buffers that carried only a hop have no load left and are removed.
+set removed 0
+foreach buffer [lsort -unique $visited_buffers] {
+  set net [[$buffer findITerm [lindex $buffer_cell 2]] getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+estimate_parasitics -placement
+puts "Scan order: $hops_across_before hops across leaves before, $hops_across_after after, $removed buffers removed"
 
 # TIMING REPAIR
 # scan_en is left free during repair, so shift paths get hold repair alongside the functional ones.

@@ -29,6 +29,13 @@ delete t:\$print
 opt -purge
 
 # CLOCK GATES AND FLOPS
+# clockgate passes over flops whose synchronous reset overrides their enable, so about 600 flops of registers and
+# counters written as "if (rst) ... else if (load)" kept their clock in every cycle. They are recast here as flops
+# whose enable holds the reset as well, which gives the same function and lets their banks be gated.
+dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_PN1_} 01 -cell {$_DFFE_PP_} 01 -cell {$_SDFF_PP0_} 01 -cell {$_SDFF_PP1_} 01 \
+  -cell {$_SDFFCE_PP0P_} 01 -cell {$_SDFFCE_PP1P_} 01
+opt_merge
+opt_clean
 # The inferred gates get their test enable tied low here, and the scan step ties it to scan_en.
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 splitnets

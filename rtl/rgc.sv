@@ -89,7 +89,8 @@ module rgc #(
   logic [7:0]  fraction_staged;
   logic [8:0]  delay_obs;
   logic        commit;
-  logic [8:0]  probe_base;
+  logic [8:0]  res_probe_base;
+  logic [8:0]  obs_probe_base;
   logic        switch_request;
 
   logic        res_aligned_valid;
@@ -122,13 +123,14 @@ module rgc #(
   rgc_delay_line u_delay_res (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .write_valid      (ref_in_valid),
     .write_i          (ref_in_i),
     .write_q          (ref_in_q),
     .delay_staged     (delay_res),
     .fraction_staged  (fraction_staged),
     .commit           (commit),
-    .probe_base       (probe_base),
+    .probe_base       (res_probe_base),
     .switch_request   (switch_request),
     .aligned_valid    (res_aligned_valid),
     .aligned_i        (res_aligned_i),
@@ -148,13 +150,14 @@ module rgc #(
   rgc_delay_line u_delay_obs (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .write_valid      (ref_in_valid),
     .write_i          (ref_in_i),
     .write_q          (ref_in_q),
     .delay_staged     (delay_obs),
     .fraction_staged  (8'd0),
     .commit           (commit),
-    .probe_base       (probe_base),
+    .probe_base       (obs_probe_base),
     .switch_request   (1'b0),
     .aligned_valid    (obs_aligned_valid),
     .aligned_i        (obs_aligned_i),
@@ -227,6 +230,7 @@ module rgc #(
   logic [3:0]  shadow_index;
   logic [13:0] shadow_i;
   logic [13:0] shadow_q;
+  logic        read_request;
   logic [3:0]  active_index;
   logic [13:0] active_i;
   logic [13:0] active_q;
@@ -257,6 +261,7 @@ module rgc #(
     .shadow_index (shadow_index),
     .shadow_i     (shadow_i),
     .shadow_q     (shadow_q),
+    .read_request (read_request),
     .active_index (active_index),
     .active_i     (active_i),
     .active_q     (active_q),
@@ -313,6 +318,7 @@ module rgc #(
     .gain_write      (gain_write),
     .gain_index      (gain_index),
     .gain_write_data (gain_write_data),
+    .read_request    (read_request),
     .gain_read_index (gain_read_index),
     .gain_read_data  (gain_read_data)
   );
@@ -349,7 +355,8 @@ module rgc #(
     .obs_in_valid     (obs_in_valid),
     .obs_in_sign_i    (obs_in_i[15]),
     .obs_in_sign_q    (obs_in_q[15]),
-    .probe_base       (probe_base),
+    .res_probe_base   (res_probe_base),
+    .obs_probe_base   (obs_probe_base),
     .busy             (corr_busy),
     .done             (corr_done),
     .peak_lag         (corr_peak_lag),
@@ -485,6 +492,7 @@ module rgc #(
   ) u_coef_store (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .preload_request (preload_request),
     .preload_set     (preload_set),
     .preload_done    (preload_done),
@@ -612,6 +620,7 @@ module rgc #(
     .strobe_count          (strobe_count),
     .corr_peak_lag         (corr_peak_lag),
     .corr_peak_value       (corr_peak_value),
+    .read_request          (read_request),
     .gain_write            (gain_write),
     .gain_index            (gain_index),
     .gain_write_data       (gain_write_data),

@@ -135,9 +135,11 @@ module rgc_basis (
   logic signed [15:0] m4_square_high;
   logic signed [16:0] m4_square_cross;
   logic signed [17:0] m4_square_low;
+  logic               first_at_4;
 
   assign m2_high = {1'b0, m2[15:8]};
   assign m2_low = {1'b0, m2[7:0]};
+  assign first_at_4 = stage_valid[3] & ~stage_second[3];
 
   rgc_carry_save_multiplier #(
     .A_WIDTH (17),
@@ -154,9 +156,15 @@ module rgc_basis (
     m2_product_sum <= m2_tree_sum;
     m2_product_carry <= m2_tree_carry;
     m2_product_negative <= x[3][15];
-    m4_square_high <= 16'(m2_high) * 16'(m2_high);
-    m4_square_cross <= 17'(m2_high) * 17'(m2_low);
-    m4_square_low <= 18'(m2_low) * 18'(m2_low);
+  end
+
+  // Squared once a sample, beside the I part
+  always_ff @(posedge clk) begin
+    if (first_at_4) begin
+      m4_square_high <= 16'(m2_high) * 16'(m2_high);
+      m4_square_cross <= 17'(m2_high) * 17'(m2_low);
+      m4_square_low <= 18'(m2_low) * 18'(m2_low);
+    end
   end
 
   // B3 AND M4
@@ -201,6 +209,9 @@ module rgc_basis (
   logic               m4_product_negative [2];
   logic signed [15:0] b1_sum;
   logic signed [11:0] b1 [7:6];
+  logic               first_at_6;
+
+  assign first_at_6 = stage_valid[5] & ~stage_second[5];
 
   always_comb begin
     b3_rounded = b3_high_sum + b3_high_carry + 16'(b3_low_carry);
@@ -234,11 +245,17 @@ module rgc_basis (
     b3[7] <= b3[6];
     b1[6] <= saturate(b1_sum);
     b1[7] <= b1[6];
-    m4_product_negative[0] <= x[5][15];
-    m4_product_negative[1] <= x[4][15];
-    for (int p = 0; p < 2; p++) begin
-      m4_product_sum[p] <= m4_tree_sum[p];
-      m4_product_carry[p] <= m4_tree_carry[p];
+  end
+
+  // Both parts' products, once a sample
+  always_ff @(posedge clk) begin
+    if (first_at_6) begin
+      m4_product_negative[0] <= x[5][15];
+      m4_product_negative[1] <= x[4][15];
+      for (int p = 0; p < 2; p++) begin
+        m4_product_sum[p] <= m4_tree_sum[p];
+        m4_product_carry[p] <= m4_tree_carry[p];
+      end
     end
   end
 
@@ -251,6 +268,9 @@ module rgc_basis (
   logic [15:0]        b5_high_carry [2];
   logic signed [15:0] b5_rounded [2];
   logic signed [11:0] b5 [2];
+  logic               first_at_7;
+
+  assign first_at_7 = stage_valid[6] & ~stage_second[6];
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -261,10 +281,12 @@ module rgc_basis (
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      b5_low_carry[p] <= carry_out(b5_biased_sum[p][17:0], b5_biased_carry[p][17:0]);
-      b5_high_sum[p] <= b5_biased_sum[p][33:18];
-      b5_high_carry[p] <= b5_biased_carry[p][33:18];
+    if (first_at_7) begin
+      for (int p = 0; p < 2; p++) begin
+        b5_low_carry[p] <= carry_out(b5_biased_sum[p][17:0], b5_biased_carry[p][17:0]);
+        b5_high_sum[p] <= b5_biased_sum[p][33:18];
+        b5_high_carry[p] <= b5_biased_carry[p][33:18];
+      end
     end
   end
 

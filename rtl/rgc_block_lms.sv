@@ -168,6 +168,7 @@ module rgc_block_lms #(
   logic [4:0]  update_count;
 
   logic        start_accepted;
+  logic        replay_issue;
   logic        period_end;
   logic        pass_end;
   logic        in_range;
@@ -187,6 +188,7 @@ module rgc_block_lms #(
   assign period_end = state == PASS && slot == LAST_SLOT;
   assign pass_end = period_end && period == length + 12'd4;
   assign in_range = period < length;
+  assign replay_issue = state == PASS && slot == ISSUE_SLOT && in_range;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -354,12 +356,14 @@ module rgc_block_lms #(
     if (rst) begin
       replay_read <= 1'b0;
     end else begin
-      replay_read <= state == PASS && slot == ISSUE_SLOT && in_range;
+      replay_read <= replay_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    replay_pair <= period[10:0];
+    if (replay_issue) begin
+      replay_pair <= period[10:0];
+    end
   end
 
   // Coefficient store transactions
@@ -499,13 +503,25 @@ module rgc_block_lms #(
     .carry (partial_carry_next)
   );
 
-  // Operands, carry-save product, then the carry add
+  // Operands, carry-save product, then the carry add, each only for a scheduled product
   always_ff @(posedge datapath_clk) begin
-    multiplier_a <= issue_a;
-    multiplier_b <= issue_b;
-    partial_sum <= partial_sum_next;
-    partial_carry <= partial_carry_next;
-    product <= signed'(partial_sum + partial_carry);
+    if (issue_op != OP_NONE) begin
+      multiplier_a <= issue_a;
+      multiplier_b <= issue_b;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (multiplier_op != OP_NONE) begin
+      partial_sum <= partial_sum_next;
+      partial_carry <= partial_carry_next;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (partial_op != OP_NONE) begin
+      product <= signed'(partial_sum + partial_carry);
+    end
   end
 
   // Basis terms from the products
@@ -914,19 +930,29 @@ module rgc_block_lms #(
   assign shift_full_i = head_i >>> shift;
   assign shift_full_q = head_q >>> shift;
 
+  // Each stage loads only in its own cycle of the update sequence.
   always_ff @(posedge datapath_clk) begin
-    shifted_i <= clamp_shifted(shift_full_i);
-    shifted_q <= clamp_shifted(shift_full_q);
-    round_up_i <= |(head_i[30:0] & round_half) && (!head_i[39] || |(head_i[30:0] & round_mask));
-    round_up_q <= |(head_q[30:0] & round_half) && (!head_q[39] || |(head_q[30:0] & round_mask));
-    step_i <= saturate16(shifted_i + 17'(round_up_i));
-    step_q <= saturate16(shifted_q + 17'(round_up_q));
+    if (update_read) begin
+      shifted_i <= clamp_shifted(shift_full_i);
+      shifted_q <= clamp_shifted(shift_full_q);
+      round_up_i <= |(head_i[30:0] & round_half) && (!head_i[39] || |(head_i[30:0] & round_mask));
+      round_up_q <= |(head_q[30:0] & round_half) && (!head_q[39] || |(head_q[30:0] & round_mask));
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (update_fetch) begin
+      step_i <= saturate16(shifted_i + 17'(round_up_i));
+      step_q <= saturate16(shifted_q + 17'(round_up_q));
+    end
   end
 
   // The prediction operand register holds the fetched coefficient during the update.
   always_ff @(posedge datapath_clk) begin
-    updated_i <= saturate14(17'(prediction_coef_i) + 17'(step_i));
-    updated_q <= saturate14(17'(prediction_coef_q) + 17'(step_q));
+    if (update_sum) begin
+      updated_i <= saturate14(17'(prediction_coef_i) + 17'(step_i));
+      updated_q <= saturate14(17'(prediction_coef_q) + 17'(step_q));
+    end
   end
 
 endmodule

@@ -190,6 +190,7 @@ module rgc_capture (
 
   rgc_sram_256x128 u_bank0 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (bank_enable[0]),
     .write_enable (sram_write),
     .address      (sram_address),
@@ -199,6 +200,7 @@ module rgc_capture (
 
   rgc_sram_256x128 u_bank1 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (bank_enable[1]),
     .write_enable (sram_write),
     .address      (sram_address),
@@ -208,6 +210,7 @@ module rgc_capture (
 
   rgc_sram_256x128 u_bank2 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (bank_enable[2]),
     .write_enable (sram_write),
     .address      (sram_address),
@@ -217,6 +220,7 @@ module rgc_capture (
 
   rgc_sram_256x128 u_bank3 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (bank_enable[3]),
     .write_enable (sram_write),
     .address      (sram_address),

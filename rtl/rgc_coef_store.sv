@@ -4,6 +4,7 @@ module rgc_coef_store #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        preload_request,
   input  logic [3:0]  preload_set,
@@ -163,6 +164,7 @@ module rgc_coef_store #(
   // Set s holds coefficient k at word 16s + k, with I in bits 29:16 and Q in bits 13:0.
   rgc_sram_256x64 u_sram (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (sram_enable),
     .write_enable (sram_write),
     .address      (sram_address),

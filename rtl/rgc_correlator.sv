@@ -23,7 +23,8 @@ module rgc_correlator (
   input  logic        obs_in_sign_i,
   input  logic        obs_in_sign_q,
 
-  output logic [8:0]  probe_base,
+  output logic [8:0]  res_probe_base,
+  output logic [8:0]  obs_probe_base,
   output logic        busy,
   output logic        done,
   output logic [8:0]  peak_lag,
@@ -49,6 +50,7 @@ module rgc_correlator (
   logic        observation_source;
   logic [11:0] window_length;
   logic [3:0]  window;
+  logic [8:0]  next_base;
   logic [3:0]  settle_count;
   logic [5:0]  refill_count;
   logic [11:0] target_count;
@@ -135,18 +137,28 @@ module rgc_correlator (
     end
   end
 
-  // Window and probe base
+  // Window
   always_ff @(posedge clk) begin
     if (rst) begin
       window <= '0;
-      probe_base <= '0;
     end else if (state == IDLE) begin
       window <= '0;
-    end else if (state == WAIT_READY && probe_ready) begin
-      probe_base <= '0;
     end else if (state == COUNT && window_done && window != 4'd15) begin
       window <= window + 4'd1;
-      probe_base <= {window + 4'd1, 5'd0};
+    end
+  end
+
+  // Only the line of the selected source is probed, and the base wraps to 0 after the last window. A line with its
+  // base at 0 takes its probe from the write side and reads nothing from its SRAM.
+  assign next_base = {window + 4'd1, 5'd0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_probe_base <= '0;
+      obs_probe_base <= '0;
+    end else if (state == COUNT && window_done) begin
+      res_probe_base <= observation_source ? '0 : next_base;
+      obs_probe_base <= observation_source ? next_base : '0;
     end
   end
 
@@ -167,8 +179,9 @@ module rgc_correlator (
     end
   end
 
+  // Cleared as the window's count starts. Outside COUNT its value is never used.
   always_ff @(posedge clk) begin
-    if (rst || state != COUNT) begin
+    if (rst || count_clear) begin
       target_count <= '0;
     end else if (count_enable) begin
       target_count <= target_count + 12'd1;
@@ -261,8 +274,10 @@ module rgc_correlator (
 
   // Peak candidate, one cycle behind the scan
   always_ff @(posedge datapath_clk) begin
-    scan_value <= count[scan_lag[4:0]];
-    candidate_lag <= scan_lag;
+    if (scan_active) begin
+      scan_value <= count[scan_lag[4:0]];
+      candidate_lag <= scan_lag;
+    end
   end
 
   // Strictly greater, so the smallest lag wins a tie

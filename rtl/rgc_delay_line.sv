@@ -2,6 +2,7 @@
 module rgc_delay_line (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        write_valid,
   input  logic [15:0] write_i,
@@ -71,6 +72,7 @@ module rgc_delay_line (
   logic [7:0] fraction;
   logic [8:0] delay_clamped;
   logic [8:0] fill_remaining;                   // writes left in the fill
+  logic [OUTPUT_STAGE:1] stage_commit;          // commit of each write, to the outputs
 
   assign commit_now = write_valid & commit_pending;
 
@@ -198,10 +200,11 @@ module rgc_delay_line (
     end
   end
 
+  // A commit's delay reaches the reads in the cycle after it loads.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_delay <= DELAY_MIN;
-    end else begin
+    end else if (stage_commit[1]) begin
       read_delay <= delay;
     end
   end
@@ -250,14 +253,18 @@ module rgc_delay_line (
       sram_address <= odd_arrival ? next_index[8:1] : write_word;
     end else if (issue_aligned) begin
       sram_address <= aligned_target[8:1];
-    end else begin
+    end else if (issue_probe) begin
       sram_address <= probe_target[8:1];
     end
+  end
+
+  always_ff @(posedge clk) begin
     return_parity <= sram_address[0];
   end
 
   rgc_sram_256x64 u_sram (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (sram_enable),
     .write_enable (sram_write_enable),
     .address      (sram_address),
@@ -297,7 +304,6 @@ module rgc_delay_line (
   logic [1:0]            stage_probe_select [OUTPUT_STAGE:1];
   logic [OUTPUT_STAGE:1] stage_fill;
   logic [OUTPUT_STAGE:1] stage_switch;
-  logic [OUTPUT_STAGE:1] stage_commit;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -28,6 +28,7 @@ module rgc_fast_loop (
   input  logic        gain_write,
   input  logic [2:0]  gain_index,
   input  logic [17:0] gain_write_data,
+  input  logic        read_request,
   input  logic [2:0]  gain_read_index,
   output logic [17:0] gain_read_data
 );
@@ -59,9 +60,12 @@ module rgc_fast_loop (
     end
   end
 
+  // The valid port drives the enable of the sample registers, so the input budget also covers a clock gate's enable.
   always_ff @(posedge clk) begin
-    res_in_i <= res_i;
-    res_in_q <= res_q;
+    if (res_valid) begin
+      res_in_i <= res_i;
+      res_in_q <= res_q;
+    end
   end
 
   // Z REGISTER
@@ -450,6 +454,7 @@ module rgc_fast_loop (
 
   // The update in cycle t + 2 uses the z that made the estimate of cycle t + 1, five cycles behind the z
   // register. Since rnd is odd, rounding zI + zQ and zI - zQ on the way leaves only a choice of value and sign.
+  logic [2:0]         z_moved;                  // the stage in front loaded in the cycle before
   logic signed [15:0] z_delay_i [2][ORDERS];
   logic signed [15:0] z_delay_q [2][ORDERS];
   logic signed [16:0] z_sum [ORDERS];
@@ -462,14 +467,25 @@ module rgc_fast_loop (
   logic               round_difference [ORDERS];
 
   // Z delay, sum and difference
+  // Each stage loads only in the cycle after the stage in front of it, which holds the same values as a plain delay.
+  always_ff @(posedge clk) begin
+    z_moved <= {z_moved[1:0], rst | z_valid};
+  end
+
   always_ff @(posedge clk) begin
     for (int o = 0; o < ORDERS; o++) begin
-      z_delay_i[0][o] <= z_i[o];
-      z_delay_q[0][o] <= z_q[o];
-      z_delay_i[1][o] <= z_delay_i[0][o];
-      z_delay_q[1][o] <= z_delay_q[0][o];
-      z_sum[o] <= 17'(z_delay_i[1][o]) + 17'(z_delay_q[1][o]);
-      z_difference[o] <= 17'(z_delay_i[1][o]) - 17'(z_delay_q[1][o]);
+      if (z_moved[0]) begin
+        z_delay_i[0][o] <= z_i[o];
+        z_delay_q[0][o] <= z_q[o];
+      end
+      if (z_moved[1]) begin
+        z_delay_i[1][o] <= z_delay_i[0][o];
+        z_delay_q[1][o] <= z_delay_q[0][o];
+      end
+      if (z_moved[2]) begin
+        z_sum[o] <= 17'(z_delay_i[1][o]) + 17'(z_delay_q[1][o]);
+        z_difference[o] <= 17'(z_delay_i[1][o]) - 17'(z_delay_q[1][o]);
+      end
     end
   end
 
@@ -507,10 +523,12 @@ module rgc_fast_loop (
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < ORDERS; o++) begin
-      step_i[o] <= (same_sign ? step_sum[o] : step_difference[o]) ^ {17{error_negative_i}};
-      step_q[o] <= (same_sign ? step_difference[o] : step_sum[o]) ^ {17{error_negative_q}};
-      step_carry_i[o] <= (same_sign ? round_sum[o] : round_difference[o]) ^ error_negative_i;
-      step_carry_q[o] <= (same_sign ? round_difference[o] : round_sum[o]) ^ error_negative_q;
+      if (res_in_valid) begin
+        step_i[o] <= (same_sign ? step_sum[o] : step_difference[o]) ^ {17{error_negative_i}};
+        step_q[o] <= (same_sign ? step_difference[o] : step_sum[o]) ^ {17{error_negative_q}};
+        step_carry_i[o] <= (same_sign ? round_sum[o] : round_difference[o]) ^ error_negative_i;
+        step_carry_q[o] <= (same_sign ? round_difference[o] : round_sum[o]) ^ error_negative_q;
+      end
     end
   end
 
@@ -645,13 +663,15 @@ module rgc_fast_loop (
 
   // Gain readback
   always_ff @(posedge clk) begin
-    gain_read_data <= '0;
-    for (int o = 0; o < ORDERS; o++) begin
-      if (gain_read_index == 3'(2 * o)) begin
-        gain_read_data <= gain_i[o];
-      end
-      if (gain_read_index == 3'(2 * o + 1)) begin
-        gain_read_data <= gain_q[o];
+    if (read_request) begin
+      gain_read_data <= '0;
+      for (int o = 0; o < ORDERS; o++) begin
+        if (gain_read_index == 3'(2 * o)) begin
+          gain_read_data <= gain_i[o];
+        end
+        if (gain_read_index == 3'(2 * o + 1)) begin
+          gain_read_data <= gain_q[o];
+        end
       end
     end
   end

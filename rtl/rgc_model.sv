@@ -19,6 +19,7 @@ module rgc_model #(
   input  logic [3:0]  shadow_index,
   input  logic [13:0] shadow_i,
   input  logic [13:0] shadow_q,
+  input  logic        read_request,
   input  logic [3:0]  active_index,
   output logic [13:0] active_i,
   output logic [13:0] active_q,
@@ -98,12 +99,14 @@ module rgc_model #(
 
   // Active readback
   always_ff @(posedge clk) begin
-    active_i <= '0;
-    active_q <= '0;
-    for (int k = 0; k < COEFS; k++) begin
-      if (active_index == 4'(k)) begin
-        active_i <= active_coef_i[k];
-        active_q <= active_coef_q[k];
+    if (read_request) begin
+      active_i <= '0;
+      active_q <= '0;
+      for (int k = 0; k < COEFS; k++) begin
+        if (active_index == 4'(k)) begin
+          active_i <= active_coef_i[k];
+          active_q <= active_coef_q[k];
+        end
       end
     end
   end

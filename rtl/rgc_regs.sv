@@ -60,6 +60,7 @@ module rgc_regs #(
   input  logic [8:0]  corr_peak_lag,
   input  logic [15:0] corr_peak_value,
 
+  output logic        read_request,      // readback registers load here, a cycle before the read runs
   output logic        gain_write,
   output logic [2:0]  gain_index,
   output logic [17:0] gain_write_data,
@@ -289,6 +290,8 @@ module rgc_regs #(
   end
 
   // FORWARDED ACCESSES
+
+  assign read_request = request_valid;
 
   assign gain_write = execute && request_write && gain_hit;
   assign gain_index = request_address[2:0];

@@ -1,6 +1,7 @@
 // Wrapper around the 256x64 single-port SRAM macro.
 module rgc_sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -8,8 +9,18 @@ module rgc_sram_256x64 (
   output logic [63:0] read_data
 );
 
+  logic macro_clk;
+
+  // The enable comes straight from a register, so the gate passes exactly the edge at which the macro samples it.
+  rgc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write_enable),
     .addr_in (address),

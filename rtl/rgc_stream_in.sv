@@ -28,11 +28,19 @@ module rgc_stream_in (
     end
   end
 
+  // Each valid port drives the enable of its sample registers, so the input budget also covers a clock gate's enable.
   always_ff @(posedge clk) begin
-    ref_in_i <= ref_i;
-    ref_in_q <= ref_q;
-    obs_in_i <= obs_i;
-    obs_in_q <= obs_q;
+    if (ref_valid) begin
+      ref_in_i <= ref_i;
+      ref_in_q <= ref_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (obs_valid) begin
+      obs_in_i <= obs_i;
+      obs_in_q <= obs_q;
+    end
   end
 
 endmodule

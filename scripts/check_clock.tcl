@@ -113,6 +113,15 @@ if {[llength $sram_pins] != 7} {
   lappend failures "[llength $sram_pins] SRAM clock pins found, not 7"
 }
 
+# Each SRAM clock pin hangs alone on the output of its wrapper's clock gate.
+foreach pin $sram_pins {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]] || [llength [$net getITerms]] != 2} {
+    lappend failures "[get_full_name $pin] is not driven by a clock gate of its own"
+  }
+}
+
 # SINKS BY CLOCK
 # The path iterator reads arrivals as they stand, so a full timing update comes first.
 report_worst_slack -max -digits 1

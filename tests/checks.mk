@@ -10,15 +10,24 @@ check-clock: $(CHECK_DATABASE)
 	mkdir -p $(CHECK_OUT)
 	$(CHECK_ENV) FLOW_DATABASE=$(CHECK_DATABASE) FLOW_SPEF=$(CHECK_SPEF) $(FLOW_OPENROAD) scripts/check_clock.tcl
 
-# The copy gives the coefficient store's SRAM clock buffer the master of the kit's slowest delay cell.
-# The pin names stay, so the routed wires and the SPEF still fit, and that one clock pin comes about 230 ps later.
+# The copy puts the kit's slowest delay cell between the coefficient store's SRAM clock gate and its macro, so
+# that clock pin comes about 200 ps later and is no longer driven by its gate. The new net has no parasitics.
 # The clk entry buffer is also moved to the north-west corner, so its nets cross the capture band.
 define CHECK_CLOCK_FAULT
 read_db $(CHECK_DATABASE)
-set clock_net [[[ord::get_db_block] findITerm u_coef_store/u_sram/u_macro/clk] getNet]
-set buffer [[$$clock_net getFirstOutput] getInst]
-puts "[$$buffer getName] was [[$$buffer getMaster] getName]"
-$$buffer swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set block [ord::get_db_block]
+set macro_pin [$$block findITerm u_coef_store/u_sram/u_macro/clk]
+set delay [odb::dbInst_create $$block [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L] clock_fault_delay]
+lassign [$$macro_pin getAvgXY] found x y
+$$delay setLocation $$x $$y
+$$delay setPlacementStatus PLACED
+[$$delay findITerm A] connect [$$macro_pin getNet]
+$$macro_pin disconnect
+set net [odb::dbNet_create $$block clock_fault_delay_clock]
+$$net setSigType CLOCK
+[$$delay findITerm Y] connect $$net
+$$macro_pin connect $$net
+puts "clock_fault_delay put before u_coef_store/u_sram/u_macro/clk"
 set entry [[ord::get_db_block] findInst clk_entry_buffer]
 $$entry setPlacementStatus PLACED
 $$entry setLocation [expr {10 * 1000}] [expr {150 * 1000}]
@@ -34,6 +43,7 @@ check-clock-fails: $(CHECK_DATABASE)
 	  > $(CHECK_OUT)/bad/clock.log 2>&1
 	grep "^CLOCK CHECK FAIL: clk insertion delay is .* at u_coef_store/u_sram/u_macro/clk, over" $(CHECK_OUT)/bad/clock.log
 	grep "^CLOCK CHECK FAIL: .* clock nets cross a macro, the first clk" $(CHECK_OUT)/bad/clock.log
+	grep "^CLOCK CHECK FAIL: u_coef_store/u_sram/u_macro/clk is not driven by a clock gate of its own" $(CHECK_OUT)/bad/clock.log
 
 # THRESHOLD FLAVOURS AND PLACED UTILIZATION
 check-cells: $(CHECK_DATABASE)

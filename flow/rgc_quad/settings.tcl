@@ -45,7 +45,7 @@ set channel_strap_width 0.544
 
 # BUMPS
 set bump_layer M9
-set bump_pitch 50.0  ;# um between bumps of one rail
+set bump_pitch 40.0  ;# um between bumps of one rail (plan, Power)
 set bump_pad 16.0
 
 # ROUTING
