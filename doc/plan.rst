@@ -499,11 +499,15 @@ within half a buffer (22 ps) of the mean of that branch. Each leaf that is
 early against the latest tenth of leaves then gets trim buffers the same
 way, unless its latest register, through any gates, would pass that mark.
 
-Each SRAM clock pin is driven by a copy of the nearest leaf buffer in the tree
-of its region, fed from the input of that leaf. The macro then sees the same
-latency as the registers, and its 25 fF pin loads no register leaf. The
-delay-line and coefficient SRAMs sit in pin channels without registers, and
-their copies come from the band's tree beside the channel.
+Each SRAM clock pin is driven by its wrapper's clock gate alone (Power
+recovery). The gate's clock input is fed from the input of the nearest leaf
+buffer in the tree of its region, and the gate is placed at the macro's clock
+pin. The macro then sees the leaf's input latency plus the gate's delay,
+about the registers' latency, and its 25 fF pin loads no register leaf. The
+delay-line and coefficient SRAMs sit in pin channels without registers or
+rows, so their gates are fed from the band's tree beside the channel and
+legalized onto the band's nearest row. In release 1.0 a copy of the leaf
+buffer stood in each gate's place.
 
 Clock nets are routed on M4 to M7 and estimated on M5 before routing. They
 have the default width and spacing, because ``repair_timing`` after the tree
@@ -550,6 +554,15 @@ sets the insertion delay. The skew of 26.0 ps leaves most of the 80 ps for
 routing, and the latest pin leaves 16.6 ps for the routed wires. ``ring_clk``
 arrives at 191.0 to 210.5 ps.
 
+With the SRAM gates of release 1.1 the gated macro pins are the latest. At
+the tree stage of trial t1 (r14t) the ``clk`` pins spread from 328.0 to
+362.9 ps with a mean of 339.0 ps, and the coefficient store's pin (362.9 ps)
+and the capture banks' (353 to 358 ps) lie over 350 ps before routing. In
+release 1.0 the routed arrivals came out 24 ps under those of the tree stage
+(latest pin 333.4 ps at the tree stage of r11, 309.1 ps routed in r13), so
+the gated pins are expected at about 339 ps routed, with 11 ps in hand. The
+routed figure of the release run is in its record.
+
 Scan chains
 -----------
 
@@ -573,6 +586,18 @@ chains kept each one is longer than planned (r07):
 The 11,595 ``clk`` flops fill 15 chains of 773 flops each, 1.19 times the
 planned 650. One load at the 100 MHz shift clock takes 773 cycles, 7.73 us
 instead of 6.5 us.
+
+The chains are stitched by location at placement, before the clock tree
+exists. At the tree stage, before timing repair, each chain is reordered so
+that it takes the flops of one leaf buffer one after another, and it keeps
+its flops, its ends and its westward and eastward halves. A flop that
+samples the other clock or a flop outside the chains keeps the flop that
+followed it, so a synchronizer's first stage still feeds only its second
+stage. A hop has only the flop's clock-to-output as delay, so each hop
+between leaves whose arrivals differ by more than the hold margin needs hold
+buffers. In r11 the hops were 8,048 of the 9,563 repair cells, and the
+reorder took the hops across leaves from 6,245 to 1,586 on the trial t2
+(r14t).
 
 The specification gives the scan ports no budget. The block constraints
 give each ``scan_in`` and ``scan_out`` 300 ps in and out against the mean
@@ -758,16 +783,17 @@ all four legs. The drop is computed at the typical corner, 0.7 V.
      - 1.2%
      - 8.4 mV
 
-In the workload each leg draws 64.65 mW at TT (r12), or 64.65 / 0.7 = 92 mA,
+Over the whole ``workload`` run of release 1.0 each leg draws 64.65 mW at TT (r12), or 64.65 / 0.7 = 92 mA,
 and the stack draws 258.8 mW (370 mA), four legs and 0.17 mW of its own
 cells. The grid of the leg drops 0.54% on VDD and 0.74% on VSS (r12).
 
 The stack's grid is two rails of M8 and M9 straps. Straps wider than 1 um
 need 1 um of spacing on these layers, and neither layer takes straps wider
 than 2 um. The widest grid is then 2 um straps on a 6 um pitch for each
-rail, which covers 67% of each layer. The bumps of each rail stand 50 um
-apart with 16 um pads, and the VSS bumps are shifted by half a pitch in both
-directions. Each pad feeds the straps of its rail that run under it. With
+rail, which covers 67% of each layer. The bumps of each rail stood 50 um
+apart in release 1.0, and stand 40 um apart from release 1.1 (Service
+activity), with 16 um pads, and the VSS bumps are shifted by half a pitch in
+both directions. Each pad feeds the straps of its rail that run under it. With
 1.6 um straps on a 5.4 um pitch (59%) the stack dropped 1.19% on VDD and
 1.32% on VSS (r12), and with the 2 um straps 1.18% and 0.86% (q13t).
 
@@ -823,14 +849,47 @@ move the stack's drop.
      - 1.08%
 
 The drop of a given grid scales with the current that it carries, and the
-current follows the power at the fixed supply. In release 1.0 (r13, the
-same figures as r12 on the leg and q13t on the stack), the stack's VDD drop
-of 1.18% at 64.65 mW a leg reaches 1.08% at 64.65 x 1.08 / 1.18 = 59.2 mW,
-and the leg's VSS drop of 0.74% reaches 0.72% at 62.9 mW. The stack
-binds, so the power goal at TT on the heavy window is 59.2 mW a leg. This
-assumes that the current keeps its spread over the leg, which the heavier
-datapath activity changes somewhat, and the IR figures themselves are what
-is judged.
+current follows the power at the fixed supply. On the heavy window release
+1.0 draws 99.63 mW a leg (r14), and its grid drops 0.62% on VDD and 0.95% on
+VSS. With four such legs the stack's grid drops 1.83% on VDD and 1.33% on
+VSS with bumps 50 um apart. Both fail their shares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - drop at 99.63 mW a leg (r14)
+     - figure
+     - goal
+     - power a leg that meets the goal
+   * - `rgc`, VSS
+     - 0.948%
+     - 0.72%
+     - 99.63 x 0.72 / 0.948 = 75.7 mW
+   * - `rgc_quad`, VDD, bumps 50 um apart
+     - 1.825%
+     - 1.08%
+     - 99.63 x 1.08 / 1.825 = 59.0 mW
+   * - `rgc_quad`, VDD, bumps 40 um apart
+     - 1.459%
+     - 1.08%
+     - 99.63 x 1.08 / 1.459 = 73.7 mW
+
+Power recovery alone would have to take a third of the leg's power off
+against the stack at 50 um, more than the measures below can give by their
+own estimates (about 20 mW of macro clock and a few mW of register clock).
+The stack's modelled bump plan is therefore the second lever. Each rail's
+bumps move from 50 to 40 um apart with the 16 um pads kept, and the VSS
+bumps stay shifted by half a pitch in both directions. A pad of one rail
+then stands 40 / sqrt(2) = 28.3 um from the nearest pad of the other, with
+12.3 um between their edges. The further step to 35 um takes the VDD drop
+only from 1.459% to 1.399% at r14's legs, because the drop then lies mostly
+in the M9 straps between the feed points and the legs' pins, and it leaves
+8.7 um between pads. The leg's grid needs no change, since the leg's own
+goal is met at a higher power than the stack's.
+
+The stack binds, so the power goal at TT on the heavy window is 73.7 mW a
+leg. This assumes that the current keeps its spread over the leg, which the
+recovery changes, and the IR figures themselves are what is judged.
 
 Power recovery
 ~~~~~~~~~~~~~~
