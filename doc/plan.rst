@@ -783,9 +783,10 @@ all four legs. The drop is computed at the typical corner, 0.7 V.
      - 1.2%
      - 8.4 mV
 
-Over the whole ``workload`` run of release 1.0 each leg draws 64.65 mW at TT (r12), or 64.65 / 0.7 = 92 mA,
-and the stack draws 258.8 mW (370 mA), four legs and 0.17 mW of its own
-cells. The grid of the leg drops 0.54% on VDD and 0.74% on VSS (r12).
+Over the whole ``workload`` run of release 1.0 each leg draws 64.65 mW at TT
+(r12), or 64.65 / 0.7 = 92 mA, and the stack draws 258.8 mW (370 mA), four
+legs and 0.17 mW of its own cells. The grid of the leg drops 0.54% on VDD
+and 0.74% on VSS (r12).
 
 The stack's grid is two rails of M8 and M9 straps. Straps wider than 1 um
 need 1 um of spacing on these layers, and neither layer takes straps wider
