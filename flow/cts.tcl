@@ -140,15 +140,59 @@ puts "Clock gate split: $gates_before gates, $gates_added copies added"
 # band and drive one branch buffer for each group of the clock's sinks, on the band's edge under or over the
 # group's region, and each branch's net crosses only that edge.
 # Each branch then drives a planned tree over its own group of sinks, so no clock net leaves its region.
-proc place_clock_buffer {master name x y} {
+# STRAP PAIRS
+# A clock buffer draws more current than any other cell, and its rails reach the grid only where an M5 strap
+# crosses them. Halfway between two straps the 18 nm rails of one BUFx24 made the block's worst drop (5.25 mV on
+# VDD in r15), so the tree's buffers are centred under the nearest pair of VDD and VSS straps.
+set strap_pairs {}
+foreach strap_net {VDD VSS} {
+  set centres($strap_net) {}
+  foreach swire [[$block findNet $strap_net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+        lappend centres($strap_net) [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set centres($strap_net) [lsort -integer -unique $centres($strap_net)]
+}
+foreach power_x $centres(VDD) {
+  set ground_x [lindex $centres(VSS) 0]
+  foreach x $centres(VSS) {
+    if {abs($x - $power_x) < abs($ground_x - $power_x)} {
+      set ground_x $x
+    }
+  }
+  lappend strap_pairs [expr {($power_x + $ground_x) / 2}]
+}
+if {[llength $strap_pairs] < 10} {
+  error "Strap pairs: [llength $strap_pairs] M5 strap pairs found"
+}
+
+proc strap_pair_left {master x} {
+  set width [$master getWidth]
+  set best [lindex $::strap_pairs 0]
+  foreach centre $::strap_pairs {
+    if {abs($centre - $x - $width / 2) < abs($best - $x - $width / 2)} {
+      set best $centre
+    }
+  }
+  return [expr {$best - $width / 2}]
+}
+
+proc place_clock_buffer {master name x y {under_straps 1}} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set cell [[ord::get_db] findMaster $master]
+  set buffer [odb::dbInst_create $block $cell $name]
   set row_y [expr {($y / 270) * 270}]
   foreach row [$block getRows] {
     if {[[$row getBBox] yMin] == $row_y} {
       $buffer setOrient [$row getOrient]
       break
     }
+  }
+  if {$under_straps} {
+    set x [strap_pair_left $cell $x]
   }
   $buffer setLocation [expr {($x / 54) * 54}] $row_y
   $buffer setPlacementStatus PLACED
@@ -188,7 +232,7 @@ foreach port {clk ring_clk} {
   set entry_y [expr {min(max($pin_y, $band_bottom), $band_top - $row_height) - 2 * $row_height * [llength $entry_rows]}]
   lappend entry_rows $entry_y
   set entry_x [expr {$pin_x - [[[ord::get_db] findMaster $cts_entry_buffer] getWidth] - 2 * $dbu}]
-  set entry [place_clock_buffer $cts_entry_buffer ${port}_entry_buffer $entry_x $entry_y]
+  set entry [place_clock_buffer $cts_entry_buffer ${port}_entry_buffer $entry_x $entry_y 0]
   $entry setPlacementStatus FIRM
   [$entry findITerm A] connect $port_net
   set entry_net [clock_net ${port}_entry]
@@ -239,7 +283,7 @@ foreach port {clk ring_clk} {
   [$root findITerm A] connect $entry_net
   set root_net [clock_net ${port}_root]
   [$root findITerm Y] connect $root_net
-  set east [place_clock_buffer $cts_entry_buffer ${port}_east_buffer $entry_x [expr {$entry_y - $row_height}]]
+  set east [place_clock_buffer $cts_entry_buffer ${port}_east_buffer $entry_x [expr {$entry_y - $row_height}] 0]
   [$east findITerm A] connect $port_net
   set east_net [clock_net ${port}_east]
   [$east findITerm Y] connect $east_net
