@@ -197,14 +197,15 @@ case.
      - Register banks are gated by the cycle conditions that load them, and
        each gate is judged by the breakdown by unit (rgc plan, Power
        recovery).
-     - power breakdown by unit, r14 against the release 1.1 run
+     - power breakdown by unit, r14 against r14t, groups in r16
    * - P3
      - After a sweep the probe base stays at 480, so each delay line keeps a
        probe read in every four cycles as long as the streams run, about
        1.65 mW of macro clock in every window without a sweep.
      - low
      - The probe stops when the sweep ends.
-     - the delay-line gates' enable duty in the power run of release 1.1
+     - the delay-line gates' enable duty in r15; the heavy window holds no
+       stretch after a sweep, so no power run shows the stop yet
    * - P4
      - Deriving the outline again at 54% for the smaller release 1.2 design
        fails the die-area goal and the rule that the outline is fixed at RTL
@@ -239,7 +240,7 @@ case.
      - medium
      - Those gates stand on the band's bottom row at the channel, fed from
        the band's tree, where the buffer copies stood.
-     - ``make check-clock`` and the ``macros`` check of the release 1.1 run
+     - ``make check-clock`` and the ``macros`` check of r16
    * - Q3
      - The SRAM gate adds its delay less the buffer's to the macro pins, and
        the clock budget of the trial tree left 16.6 ps below 350 ps at the
@@ -249,7 +250,7 @@ case.
      - The gated pins count in the insertion delay of ``make check-clock``,
        and timing at SS and FF covers both paths. The budget is restated
        from the first run with the gates.
-     - ``make check-clock`` and ``slack`` of the release 1.1 run
+     - ``make check-clock`` (332.4 ps) and ``slack`` of r16
    * - Q4
      - The heavy window was not shown to be the heaviest activity. A capture
        beside the replay would add the bank being written, and the length of
@@ -271,14 +272,15 @@ case.
        reads.
      - low
      - The probe reads only the line that the sweep compares.
-     - the delay-line gates' enable duty in the power run of release 1.1
+     - the delay-line gates' enable duty in r15 (50.0% on the residual line,
+       73.6% on the compared one)
    * - Q7
      - The facing capture banks shared one clock net. With a gate in each
        wrapper each bank has its own gated clock, one more net in the
        channel.
      - low
      - 397 nets in a 15 um channel that holds 548 tracks.
-     - ``routing`` of the release 1.1 run
+     - ``routing`` of r16
    * - Q8
      - The power figures cited r13 and a section for figures that come from
        r12, q13t and another section.

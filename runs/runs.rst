@@ -191,3 +191,33 @@ placement.
      - 0; deck, LVS and router check pass at both levels
      - 23,786
      - 118,397
+   * - r14
+     - ba970dc (the final database of release 1.0)
+     - power and IR drop on the heavy window, both levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r14t
+     - 1e52805 without the chain reorder (t1), with it (t2)
+     - t1 to the final database with power and IR drop; t2 the clock tree stage
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 23,604 (t1), 23,497 (t2), tree stage
+     - 107,703 (synthesis)
+   * - r15
+     - 1e52805 (make signoff, commit 1e52805)
+     - whole sign-off run of both levels, views, own checks
+     - +13.6 (leg); -5.5 flat (stack)
+     - 0.0
+     - +5.3 (leg)
+     - 0
+     - 0 in the leg; 7 deck markers in the stack
+     - 15,878 (cells with signal pins)
+     - 117,863
