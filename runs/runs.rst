@@ -221,3 +221,13 @@ placement.
      - 0 in the leg; 7 deck markers in the stack
      - 15,878 (cells with signal pins)
      - 117,863
+   * - r16
+     - 1627546 (make signoff, commit 1627546)
+     - whole sign-off run of both levels, views, own checks
+     - +1.7 (leg); -10.0 flat (stack)
+     - 0.0
+     - +11.0 (leg)
+     - 0
+     - 0 in the leg; 10 deck markers in the stack
+     - 15,880 (cells with signal pins)
+     - 117,880

@@ -11,7 +11,7 @@ polynomial by block LMS into one of 16 stored coefficient sets. The chip
 stacks four legs as `rgc_quad`, joined by a register ring and a frame sync
 strobe by abutment.
 
-<img src="runs/img/rgc_final_r11.png" width="480" alt="rgc as routed in r11 to r13, cells coloured by unit, the SRAMs in dark grey">
+<img src="runs/img/rgc_final_r16.png" width="480" alt="rgc as routed in r16, cells coloured by unit, the SRAMs in dark grey">
 
 **Release 1.0 (commit 738b169): `rgc` is signed off, and `rgc_quad` is
 open only on two faults of the sign-off command.** `make signoff` from a
@@ -21,11 +21,20 @@ checks stand in `signoff/pending` as `tool:` rows, each with an own check
 passing in its place (see Open).
 
 Release 1.0 took its power, and the IR drop with it, from the whole
-`workload` bench run. That run stops the streams while it sends each ring
-command, so samples flow in about a fifth of its cycles, and the slow loop
-is idle. Its power and IR figures therefore do not cover the block at
-service activity, and the IR drop at service activity stands open in
-`signoff/pending`.
+`workload` bench run, in which samples flow in about a fifth of the cycles
+and the slow loop is idle. Release 1.1 measures both on the heaviest
+sustained activity (gapless streams, the fast loop adapting, a replay pass
+with a correlator sweep beside it) and recovers the power that the IR
+shares need: SRAM clock gates by access, register banks gated by their load
+conditions, the correlator probe stopped at sweep end, scan chains
+reordered leaf by leaf at the tree stage, and the stack's modelled bumps
+moved from 50 to 40 um apart.
+
+**Release 1.1 is not signed off.** Its last run, r16 at commit 1627546,
+took the leg from 99.6 mW (1.0 on the heavy window, r14) to 76.5 mW and
+met the leg's IR goal (0.68%). The leg is open only on its power goal,
+and the stack misses its IR goal, its DRC deck at two pins of each
+off-grid leg and flat setup by a few ps (see Open).
 
 ## Releases
 
@@ -35,49 +44,51 @@ off, since tags do not travel with the repository.
 | release | commit | run | verdicts |
 |---|---|---|---|
 | 1.0 | 738b169 | r13 | `rgc` SIGNOFF PASS, `rgc_quad` SIGNOFF OPEN on two `tool:` rows |
+| 1.1 (not released) | 1627546 | r16 | `rgc` SIGNOFF OPEN on its power goal; `rgc_quad` see Open |
 
 ## Targets and results
 
-Every figure comes from r13 at commit 738b169 unless another run is named.
-The run records are in `runs/`.
+Every figure comes from r16 at commit 1627546 unless another run is named.
+The run records are in `runs/`. Power and IR drop are taken on the heavy
+window of the `workload` run (23,988 to 44,080 ns).
 
-| target | limit | measured | run |
+| target | limit or goal | measured | run |
 |---|---|---|---|
-| throughput | 2 cycles a sample | 2.00 | r13, bench `workload` |
-| fast-loop latency | 8 cycles | 7 | r13, bench `workload` |
-| slow-loop replay | 3 x taps = 12 cycles a sample | 12.03 | r13, bench `replay` |
-| RTL coverage, lines and branches | 90%, 90% | 99.22%, 98.25% (`rgc`); 98.86%, 97.37% (`rgc_quad`) | r13 |
-| mutants caught, all and control | 85%, 70% | 93.3%, 85% (`rgc`); 93.3%, 95% (`rgc_quad`) | r13 |
-| setup at SS with 5% OCV and 25 ps uncertainty, `func` and `shift` | slack >= 0 | +15.9 ps | r13 |
-| hold at SS and FF, `func` and `shift` | slack >= 0 | +10.0 ps (FF), +35.9 ps (SS) | r13 |
-| clock insertion and skew (`clk`, `make check-clock`) | 350 ps, 80 ps | 309.1 ps, 34.7 ps | r13 |
-| clock pin slew at TT | 60 ps | 38.0 ps | r13 |
-| port registers about the mean clock arrival | 40.7 ps | 17.0 ps | r13 |
-| clock nets over a macro | none | 0 of 2,093 | r13 |
-| placed cells | about 50,000 | 118,397 and 7 SRAMs | r13 |
-| starting utilization | 54% | 54.0% | r13, floorplan |
-| outline | about 1.6:1, frozen | 258.336 x 162.270 um, 41,920 um2 | r13 |
-| SLVT share | at most 32% of cells | 6.9% | r13 |
-| DRC deck, LVS, router check of `rgc` | pass | pass, the deck in 89 of 442 windows | r13 |
-| scan shift through every chain | pass | 16 of 16 chains | r13 |
-| four-state simulation | no control output unknown after reset | pass | r13 |
-| Liberty against flat port timing | within 5 ps | 3.22, 3.36 and 3.05 ps at SS, TT and FF, 184 ports | r13 |
-| static IR drop in `rgc` | 0.8% | 0.54% VDD, 0.74% VSS (estimate) | r13 |
-| static IR drop, M8 and M9 grid of `rgc_quad` | 1.2% | 1.18% VDD, 0.86% VSS (estimate) | r13 |
-| power of the whole `workload` run at TT | none | 64.65 mW a leg, 258.8 mW the stack (estimate) | r13 |
-| flat timing of `rgc_quad` | slack >= 0 | setup +19.7 ps (SS), hold +10.0 ps (FF) | r13 |
-| abutted sync and ring hold | slack >= 0 | +121.7 ps at FF, +240.5 ps at SS | r13 |
-| DRC deck, LVS, router check of `rgc_quad` | pass | pass, the deck in 370 of 1,848 windows; the 30 abutted nets open in neither | r13 |
+| throughput | 2 cycles a sample | 2.00 | r16, bench `workload` |
+| fast-loop latency | 8 cycles | 7 | r16, bench `workload` |
+| slow-loop replay | 3 x taps = 12 cycles a sample | 12.03 | r16, bench `replay` |
+| RTL coverage, lines and branches | 90%, 90% | 99.23%, 98.36% (`rgc`); 98.88%, 97.54% (`rgc_quad`) | r16 |
+| mutants caught, all and control | 85%, 70% | 96.7%, 85% (`rgc`); 93.3%, 95% (`rgc_quad`) | r16 |
+| setup at SS with 5% OCV and 25 ps uncertainty, `func` and `shift` | slack >= 0 | +1.7 ps | r16 |
+| hold at SS and FF, `func` and `shift` | slack >= 0 | +11.0 ps (FF), +39.5 ps (SS) | r16 |
+| clock insertion and skew (`clk`, `make check-clock`, SRAM pins gated) | 350 ps, 80 ps | 332.4 ps, 32.4 ps | r16 |
+| clock pin slew at TT | 60 ps | 39.6 ps | r16 |
+| port registers about the mean clock arrival | 40.7 ps | 17.7 ps | r16 |
+| clock nets over a macro | none | 0 of 1,980 | r16 |
+| placed cells | about 50,000 | 117,880 and 7 SRAMs | r16 |
+| starting utilization | 54% | 54.4% | r16, floorplan |
+| outline | about 1.6:1, frozen | 258.336 x 162.270 um, 41,920 um2 | r16 |
+| SLVT share | at most 32% of cells | 7.2% | r16 |
+| DRC deck, LVS, router check of `rgc` | pass | pass | r16 |
+| scan shift through every chain | pass | 16 of 16 chains | r16 |
+| four-state simulation | no control output unknown after reset | pass | r16 |
+| Liberty against flat port timing | within 5 ps | pass at SS, TT and FF, worst 4.45 ps | r16 |
+| static IR drop in `rgc` | 0.8% limit, 0.72% goal | 0.47% VDD, 0.68% VSS (estimate) | r16 |
+| static IR drop, M8 and M9 grid of `rgc_quad` | 1.2% limit, 1.08% goal | 1.12% VDD, 0.75% VSS (estimate, bumps 40 um apart); goal missed | r16 |
+| power of a leg at TT, heavy window | 73.7 mW goal | 76.5 mW (estimate); goal missed | r16 |
+| power of a leg at TT, heavy window, release 1.0 | none | 99.6 mW (estimate) | r14 |
+| flat timing of `rgc_quad` | slack >= 0 | setup -10.0 ps at SS, hold +39.5 ps at SS; the fast corner not run | r16 |
+| abutted sync and ring hold | slack >= 0 | +225.2 ps at SS (r15) | r15 |
+| DRC deck, LVS, router check of `rgc_quad` | pass | LVS and router check pass; 10 deck markers | r16 |
 
 Power and IR drop rest on the SRAMs' typical view and are estimates. The
-sign-off verdicts of r13 were:
+sign-off verdicts of r16 were:
 
-    SIGNOFF PASS rgc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF OPEN rgc_quad (not signed off): 25 passed; open: slack, electrical
+    SIGNOFF OPEN rgc (not signed off): 26 passed; open: goals
+    SIGNOFF FAIL rgc_quad (not signed off): 23 passed; failed: drc; open: slack, electrical, levels, goals
 
 The clone had no lock folder beside it, and `signoff lock` in the project
-passes. The project's documents and records after 738b169 change no file
-that the build reads.
+passes.
 
 ## Closed
 
@@ -101,27 +112,44 @@ that the build reads.
   and on every leg in the stack.
 - `make handoff` from the clean clone of r13 wrote the whole set with a
   manifest of commit 738b169 and a clean tree.
+- Release 1.1's recovery and the leg's IR goal: the leg meets 0.72% on
+  both rails (r16), its clock tree meets insertion and skew with the SRAM
+  pins gated, and hold repair at the tree stage fell from 6,742 buffers
+  (r13) to 1,563 (r16) with the chain reorder. The GDS is written without
+  time stamps.
 
 ## Open
 
 From `signoff/pending` and the runs:
 
-- The IR drop at service activity is not measured yet. The figures of
-  release 1.0 come from a window in which samples flow in about a fifth of
-  the cycles and the slow loop is idle.
+- Release 1.1 is not signed off. The leg's power on the heavy window is
+  76.5 mW against its goal of 73.7 mW (r16). SRAM clock gates, bank gates
+  by load condition and the probe stop took 23 mW off release 1.0's
+  99.6 mW (r14). Most of the rest is the model, the block-LMS engine and
+  the interpolator switching at the sample rate, and the clock tree.
+- The stack's VDD drop is 1.12% against its goal of 1.08%, inside the
+  locked 1.2% share, with the bumps 40 um apart (r16). It follows the leg's
+  power.
+- The stack's DRC deck finds 10 markers at two west pins of each off-grid
+  leg (7 in r15), where the stack's wire ends short of the leg's pin metal,
+  and flat timing of the stack misses setup by 10.0 ps at SS (5.5 ps in
+  r15) on stream inputs that the leg padded for hold behind their new
+  clock gate. Neither is fixed yet.
+- A review draw of the stack's mutants (`--seed 2`) caught 25 of 30, under
+  the 85% bar. The leg's draw passed (r16 record).
 - Two checks of `rgc_quad` stay open as faults of the command, each with
   an own check passing in its place. `slack`: the stack has no registers
   of its own, so its port budgets count from the ideal clock edge, while
   the legs' Liberty counts from their clock pins, and output setup misses
   by 217 ps and hold by 319 ps at SS (r13). Flat timing with every leg's
-  netlist and parasitics stands in and passes. `electrical`: 676 ports meet
+  netlist and parasitics stands in; it passed in r13 and misses by
+  10.0 ps in r16 (above). `electrical`: 676 ports meet
   a leg pin with no buffer of the stack between, where each leg buffers its
   own ports inside, and the leg's electrical check passes.
-- The stack's VDD drop passes its share by 0.016 points on a modelled bump
-  plan (50 um pitch, 16 um pads).
-- Eight mutants survive the two benches (five in the leg, three in the
-  stack), each traced in the verification notes to behaviour that no input
-  sequence of the interface can tell apart. Both bars are met.
+- Seven mutants of the default draw survive the two benches (four in the
+  leg, three in the stack, r15), as many as in r13. Those of r13 are traced
+  in the verification notes to behaviour that no input sequence of the
+  interface can tell apart. Both bars are met.
 - The cell count is 2.4 times the planned 50,000, and the core is 256 x
   160 um rather than 205 x 128 um. The function is kept whole at four taps.
 - The DRC deck runs on a fifth of each die's windows, those the command
