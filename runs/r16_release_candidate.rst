@@ -119,9 +119,18 @@ The stack's survivors lie in legs 1 to 3 (ring byte count, a set delay of
 zero, the ring launch flag, a block-LMS sum bit, a basis sign) and in the
 leg-0 delay line and model. The stack's bench plays most of its cases on
 one leg, so these need cases that drive the other legs. They had no better
-case when this record was written. ``drc`` was not run again with another
-seed: the command's ``--seed`` draws other windows, and that run was not
-made in this session.
+case when this record was written.
+
+``drc`` ran once more at each level with ``--seed 2`` on r16's layouts, each
+in its own folder::
+
+    rgc       PASS  drc  3 of 3 items passed (89 of 442 windows)
+    rgc_quad  FAIL  drc  3 of 5 items passed (370 of 1,848 windows)
+              fail rule/M4.AUX.3: 8 of 'M4 may not bend' at (2.18, 520.75) and 7 more
+              fail rule/M5.S.2: 2 at (2.27, 178.05) and (2.27, 178.02)
+
+The stack's markers of the other draw lie at the same leg pins as the
+default draw's, and no new place was found.
 
 Not run
 -------
