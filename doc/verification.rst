@@ -78,7 +78,11 @@ stays low.
        saturation, against the model. Then 800 samples at ``FAST_SHIFT`` 6
        with the gains restarted at 1.0 and a set that puts z1, z3 and z5
        each in the thousands, so that one step of any rounded gain moves
-       the estimate and shows in the outputs.
+       the estimate and shows in the outputs. Last, 400 samples at rms 0.6
+       with mu 0, of which 40 are exact rounding ties of x|x|^4 with I of
+       both signs, and a replay of 64 pairs captured from them, from that set at
+       ``SLOW_SHIFT`` 22, so that the slow loop's products come near full
+       scale while the written-back set stays clear of saturation.
    * - ``capture_corr``
      - Capture readback against the pairing rule, a replay of two passes over
        the 40 captured pairs at ``SLOW_SHIFT`` 14 (no coefficient near
@@ -391,6 +395,55 @@ In the stack:
   and the observation shifts only at the period's last edge, where the error
   still takes the value from before the shift. Slot 0 therefore reads the same
   error.
+
+Second draw in the stack
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A mutant run of `rgc_quad` with ``--seed 2`` first caught 25 of 30 mutants
+over all modules, below the bar. We also applied each of the five survivors
+by hand to one leg, in a copy of the RTL outside the project, and the leg
+testbench caught only the first one below.
+
+- Bit 23 of the sum word of the Q prediction term in the block-LMS engine of
+  leg 3, stuck at 1. In carry-save form that bit is 0 only when a product
+  reaches about half of full scale, which needs a coefficient near 1.0 and a
+  basis value near full scale. The replay of ``capture_corr`` runs at a lower
+  level, and the one in ``saturation`` leaves every coefficient at its
+  limit whatever the error. The leg's ``replay`` and ``coef_collision``
+  runs reach such products.
+- The sign flag of the I part of x|x|^4 in the basis of leg 2 never written,
+  so it keeps its power-on value. The flag only matters when x times m4 ends
+  in exactly half an LSB, and the random references of the cases hit no such
+  tie.
+
+Both now fail in the last step of ``saturation``, which the stack plays on
+all legs and the leg testbench plays too. The stack's run with ``--seed 2``
+then caught 27 of 30 over all modules and 17 of 20 in control logic, and the
+default draw still gave 28 of 30 and 19 of 20. For the three others we found
+no input sequence that the locked stack testbench can play:
+
+- The byte index of the ring parser of leg 1 wrapping past 15 rather than
+  holding there. It differs only for a packet of 17 bytes or more addressed
+  to leg 1. A write of 24 bytes whose bytes 16 to 23 repeat a valid write is
+  executed by the mutant, while the design drops and counts it. The stack
+  testbench sends long packets only in ``ring_errors``, 20 bytes to leg 2 and
+  12 to leg 3, and a case sends only well-formed packets. The longest packet
+  of the leg testbench has 10 bytes.
+- The ``SET_DELAY`` = 0 term of the switch timer of leg 3 stuck at 0. The
+  switch point is then taken one cycle after the strobe instead of at it,
+  and the switch still waits for the preload, so only ``SET_LATE`` rises one
+  cycle later. That shows only to a ``CLEAR_STICKY`` or a ``STATUS`` read
+  that reaches the ``clk`` domain in the cycle after the strobe, and the
+  ports do not show that cycle. No run programs ``SET_DELAY`` 0, and the
+  model does not follow the order of a clear and a strobe in one cycle.
+- ``ring_waiting`` of the crossing of leg 3 never set. A request posted
+  while the handshake leaves a ``clk`` reset, in the three or so
+  ``ring_clk`` cycles after the ring end stops seeing the reset, is then
+  lost, and its read shows ``PENDING`` until the next read. No run posts in
+  that window. The cases cannot drive a reset, ``first_strobe`` waits 200
+  cycles after its pulses, and the sweep of ``ring_errors`` resets leg 1
+  after its read has been posted. The ``rst_n`` phases of the leg's
+  ``reset_clk`` and ``reset_ring`` miss it too.
 
 Not checked
 -----------

@@ -1207,7 +1207,46 @@ def case_saturation():
     check_gains(case)
     if any(abs(g) > 3 << 15 for gain in case.leg.gains for g in gain):
         raise ScenarioError("a gain came near saturation: %s" % (case.leg.gains,))
+
+    # Exact rounding ties of x|x|^4, which only the sign of I decides, with I of both signs. With mu 0 the
+    # interpolator passes each reference sample through unchanged. The capture of this loud stretch then gives a
+    # replay whose products come near full scale, at a shift that keeps the set clear of saturation.
+    case.title(5)
+    streams = Streams(95, rms=0.6)
+    loud = streams.reference(400)
+    ties = basis5_ties()
+    for k in range(40):
+        loud[10 * k + 5] = ties[k % len(ties)]
+    res = streams.residual(loud, strong, 8, 0)
+    obs = streams.observation(loud, 8)
+    case.write(ADDR_DELAY_RES, 8)
+    case.write(ADDR_COMMAND, COMMIT)
+    case.write(ADDR_CAPTURE_LENGTH, 64)
+    case.write(ADDR_COMMAND, CAPTURE_START)
+    case.play(lockstep(loud, res, obs))
+    case.poll(ADDR_STATUS, ST_CAPTURE_DONE, ST_CAPTURE_DONE | ST_CAPTURE_BUSY, 2000)
+    check_gains(case)
+    case.write(ADDR_REPLAY_CONFIG, 22 << 16 | 10 << 4 | 9)
+    case.write(ADDR_COMMAND, REPLAY_START)
+    case.poll(ADDR_STATUS, ST_REPLAY_DONE, ST_REPLAY_DONE | ST_REPLAY_BUSY, 4000)
+    check_words(case, ADDR_COEF_STORE + 160, 12)
+    if any(abs(v) > 6000 for k in range(12) for v in case.leg.coef_sram[160 + k]):
+        raise ScenarioError("replayed set near saturation: %s" % (case.leg.coef_sram[160:172],))
     return case
+
+
+def basis5_ties(per_value=4):
+    """References whose I times m4 ends in exactly half an LSB of x|x|^4, with I positive and negative in turn."""
+    found = {i: [] for i in (8192, -8192, 24576, -24576)}
+    for i, ties in found.items():
+        for q in range(16000, 32000, 7):
+            m2 = (i * i + q * q + (1 << 15)) >> 16
+            m4 = (m2 * m2 + (1 << 13)) >> 14
+            if i * m4 % (1 << 18) == 1 << 17 and max(abs(v) for v in basis((i, q))[2]) < 2047:
+                ties.append((i, q if len(ties) % 2 else -q))
+                if len(ties) == per_value:
+                    break
+    return [found[i][k] for k in range(per_value) for i in found]
 
 
 def strong_set(rng, taps=TAPS):

@@ -117,9 +117,16 @@ folder, on commit 1e52805 (the same RTL and cases as r16):
 
 The stack's survivors lie in legs 1 to 3 (ring byte count, a set delay of
 zero, the ring launch flag, a block-LMS sum bit, a basis sign) and in the
-leg-0 delay line and model. The stack's bench plays most of its cases on
-one leg, so these need cases that drive the other legs. They had no better
-case when this record was written.
+leg-0 delay line and model. A last step in the ``saturation`` case was added afterwards (a loud replay
+and exact rounding ties of x|x|^4, rgc verification, Second draw in the
+stack). With it the stack's draw with ``--seed 2`` caught 27 of 30 (90%) and
+17 of 20, the default draw 28 of 30 and 19 of 20, and the leg's bench passed
+its 12 runs with coverage unchanged (99.23%, 98.36%). Survivors 6, 12 and 16
+need inputs that the locked stack bench cannot play, each traced there.
+These cases came after r16, so r16's own bench and mutants ran on the
+earlier ones. The stack bench's simulation time in those runs was 16.4 and
+22.5 s against the 20 s given in its design file; the bench check passed
+both times.
 
 ``drc`` ran once more at each level with ``--seed 2`` on r16's layouts, each
 in its own folder::
