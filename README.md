@@ -136,7 +136,9 @@ From `signoff/pending` and the runs:
   r15) on stream inputs that the leg padded for hold behind their new
   clock gate. Neither is fixed yet.
 - A review draw of the stack's mutants (`--seed 2`) caught 25 of 30, under
-  the 85% bar. The leg's draw passed (r16 record).
+  the 85% bar, and 27 of 30 after a later case step (r16 record). Three
+  survivors need inputs that the locked stack bench cannot play. The leg's
+  draw passed.
 - Two checks of `rgc_quad` stay open as faults of the command, each with
   an own check passing in its place. `slack`: the stack has no registers
   of its own, so its port budgets count from the ideal clock edge, while
