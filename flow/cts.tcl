@@ -777,12 +777,12 @@ puts "Scan order: $hops_across_before hops across leaves before, $hops_across_af
 # scan_en is left free during repair, so shift paths get hold repair alongside the functional ones.
 # The fast corner's hold and the slow corner's setup are both repaired, with margin for routing.
 unset_case_analysis [get_ports scan_en]
+source [file join [file dirname [info script]] input_hold.tcl]
 repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap -verbose
 
 # The platform bars the HB delay cells with the other weak cells. They are freed for hold repair,
 # where one delay cell does the work of several buffers.
 unset_dont_use $hold_delay_cells
-source [file join [file dirname [info script]] input_hold.tcl]
 # One pass stopped with 700 endpoints short of the margin (RSZ-0064), and a second one mended them.
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent -verbose
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent -verbose

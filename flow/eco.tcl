@@ -42,9 +42,9 @@ remove_fillers
 global_route -start_incremental
 repair_design
 unset_case_analysis [get_ports scan_en]
+source [file join [file dirname [info script]] input_hold.tcl]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -verbose
 unset_dont_use $hold_delay_cells
-source [file join [file dirname [info script]] input_hold.tcl]
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 restore_input_hold
 set_case_analysis 0 [get_ports scan_en]

@@ -1,10 +1,12 @@
-# INPUT HOLD MARGIN
-# Every input that the constraints give a clocked minimum delay gets it again, input_hold_margin ps earlier and with
-# the same clock and reference pin, so that hold repair pads the inputs for the stack's leg-to-leg clock skew.
-proc set_input_hold {offset} {
-  foreach budget $::input_hold_budgets {
-    lassign $budget port clock edge side reference delay
-    set options [list -clock [get_clocks $clock] {*}$edge {*}$side -min]
+# INPUT HOLD AND SETUP MARGINS
+# Every input that the constraints give a clocked delay gets it again for repair, the minimum input_hold_margin ps
+# earlier and the maximum input_setup_margin ps later, with the same clock and reference pin. Hold repair then pads
+# the inputs for the stack's leg-to-leg clock skew, and stops short of padding them past the same skew on setup.
+proc set_input_margins {hold_offset setup_offset} {
+  foreach budget $::input_budgets {
+    lassign $budget port clock edge side reference delay limit
+    set offset [expr {$limit eq "min" ? $hold_offset : $setup_offset}]
+    set options [list -clock [get_clocks $clock] {*}$edge {*}$side -$limit]
     if {$reference ne ""} {
       lappend options -reference_pin [get_pins $reference]
     }
@@ -13,13 +15,13 @@ proc set_input_hold {offset} {
 }
 
 proc restore_input_hold {} {
-  set_input_hold 0
-  unset ::input_hold_budgets
+  set_input_margins 0 0
+  unset ::input_budgets
 }
 
 # Budgets from the constraints
 # They are read once, so that sourcing this file a second time before restore_input_hold adds no second margin.
-if {![info exists ::input_hold_budgets]} {
+if {![info exists ::input_budgets]} {
   set channel [file tempfile sdc_file /tmp/input_hold.sdc]
   close $channel
   write_sdc -no_timestamp $sdc_file
@@ -28,26 +30,29 @@ if {![info exists ::input_hold_budgets]} {
   close $channel
   file delete $sdc_file
 
-  set ::input_hold_budgets {}
+  set ::input_budgets {}
   foreach line $lines {
-    if {![string match "set_input_delay *" $line] || [string match "* -max *" $line]} {
+    if {![string match "set_input_delay *" $line]} {
       continue
     }
     if {![regexp {^set_input_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\]} $line -> delay clock]
-        || ![regexp {\[get_ports \{([^\}]+)\}\]$} $line -> port]} {
-      error "Input hold: unread constraint: $line"
+        || ![regexp {\[get_ports \{([^\}]+)\}\]$} $line -> port]
+        || ![regexp { -(min|max) } $line -> limit]} {
+      error "Input margins: unread constraint: $line"
     }
     set edge [expr {[string match "* -clock_fall *" $line] ? "-clock_fall" : ""}]
     set side [string trim [lindex [regexp -inline { -(rise|fall) } $line] 0]]
     set reference ""
     regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> reference
-    lappend ::input_hold_budgets [list $port $clock $edge $side $reference $delay]
+    lappend ::input_budgets [list $port $clock $edge $side $reference $delay $limit]
   }
-  if {![llength $::input_hold_budgets]} {
-    error "Input hold: no input has a minimum delay"
+  foreach limit {min max} {
+    if {![llength [lsearch -all -index 6 $::input_budgets $limit]]} {
+      error "Input margins: no input has a $limit delay"
+    }
   }
 }
 
-set_input_hold [expr {-$::input_hold_margin}]
-puts [format "Input hold: %d inputs %.1f ps earlier than their constraints" [llength $::input_hold_budgets] \
-  $::input_hold_margin]
+set_input_margins [expr {-$::input_hold_margin}] $::input_setup_margin
+puts [format "Input margins: %d budgets, minimum %.1f ps earlier, maximum %.1f ps later than the constraints" \
+  [llength $::input_budgets] $::input_hold_margin $::input_setup_margin]

@@ -28,9 +28,9 @@ global_route -start_incremental
 # global-route estimate had met (r07b), so slew is repaired with a margin here.
 repair_design -slew_margin $route_slew_margin
 unset_case_analysis [get_ports scan_en]
+source [file join [file dirname [info script]] input_hold.tcl]
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap -verbose
 unset_dont_use $hold_delay_cells
-source [file join [file dirname [info script]] input_hold.tcl]
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 restore_input_hold
 set_case_analysis 0 [get_ports scan_en]
