@@ -499,6 +499,12 @@ within half a buffer (22 ps) of the mean of that branch. Each leaf that is
 early against the latest tenth of leaves then gets trim buffers the same
 way, unless its latest register, through any gates, would pass that mark.
 
+Once placed, every root, branch, level and leaf buffer is moved to the middle
+of the nearest pair of M5 VDD and VSS straps, by at most 2.7 um. A BUFx24
+halfway between two straps drew the largest drop of the leg in r15 (0.750%
+on VDD), and with the buffers under the straps the drop fell to 0.47% on VDD
+and 0.68% on VSS (r16). The entry and east buffers stay beside the pin.
+
 Each SRAM clock pin is driven by its wrapper's clock gate alone (Power
 recovery). The gate's clock input is fed from the input of the nearest leaf
 buffer in the tree of its region, and the gate is placed at the macro's clock
@@ -1050,6 +1056,17 @@ clocked minimum delay (the streams, ``sync_in``, ``ring_in_*`` and
 constrained delays after each repair. Clocks, resets, ``scan_en`` and
 ``test_mode`` have no input delay and get no margin. The spreads are taken at
 SS, where they are largest, and the same margin applies at FF.
+
+The same two amounts move the stack's reference later than the leg's, which
+takes setup slack from every input path. In r15 and r16 the hold padding of
+the stream inputs, up to four HB4 cells (320 ps at SS) behind the clock gate
+of the input registers, left those paths a few ps in the leg and missed
+setup in flat timing of the stack by 5.5 and 10.0 ps. The repairs therefore
+also move each input's maximum delay 40 ps later, so that setup repair keeps
+that margin on the input paths and hold repair stops padding an input before
+it would spend it. An input whose hold padding is stopped this way keeps
+less than 40 ps of hold margin, and flat timing at FF shows whether that is
+enough.
 
 The margin is larger than the hold misses of flat timing on ``leg2_ref_i[0]``
 (8.3 ps at FF on the r07b legs and 16.3 ps at SS on the r08 legs). On the legs
