@@ -18,21 +18,6 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top_index = layout.cell(design_top).cell_index()
 
-# PIN METAL
-# The layer map puts the DEF's pins on the pin datatype alone, and a pin is drawn metal only where the router's
-# wire covers it. A top that lands on the part of a pin that the block's router entered from inside then meets
-# no metal, as in the stack's DRC deck on r15 and r16. Each pin shape of the top cell is drawn on its metal layer.
-pin_shapes = 0
-for layer_index in layout.layer_indexes():
-    info = layout.get_info(layer_index)
-    if info.datatype != 251 or not 19 <= info.layer <= 70:
-        continue
-    metal = layout.layer(info.layer, 0)
-    for shape in layout.cell(top_index).shapes(layer_index).each(pya.Shapes.SBoxes | pya.Shapes.SPolygons):
-        layout.cell(top_index).shapes(metal).insert(shape.polygon)
-        pin_shapes += 1
-print(f"Pin shapes drawn as metal: {pin_shapes}")
-
 # CELL LAYOUTS
 # The cells that the LEFs gave are emptied and filled from the kit's GDS. Vias stay as the DEF made them.
 for cell in layout.each_cell():
