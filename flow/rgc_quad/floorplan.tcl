@@ -108,9 +108,10 @@ proc place_port {bterm layer x_min y_min x_max y_max} {
   $bpin setPlacementStatus FIRM
 }
 
-# A port on the east or west edge goes on the M4 track nearest its leg pin. Leg n sits n times 162.27 um above
-# leg 0, which is off the 48 nm track grid for legs 1 to 3, and a port off the grid broke the router's connectivity
-# check. South and north pins are on the vertical tracks already, since the margin is a whole number of pitches.
+# A port on the east edge goes on the M4 track nearest its leg pin. Leg n sits n times 162.27 um above leg 0, which
+# is off the 48 nm track grid for legs 1 to 3, and a port off the grid broke the router's connectivity check.
+# A port on the west edge lies level with its leg pin, since the route stage draws that net as one straight wire.
+# South and north pins are on the vertical tracks already, since the margin is a whole number of pitches.
 set m4 [[$db getTech] findLayer M4]
 set m4_pitch [$m4 getPitch]
 set m4_width [$m4 getWidth]
@@ -133,7 +134,10 @@ foreach bterm [$block getBTerms] {
     place_port $bterm $m4 [expr {$die_width - $depth}] [expr {$y - $m4_width / 2}] $die_width \
       [expr {$y + $m4_width / 2}]
   } elseif {[$box xMin] == [$leg xMin]} {
-    place_port $bterm $m4 0 [expr {$y - $m4_width / 2}] $depth [expr {$y + $m4_width / 2}]
+    if {$layer ne $m4} {
+      error "Floorplan: west pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on M4"
+    }
+    place_port $bterm $m4 0 [$box yMin] $depth [$box yMax]
   } elseif {[$box yMin] == [$leg yMin]} {
     place_port $bterm $layer [$box xMin] 0 [$box xMax] $depth
   } elseif {[$box yMax] == [$leg yMax]} {

@@ -3,6 +3,42 @@ set ::clock_tree_built 1
 load_stage $out/4_place.odb
 file mkdir $out/reports
 
+# WEST PORT WIRES
+# On legs 1 to 3 the west pins lie off the stack's M4 tracks. The router reached two of them in each leg with a
+# track wire beside the pin and a via onto the part of the pin that the leg's own wire leaves bare, which broke the
+# DRC deck in r15 and r16. Each west port is joined to its leg pin by one straight M4 wire over both, and the net
+# is special while the router runs, so that it is left alone.
+set block [ord::get_db_block]
+set west_nets {}
+foreach bterm [$block getBTerms] {
+  set port [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$port xMin] != 0} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    error "Route: west port [$bterm getName] reaches [llength $iterms] pins"
+  }
+  set pin [[lindex $iterms 0] getBBox]
+  if {[$pin yMin] != [$port yMin] || [$pin yMax] != [$port yMax]} {
+    error "Route: west port [$bterm getName] is not level with its leg pin"
+  }
+  set layer [[lindex [[lindex [[[lindex $iterms 0] getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  if {[$pin dy] != [$layer getWidth]} {
+    error "Route: west pin of [$bterm getName] is [$pin dy] dbu high, not one wire width"
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath $layer ROUTED
+  $encoder addPoint [$port xMin] [$pin yCenter] 0
+  $encoder addPoint [$pin xMax] [$pin yCenter] 0
+  $encoder end
+  $net setSpecial
+  lappend west_nets $net
+}
+puts "Route: [llength $west_nets] west ports joined to their leg pins by straight wires"
+
 # GLOBAL ROUTE
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -15,7 +51,9 @@ detailed_route -output_drc $out/reports/5_route_drc.rpt -output_maze $out/report
 # WIRES ON ABUTTED PINS
 # A net between two legs was kept from the router as a special net, since its pins touch. It gets a wire along
 # both pins here and becomes a routed net again, so that extraction annotates it.
-set block [ord::get_db_block]
+foreach net $west_nets {
+  $net clearSpecial
+}
 foreach net [$block getNets] {
   if {![$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
     continue
