@@ -25,8 +25,8 @@ ci: test flow-ci early-quad four-state four-state-fails check-floorplan-utilizat
 # SIGN-OFF
 # Every level from its sources to GDS, then the command at both levels and the project's own checks.
 # The leg's checks run while the stack is built from its views, and the stack's run follows the leg's,
-# whose report its levels check reads. Each step runs even when one before it fails, and the target
-# fails if any did.
+# whose report its levels check reads. Each step runs even when one before it fails, and so does each part of a
+# step (flat timing's fast corner after a miss at the slow one). The target fails if any did.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RGC_STEPS = signoff-rgc four-state scan-shift check-floorplan check-clock check-cells check-views
 SIGNOFF_QUAD_STEPS = signoff-quad flat-timing
@@ -47,12 +47,12 @@ signoff:
 
 signoff-rgc-steps:
 	for step in $(SIGNOFF_RGC_STEPS); do \
-	  $(MAKE) --no-print-directory $$step SCAN_DATABASE=$(FLOW_OUT)/final.odb || echo $$step >> $(SIGNOFF_FAILED); \
+	  $(MAKE) --no-print-directory -k $$step SCAN_DATABASE=$(FLOW_OUT)/final.odb || echo $$step >> $(SIGNOFF_FAILED); \
 	done
 
 signoff-quad-steps:
 	for step in $(SIGNOFF_QUAD_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); \
+	  $(MAKE) --no-print-directory -k $$step || echo $$step >> $(SIGNOFF_FAILED); \
 	done
 
 signoff-rgc: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
