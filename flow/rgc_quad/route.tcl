@@ -11,6 +11,9 @@ file mkdir $out/reports
 set block [ord::get_db_block]
 set west_nets {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
   set port [[lindex [$bterm getBPins] 0] getBBox]
   if {[$port xMin] != 0} {
     continue
