@@ -605,6 +605,20 @@ buffers. In r11 the hops were 8,048 of the 9,563 repair cells, and the
 reorder took the hops across leaves from 6,245 to 1,586 on the trial t2
 (r14t).
 
+The reorder did not take out the hold cells that it was expected to. The
+tree stage's log line (RSZ-0032) counts only the last batch of each repair
+pass, and the 113 + 5 of t2 and the 1,563 of r16 are such counts. In the
+database of r17's tree stage there are 8,211 hold cells, and 7,890 of them
+drive an SI pin. Hops inside one leaf need them too, because a hop has only
+the flop's clock-to-output against the 20 ps hold margin that the tree stage
+keeps for routing. A hop has no logic whose delay routing could lower, so
+the scan inputs are left out of the functional hold passes of the tree,
+route and ECO stages and are repaired after them with a margin of 5 ps. The
+SI checks of the flops are not all conditioned on the scan enable, so the
+scan inputs are excluded by a hold false path for those passes, not by case
+analysis. On r17's placement (trial r17t) that left 637 hold cells at the
+tree stage, 307 of them on SI pins.
+
 The specification gives the scan ports no budget. The block constraints
 give each ``scan_in`` and ``scan_out`` 300 ps in and out against the mean
 arrival of the chain clock (``clk`` for chains 0 to 14, ``ring_clk`` for
