@@ -231,3 +231,23 @@ placement.
      - 0 in the leg; 10 deck markers in the stack
      - 15,880 (cells with signal pins)
      - 117,880
+   * - r17
+     - 55c29ee (make signoff, from 78a6a74)
+     - whole sign-off run of the leg, views, own checks; the stack built, its sign-off unfinished in the record
+     - +5.1 (leg)
+     - 0.0
+     - +11.7 (leg)
+     - 0
+     - 0 in the leg's drawn windows, one M5.S.5 marker outside them
+     - 15,877 (cells with signal pins)
+     - 117,852
+   * - r17t
+     - r17's placement, scan hops with a 5 ps hold margin
+     - trial of the leg from the tree stage
+     - +3.9 (route stage)
+     - 0.0
+     - -1.4 (route stage, before the ECO)
+     - 0
+     - 
+     - 
+     - 637 hold cells at the tree stage (8,211 in r17)

@@ -30,11 +30,13 @@ conditions, the correlator probe stopped at sweep end, scan chains
 reordered leaf by leaf at the tree stage, and the stack's modelled bumps
 moved from 50 to 40 um apart.
 
-**Release 1.1 is not signed off.** Its last run, r16 at commit 1627546,
-took the leg from 99.6 mW (1.0 on the heavy window, r14) to 76.5 mW and
-met the leg's IR goal (0.68%). The leg is open only on its power goal,
-and the stack misses its IR goal, its DRC deck at two pins of each
-off-grid leg and flat setup by a few ps (see Open).
+**Release 1.1 is not signed off.** Its last run, r17 at commit 55c29ee,
+keeps the leg at 76.5 mW (99.6 mW for 1.0 on the heavy window, r14) with
+the leg's IR goal met (0.68%). The leg is open only on its power goal. The
+stack's sign-off of r17 had not finished when these figures were written,
+so the stack's rows below are r16's, in which it missed its IR goal, its
+DRC deck at two pins of each off-grid leg and flat setup by 10 ps. r17
+carries a fix for each of the last two (see Open).
 
 ## Releases
 
@@ -44,45 +46,46 @@ off, since tags do not travel with the repository.
 | release | commit | run | verdicts |
 |---|---|---|---|
 | 1.0 | 738b169 | r13 | `rgc` SIGNOFF PASS, `rgc_quad` SIGNOFF OPEN on two `tool:` rows |
-| 1.1 (not released) | 1627546 | r16 | `rgc` SIGNOFF OPEN on its power goal; `rgc_quad` see Open |
+| 1.1 (not released) | 55c29ee | r17 | `rgc` SIGNOFF OPEN on its power goal; `rgc_quad` see Open |
 
 ## Targets and results
 
-Every figure comes from r16 at commit 1627546 unless another run is named.
+Every figure of `rgc` comes from r17 at commit 55c29ee, and every figure of
+`rgc_quad` from r16 at commit 1627546, unless another run is named.
 The run records are in `runs/`. Power and IR drop are taken on the heavy
 window of the `workload` run (23,988 to 44,080 ns).
 
 | target | limit or goal | measured | run |
 |---|---|---|---|
-| throughput | 2 cycles a sample | 2.00 | r16, bench `workload` |
-| fast-loop latency | 8 cycles | 7 | r16, bench `workload` |
-| slow-loop replay | 3 x taps = 12 cycles a sample | 12.03 | r16, bench `replay` |
-| RTL coverage, lines and branches | 90%, 90% | 99.23%, 98.36% (`rgc`); 98.88%, 97.54% (`rgc_quad`) | r16 |
-| mutants caught, all and control | 85%, 70% | 96.7%, 85% (`rgc`); 93.3%, 95% (`rgc_quad`) | r16 |
-| setup at SS with 5% OCV and 25 ps uncertainty, `func` and `shift` | slack >= 0 | +1.7 ps | r16 |
-| hold at SS and FF, `func` and `shift` | slack >= 0 | +11.0 ps (FF), +39.5 ps (SS) | r16 |
-| clock insertion and skew (`clk`, `make check-clock`, SRAM pins gated) | 350 ps, 80 ps | 332.4 ps, 32.4 ps | r16 |
-| clock pin slew at TT | 60 ps | 39.6 ps | r16 |
-| port registers about the mean clock arrival | 40.7 ps | 17.7 ps | r16 |
-| clock nets over a macro | none | 0 of 1,980 | r16 |
-| placed cells | about 50,000 | 117,880 and 7 SRAMs | r16 |
-| starting utilization | 54% | 54.4% | r16, floorplan |
-| outline | about 1.6:1, frozen | 258.336 x 162.270 um, 41,920 um2 | r16 |
-| SLVT share | at most 32% of cells | 7.2% | r16 |
-| DRC deck, LVS, router check of `rgc` | pass | pass | r16 |
-| scan shift through every chain | pass | 16 of 16 chains | r16 |
-| four-state simulation | no control output unknown after reset | pass | r16 |
+| throughput | 2 cycles a sample | 2.00 | r17, bench `workload` |
+| fast-loop latency | 8 cycles | 7 | r17, bench `workload` |
+| slow-loop replay | 3 x taps = 12 cycles a sample | 12.03 | r17, bench `replay` |
+| RTL coverage, lines and branches | 90%, 90% | 99.23%, 98.36% (`rgc`); 98.88%, 97.54% (`rgc_quad`) | r17 (`rgc`), r16 (`rgc_quad`) |
+| mutants caught, all and control | 85%, 70% | 96.7%, 85% (`rgc`); 93.3%, 95% (`rgc_quad`) | r17 (`rgc`), r16 (`rgc_quad`) |
+| setup at SS with 5% OCV and 25 ps uncertainty, `func` and `shift` | slack >= 0 | +5.1 ps | r17 |
+| hold at SS and FF, `func` and `shift` | slack >= 0 | +11.7 ps (FF), +40.3 ps (SS) | r17 |
+| clock insertion and skew (`clk`, `make check-clock`, SRAM pins gated) | 350 ps, 80 ps | 333.8 ps, 34.0 ps | r17 |
+| clock pin slew at TT | 60 ps | 39.7 ps | r17 |
+| port registers about the mean clock arrival | 40.7 ps | 19.3 ps | r17 |
+| clock nets over a macro | none | 0 of 1,980 | r17 |
+| placed cells | about 50,000 | 117,852 and 7 SRAMs | r17 |
+| starting utilization | 54% | 54.4% | r17, floorplan |
+| outline | about 1.6:1, frozen | 258.336 x 162.270 um, 41,920 um2 | r17 |
+| SLVT share | at most 32% of cells | 7.2% | r17 |
+| DRC deck, LVS, router check of `rgc` | pass | pass on the drawn windows; one M5.S.5 marker outside them (see Open) | r17 |
+| scan shift through every chain | pass | 16 of 16 chains | r17 |
+| four-state simulation | no control output unknown after reset | pass | r17 |
 | Liberty against flat port timing | within 5 ps | pass at SS, TT and FF, worst 4.45 ps | r16 |
-| static IR drop in `rgc` | 0.8% limit, 0.72% goal | 0.47% VDD, 0.68% VSS (estimate) | r16 |
+| static IR drop in `rgc` | 0.8% limit, 0.72% goal | 0.47% VDD, 0.68% VSS (estimate) | r17 |
 | static IR drop, M8 and M9 grid of `rgc_quad` | 1.2% limit, 1.08% goal | 1.12% VDD, 0.75% VSS (estimate, bumps 40 um apart); goal missed | r16 |
-| power of a leg at TT, heavy window | 73.7 mW goal | 76.5 mW (estimate); goal missed | r16 |
+| power of a leg at TT, heavy window | 73.7 mW goal | 76.5 mW (estimate); goal missed | r17 |
 | power of a leg at TT, heavy window, release 1.0 | none | 99.6 mW (estimate) | r14 |
 | flat timing of `rgc_quad` | slack >= 0 | setup -10.0 ps at SS, hold +39.5 ps at SS; the fast corner not run | r16 |
 | abutted sync and ring hold | slack >= 0 | +225.2 ps at SS (r15) | r15 |
 | DRC deck, LVS, router check of `rgc_quad` | pass | LVS and router check pass; 10 deck markers | r16 |
 
 Power and IR drop rest on the SRAMs' typical view and are estimates. The
-sign-off verdicts of r16 were:
+sign-off verdicts of r17 (`rgc`) and r16 (`rgc_quad`) were:
 
     SIGNOFF OPEN rgc (not signed off): 26 passed; open: goals
     SIGNOFF FAIL rgc_quad (not signed off): 23 passed; failed: drc; open: slack, electrical, levels, goals
@@ -114,27 +117,41 @@ passes.
   manifest of commit 738b169 and a clean tree.
 - Release 1.1's recovery and the leg's IR goal: the leg meets 0.72% on
   both rails (r16), its clock tree meets insertion and skew with the SRAM
-  pins gated, and hold repair at the tree stage fell from 6,742 buffers
-  (r13) to 1,563 (r16) with the chain reorder. The GDS is written without
-  time stamps.
+  pins gated. The GDS is written without time stamps.
 
 ## Open
 
 From `signoff/pending` and the runs:
 
 - Release 1.1 is not signed off. The leg's power on the heavy window is
-  76.5 mW against its goal of 73.7 mW (r16). SRAM clock gates, bank gates
+  76.5 mW against its goal of 73.7 mW (r16, r17). SRAM clock gates, bank gates
   by load condition and the probe stop took 23 mW off release 1.0's
   99.6 mW (r14). Most of the rest is the model, the block-LMS engine and
   the interpolator switching at the sample rate, and the clock tree.
 - The stack's VDD drop is 1.12% against its goal of 1.08%, inside the
   locked 1.2% share, with the bumps 40 um apart (r16). It follows the leg's
   power.
-- The stack's DRC deck finds 10 markers at two west pins of each off-grid
-  leg (7 in r15), where the stack's wire ends short of the leg's pin metal,
-  and flat timing of the stack misses setup by 10.0 ps at SS (5.5 ps in
-  r15) on stream inputs that the leg padded for hold behind their new
-  clock gate. Neither is fixed yet.
+- The stack's DRC deck found 10 markers at two west pins of each off-grid
+  leg in r16 (7 in r15), where the stack's router landed beside the pin
+  and on its bare part. In r17 each west port lies level with its leg pin
+  and is joined to it by one straight M4 wire. A probe with the deck on a
+  clip of r17's stack over the west pins found no marker there, but the
+  stack's sign-off DRC of r17 had not finished when this was written.
+- Flat timing of the stack missed setup by 10.0 ps at SS in r16 (5.5 ps
+  in r15) on stream inputs that the leg padded for hold behind their new
+  clock gate. In r17 the leg's repairs keep a 40 ps setup margin on its
+  inputs beside the 40 ps hold margin (plan, Input hold margin). Flat
+  timing of r17 had not finished when this was written.
+- The leg's routing has one marker of the DRC deck (`M5.S.5`, a parallel
+  run of 22 nm against 44 nm) at x = 0.89 um, y = 30.23 um, outside the
+  windows that the sign-off draws. A probe on a clip of the stack found it
+  in every leg (r17 record). It is not fixed.
+- The tree stage's hold repair leaves 8,211 hold cells in r17, 7,890 of
+  them on scan hops, which need a cell against the 20 ps margin kept for
+  routing. The earlier counts of 118 (t2) and 1,563 (r16) were log lines
+  that count only the last batch of a pass. A smaller margin for the hops
+  left 637 cells at the tree stage in trial r17t; its routed result and
+  its power are in its record.
 - A review draw of the stack's mutants (`--seed 2`) caught 25 of 30, under
   the 85% bar, and 27 of 30 after a later case step (r16 record). Three
   survivors need inputs that the locked stack bench cannot play. The leg's
