@@ -43,10 +43,18 @@ The route stage's database has 6,319 fewer nets than r17's (112,365 against
 118,684). After the route stage the ECO stage's own timing read setup
 +3.9 ps and hold -1.4 ps at FF, which its repair then takes up.
 
+The ECO stage then stopped in its setup repair, before any wire was
+touched::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_block_lms/place7999/Y' and net 'u_block_lms/net7998' at grid (208335, 133665): found route to 1 pins, expected 80
+    Error: eco.tcl, 46 RSZ-0074
+
+The net is an 80-pin net of the placement stage's repair. The same stage
+ran through in r17, where it repaired slew first. The cause was not traced.
+
 Not run
 -------
 
-When this record was written the ECO stage of r17t was still routing, so
-its final hold, its power on the heavy window and its sign-off are not in
-it. The trial ran at 6 threads beside r17, from a placement copied out of
-r17's build folder.
+The ECO, final and sign-off stages of r17t, so its final hold and its power
+on the heavy window are not known. The trial ran at 6 threads beside r17,
+from a placement copied out of r17's build folder.

@@ -243,7 +243,7 @@ placement.
      - 117,852
    * - r17t
      - r17's placement, scan hops with a 5 ps hold margin
-     - trial of the leg from the tree stage
+     - trial of the leg from the tree stage; the ECO stage stopped (RSZ-0074)
      - +3.9 (route stage)
      - 0.0
      - -1.4 (route stage, before the ECO)
