@@ -612,12 +612,14 @@ database of r17's tree stage there are 8,211 hold cells, and 7,890 of them
 drive an SI pin. Hops inside one leaf need them too, because a hop has only
 the flop's clock-to-output against the 20 ps hold margin that the tree stage
 keeps for routing. A hop has no logic whose delay routing could lower, so
-the scan inputs are left out of the functional hold passes of the tree,
-route and ECO stages and are repaired after them with a margin of 5 ps. The
-SI checks of the flops are not all conditioned on the scan enable, so the
-scan inputs are excluded by a hold false path for those passes, not by case
-analysis. On r17's placement (trial r17t) that left 637 hold cells at the
-tree stage, 307 of them on SI pins.
+trial r17t left the scan inputs out of the functional hold passes of the
+tree, route and ECO stages and repaired them after those with a margin of
+5 ps. The SI checks of the flops are not all conditioned on the scan
+enable, so the scan inputs were excluded by a hold false path for those
+passes, not by case analysis. On r17's placement that left 637 hold cells
+at the tree stage, 307 of them on SI pins, but the trial's ECO stage
+stopped on a fault of the resizer (RSZ-0074). The flow keeps the functional
+margin for the hops until a whole run with the smaller one has passed.
 
 The specification gives the scan ports no budget. The block constraints
 give each ``scan_in`` and ``scan_out`` 300 ps in and out against the mean

@@ -10,7 +10,8 @@ functional mode. Routing can hardly lower a hop's delay, since the hop has
 no logic and a short wire.
 
 r17t runs the leg from r17's placement (the same placement database, copied)
-with the flow of the next commit. The functional hold passes of the tree,
+with the flow of commit 0bdec44, which the next commit took back out of the
+flow until a whole run with it passes. The functional hold passes of the tree,
 route and ECO stages leave the scan inputs out by a hold false path, and a
 last pass repairs them with a margin of 5 ps (``shift_hold_margin``). Case
 analysis on ``scan_en`` does not serve, since the flops' hold checks on SI

@@ -152,7 +152,7 @@ From `signoff/pending` and the runs:
   that count only the last batch of a pass. A smaller margin for the hops
   left 637 cells at the tree stage in trial r17t (commit 0bdec44), whose
   ECO stage then stopped on a fault of the resizer (RSZ-0074), so its
-  power is not measured.
+  power is not measured. The flow on main keeps the margin of r17.
 - A review draw of the stack's mutants (`--seed 2`) caught 25 of 30, under
   the 85% bar, and 27 of 30 after a later case step (r16 record). Three
   survivors need inputs that the locked stack bench cannot play. The leg's
