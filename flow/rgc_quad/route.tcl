@@ -3,11 +3,12 @@ set ::clock_tree_built 1
 load_stage $out/4_place.odb
 file mkdir $out/reports
 
-# WEST PORT WIRES
+# WEST PORT NETS
 # On legs 1 to 3 the west pins lie off the stack's M4 tracks. The router reached two of them in each leg with a
 # track wire beside the pin and a via onto the part of the pin that the leg's own wire leaves bare, which broke the
-# DRC deck in r15 and r16. Each west port is joined to its leg pin by one straight M4 wire over both, and the net
-# is special while the router runs, so that it is left alone.
+# DRC deck in r15 and r16. Each west port net is kept from the router as a special net, and gets one straight M4
+# wire over its port and leg pin after detailed routing. A wire drawn before routing was gone from the routed
+# database (r17).
 set block [ord::get_db_block]
 set west_nets {}
 foreach bterm [$block getBTerms] {
@@ -31,16 +32,10 @@ foreach bterm [$block getBTerms] {
   if {[$pin dy] != [$layer getWidth]} {
     error "Route: west pin of [$bterm getName] is [$pin dy] dbu high, not one wire width"
   }
-  set encoder [odb::dbWireEncoder]
-  $encoder begin [odb::dbWire_create $net]
-  $encoder newPath $layer ROUTED
-  $encoder addPoint [$port xMin] [$pin yCenter] 0
-  $encoder addPoint [$pin xMax] [$pin yCenter] 0
-  $encoder end
   $net setSpecial
-  lappend west_nets $net
+  lappend west_nets [list $net $layer [$port xMin] [$pin xMax] [$pin yCenter]]
 }
-puts "Route: [llength $west_nets] west ports joined to their leg pins by straight wires"
+puts "Route: [llength $west_nets] west port nets kept from the router"
 
 # GLOBAL ROUTE
 foreach {layer adjustment} $route_layer_adjustments {
@@ -51,12 +46,22 @@ global_route -congestion_iterations 50 -congestion_report_file $out/reports/5_co
 # DETAILED ROUTE
 detailed_route -output_drc $out/reports/5_route_drc.rpt -output_maze $out/reports/5_maze.log -verbose 1
 
+# WEST PORT WIRES
+foreach west $west_nets {
+  lassign $west net layer x_min x_max y
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath $layer ROUTED
+  $encoder addPoint $x_min $y 0
+  $encoder addPoint $x_max $y 0
+  $encoder end
+  $net clearSpecial
+}
+puts "Route: [llength $west_nets] west ports joined to their leg pins by straight wires"
+
 # WIRES ON ABUTTED PINS
 # A net between two legs was kept from the router as a special net, since its pins touch. It gets a wire along
 # both pins here and becomes a routed net again, so that extraction annotates it.
-foreach net $west_nets {
-  $net clearSpecial
-}
 foreach net [$block getNets] {
   if {![$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
     continue
