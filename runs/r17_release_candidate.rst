@@ -29,9 +29,24 @@ same empty environment before its sign-off step began.
     FLOORPLAN CHECK PASS
     Route: 264 west ports joined to their leg pins by straight wires
 
-The leg is open only on its power goal, as in r16. The stack's sign-off and
-flat timing were still running when this record was written, and their
-results are not in it.
+The leg is open only on its power goal, as in r16.
+
+The first sign-off of the stack failed ``parasitics``: 264 of 766 loaded
+nets had none, and they were the west port nets. Their wires, drawn before
+routing while the nets were special, were gone from the routed database
+(the DEF held no ROUTED part for them). Commit b0c15ad draws them after
+detailed routing, as the abutted nets' wires are drawn. The stack's route
+and final stages ran again in the same clone and environment, and the
+stack's sign-off and flat timing ran on that layout::
+
+    Route: 264 west ports joined to their leg pins by straight wires
+    FLAT TIMING PASSED at slow
+    Worst setup: 5.1 ps, u_leg2/u_block_lms/gradient_basis_q[3]_reg/QN to u_leg2/u_block_lms/gradient_term_sum_i[14]_reg/D
+    Worst hold: 40.3 ps, u_leg0/u_cdc/request_data[18]_reg/QN to u_leg0/u_regs/fraction_staged[2]_reg/D
+
+Flat setup at SS is now set inside a leg, by the same path as the leg's own
+setup, and no stream input is among the worst paths (-10.0 ps in r16). The
+abutted sync joins keep 200.4 ps of hold and 385.7 ps of setup at SS.
 
 Leg figures
 -----------
@@ -104,11 +119,11 @@ so hops inside one leaf need a cell too. Trial r17t takes this up.
 Stack DRC at the west pins
 --------------------------
 
-The stack's sign-off DRC had not run when this record was written. As a
-probe, the flow's DRC deck ran on a flattened clip of the stack's GDS from
+As a probe, the flow's DRC deck ran on a flattened clip of the stack's GDS from
 x = 0 to 6 um over the whole height, which holds every west port wire and
 leg pin. It found no marker of M4 or M5 spacing, bends or vias at the west
-pins, where r16 had 10. Clipping and flattening break vias at the clip's
+pins, where r16 had 10, on both layouts of the stack (without and with the
+west port wires). Clipping and flattening break vias at the clip's
 edge and in the legs' grids, so the clip also gave via width markers
 (the AUX.2 rules) that the sign-off counts among the rules that stock blocks
 break. The probe is not a sign-off check.
@@ -123,6 +138,6 @@ This is a fault of the leg's routing that r17 did not fix.
 Not run
 -------
 
-The stack's sign-off and flat timing at the time of this record, ``make
-handoff``, the review draws with ``--seed 2``, and the pictures of this run.
+The stack's sign-off and flat timing at FF at the time of this record,
+``make handoff``, the review draws with ``--seed 2``, and the pictures of this run.
 Power and IR drop rest on the SRAMs' typical view and are estimates.
