@@ -44,6 +44,11 @@ stack's sign-off and flat timing ran on that layout::
     Worst setup: 5.1 ps, u_leg2/u_block_lms/gradient_basis_q[3]_reg/QN to u_leg2/u_block_lms/gradient_term_sum_i[14]_reg/D
     Worst hold: 40.3 ps, u_leg0/u_cdc/request_data[18]_reg/QN to u_leg0/u_regs/fraction_staged[2]_reg/D
 
+At FF flat timing passed too::
+
+    FLAT TIMING PASSED at fast
+    Worst hold: 11.7 ps, u_leg0/u_correlator/best_lag[0]_reg/QN to u_leg0/u_correlator/peak_lag[0]_reg/D
+
 Flat setup at SS is now set inside a leg, by the same path as the leg's own
 setup, and no stream input is among the worst paths (-10.0 ps in r16). The
 abutted sync joins keep 200.4 ps of hold and 385.7 ps of setup at SS.
@@ -138,6 +143,5 @@ This is a fault of the leg's routing that r17 did not fix.
 Not run
 -------
 
-The stack's sign-off and flat timing at FF at the time of this record,
-``make handoff``, the review draws with ``--seed 2``, and the pictures of this run.
+The stack's sign-off at the time of this record, ``make handoff``, the review draws with ``--seed 2``, and the pictures of this run.
 Power and IR drop rest on the SRAMs' typical view and are estimates.

@@ -80,7 +80,7 @@ window of the `workload` run (23,988 to 44,080 ns).
 | static IR drop, M8 and M9 grid of `rgc_quad` | 1.2% limit, 1.08% goal | 1.12% VDD, 0.75% VSS (estimate, bumps 40 um apart); goal missed | r16 |
 | power of a leg at TT, heavy window | 73.7 mW goal | 76.5 mW (estimate); goal missed | r17 |
 | power of a leg at TT, heavy window, release 1.0 | none | 99.6 mW (estimate) | r14 |
-| flat timing of `rgc_quad` | slack >= 0 | setup +5.1 ps at SS, hold +40.3 ps at SS; the fast corner not finished in the record | r17 |
+| flat timing of `rgc_quad` | slack >= 0 | setup +5.1 ps at SS, hold +11.7 ps at FF and +40.3 ps at SS | r17 |
 | abutted sync and ring hold | slack >= 0 | +200.4 ps at SS | r17 |
 | DRC deck, LVS, router check of `rgc_quad` | pass | LVS and router check pass; 10 deck markers | r16 |
 
@@ -141,8 +141,8 @@ From `signoff/pending` and the runs:
   in r15) on stream inputs that the leg padded for hold behind their new
   clock gate. In r17 the leg's repairs keep a 40 ps setup margin on its
   inputs beside the 40 ps hold margin (plan, Input hold margin), and flat
-  timing passes at SS (setup +5.1 ps inside a leg, hold +40.3 ps). The
-  fast corner had not finished when this was written.
+  timing passes at SS (setup +5.1 ps inside a leg, hold +40.3 ps) and at
+  FF (hold +11.7 ps inside a leg).
 - The leg's routing has one marker of the DRC deck (`M5.S.5`, a parallel
   run of 22 nm against 44 nm) at x = 0.89 um, y = 30.23 um, outside the
   windows that the sign-off draws. A probe on a clip of the stack found it
