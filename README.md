@@ -81,7 +81,7 @@ window of the `workload` run (23,988 to 44,080 ns).
 | power of a leg at TT, heavy window | 73.7 mW goal | 76.5 mW (estimate); goal missed | r17 |
 | power of a leg at TT, heavy window, release 1.0 | none | 99.6 mW (estimate) | r14 |
 | flat timing of `rgc_quad` | slack >= 0 | setup +5.1 ps at SS, hold +11.7 ps at FF and +40.3 ps at SS | r17 |
-| abutted sync and ring hold | slack >= 0 | +200.4 ps at SS | r17 |
+| abutted sync and ring hold | slack >= 0 | +106.1 ps at FF, +200.4 ps at SS | r17 |
 | DRC deck, LVS, router check of `rgc_quad` | pass | LVS and router check pass; 10 deck markers | r16 |
 
 Power and IR drop rest on the SRAMs' typical view and are estimates. The
