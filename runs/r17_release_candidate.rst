@@ -31,6 +31,17 @@ same empty environment before its sign-off step began.
 
 The leg is open only on its power goal, as in r16.
 
+.. image:: img/rgc_final_r17.png
+   :width: 480
+
+The leg as routed (``make flow-image IMAGE_STAGE=final``), cells coloured by
+unit.
+
+.. image:: img/rgc_quad_r17.png
+   :width: 240
+
+The stack as routed with the west port wires (``make quad-image``).
+
 The first sign-off of the stack failed ``parasitics``: 264 of 766 loaded
 nets had none, and they were the west port nets. Their wires, drawn before
 routing while the nets were special, were gone from the routed database
@@ -143,5 +154,5 @@ This is a fault of the leg's routing that r17 did not fix.
 Not run
 -------
 
-The stack's sign-off at the time of this record, ``make handoff``, the review draws with ``--seed 2``, and the pictures of this run.
+The stack's sign-off at the time of this record, ``make handoff`` and the review draws with ``--seed 2``.
 Power and IR drop rest on the SRAMs' typical view and are estimates.

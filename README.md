@@ -11,7 +11,7 @@ polynomial by block LMS into one of 16 stored coefficient sets. The chip
 stacks four legs as `rgc_quad`, joined by a register ring and a frame sync
 strobe by abutment.
 
-<img src="runs/img/rgc_final_r16.png" width="480" alt="rgc as routed in r16, cells coloured by unit, the SRAMs in dark grey">
+<img src="runs/img/rgc_final_r17.png" width="480" alt="rgc as routed in r17, cells coloured by unit, the SRAMs in dark grey">
 
 **Release 1.0 (commit 738b169): `rgc` is signed off, and `rgc_quad` is
 open only on two faults of the sign-off command.** `make signoff` from a
