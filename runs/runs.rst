@@ -233,12 +233,12 @@ placement.
      - 117,880
    * - r17
      - 55c29ee (make signoff, from 78a6a74)
-     - whole sign-off run of the leg, views, own checks; the stack built, its sign-off unfinished in the record
-     - +5.1 (leg)
+     - whole sign-off run of both levels, views, own checks; the stack routed again at b0c15ad
+     - +5.1 (leg); +5.1 flat (stack)
      - 0.0
      - +11.7 (leg)
      - 0
-     - 0 in the leg's drawn windows, one M5.S.5 marker outside them
+     - 0 in the drawn windows at both levels; one M5.S.5 marker in the leg outside them
      - 15,877 (cells with signal pins)
      - 117,852
    * - r17t

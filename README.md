@@ -33,10 +33,9 @@ moved from 50 to 40 um apart.
 **Release 1.1 is not signed off.** Its last run, r17 at commit 55c29ee,
 keeps the leg at 76.5 mW (99.6 mW for 1.0 on the heavy window, r14) with
 the leg's IR goal met (0.68%). The leg is open only on its power goal. The
-stack's sign-off of r17 had not finished when these figures were written,
-so the stack's rows below are r16's, in which it missed its IR goal, its
-DRC deck at two pins of each off-grid leg and flat setup by 10 ps. r17
-carries a fix for each of the last two (see Open).
+stack now passes its DRC deck and flat timing at both corners, and is open
+on its IR goal (1.12% against 1.08%), which follows the leg's power, and
+on the two `tool:` rows of release 1.0 (see Open).
 
 ## Releases
 
@@ -50,8 +49,8 @@ off, since tags do not travel with the repository.
 
 ## Targets and results
 
-Every figure of `rgc` comes from r17 at commit 55c29ee, and every figure of
-`rgc_quad` from r16 at commit 1627546, unless another run is named.
+Every figure comes from r17, whose stages ran on commit 55c29ee and whose
+stack was routed again on commit b0c15ad, unless another run is named.
 The run records are in `runs/`. Power and IR drop are taken on the heavy
 window of the `workload` run (23,988 to 44,080 ns).
 
@@ -60,8 +59,8 @@ window of the `workload` run (23,988 to 44,080 ns).
 | throughput | 2 cycles a sample | 2.00 | r17, bench `workload` |
 | fast-loop latency | 8 cycles | 7 | r17, bench `workload` |
 | slow-loop replay | 3 x taps = 12 cycles a sample | 12.03 | r17, bench `replay` |
-| RTL coverage, lines and branches | 90%, 90% | 99.23%, 98.36% (`rgc`); 98.88%, 97.54% (`rgc_quad`) | r17 (`rgc`), r16 (`rgc_quad`) |
-| mutants caught, all and control | 85%, 70% | 96.7%, 85% (`rgc`); 93.3%, 95% (`rgc_quad`) | r17 (`rgc`), r16 (`rgc_quad`) |
+| RTL coverage, lines and branches | 90%, 90% | 99.23%, 98.36% (`rgc`); 98.88%, 97.54% (`rgc_quad`) | r17 |
+| mutants caught, all and control | 85%, 70% | 96.7%, 85% (`rgc`); 93.3%, 95% (`rgc_quad`) | r17 |
 | setup at SS with 5% OCV and 25 ps uncertainty, `func` and `shift` | slack >= 0 | +5.1 ps | r17 |
 | hold at SS and FF, `func` and `shift` | slack >= 0 | +11.7 ps (FF), +40.3 ps (SS) | r17 |
 | clock insertion and skew (`clk`, `make check-clock`, SRAM pins gated) | 350 ps, 80 ps | 333.8 ps, 34.0 ps | r17 |
@@ -75,20 +74,26 @@ window of the `workload` run (23,988 to 44,080 ns).
 | DRC deck, LVS, router check of `rgc` | pass | pass on the drawn windows; one M5.S.5 marker outside them (see Open) | r17 |
 | scan shift through every chain | pass | 16 of 16 chains | r17 |
 | four-state simulation | no control output unknown after reset | pass | r17 |
-| Liberty against flat port timing | within 5 ps | pass at SS, TT and FF, worst 4.45 ps | r16 |
+| Liberty against flat port timing | within 5 ps | pass at SS, TT and FF, worst 4.00 ps | r17 |
 | static IR drop in `rgc` | 0.8% limit, 0.72% goal | 0.47% VDD, 0.68% VSS (estimate) | r17 |
-| static IR drop, M8 and M9 grid of `rgc_quad` | 1.2% limit, 1.08% goal | 1.12% VDD, 0.75% VSS (estimate, bumps 40 um apart); goal missed | r16 |
+| static IR drop, M8 and M9 grid of `rgc_quad` | 1.2% limit, 1.08% goal | 1.12% VDD, 0.75% VSS (estimate, bumps 40 um apart); goal missed | r17 |
 | power of a leg at TT, heavy window | 73.7 mW goal | 76.5 mW (estimate); goal missed | r17 |
 | power of a leg at TT, heavy window, release 1.0 | none | 99.6 mW (estimate) | r14 |
 | flat timing of `rgc_quad` | slack >= 0 | setup +5.1 ps at SS, hold +11.7 ps at FF and +40.3 ps at SS | r17 |
 | abutted sync and ring hold | slack >= 0 | +106.1 ps at FF, +200.4 ps at SS | r17 |
-| DRC deck, LVS, router check of `rgc_quad` | pass | LVS and router check pass; 10 deck markers | r16 |
+| DRC deck, LVS, router check of `rgc_quad` | pass | pass on the 370 windows drawn (10 deck markers in r16) | r17 |
 
 Power and IR drop rest on the SRAMs' typical view and are estimates. The
-sign-off verdicts of r17 (`rgc`) and r16 (`rgc_quad`) were:
+sign-off verdicts of r17 were:
 
     SIGNOFF OPEN rgc (not signed off): 26 passed; open: goals
     SIGNOFF FAIL rgc_quad (not signed off): 23 passed; failed: drc; open: slack, electrical, levels, goals
+
+The stack's one failure is the check of its pending list: its DRC deck
+passed, and the command asked for the stale `rgc_quad:drc` row to be
+removed, which was done after the run. With that row gone the stack is
+open only, on its IR goal, its levels check (the leg is OPEN) and the two
+`tool:` rows.
 
 The clone had no lock folder beside it, and `signoff lock` in the project
 passes.
@@ -129,14 +134,8 @@ From `signoff/pending` and the runs:
   99.6 mW (r14). Most of the rest is the model, the block-LMS engine and
   the interpolator switching at the sample rate, and the clock tree.
 - The stack's VDD drop is 1.12% against its goal of 1.08%, inside the
-  locked 1.2% share, with the bumps 40 um apart (r16). It follows the leg's
-  power.
-- The stack's DRC deck found 10 markers at two west pins of each off-grid
-  leg in r16 (7 in r15), where the stack's router landed beside the pin
-  and on its bare part. In r17 each west port lies level with its leg pin
-  and is joined to it by one straight M4 wire. A probe with the deck on a
-  clip of r17's stack over the west pins found no marker there, but the
-  stack's sign-off DRC of r17 had not finished when this was written.
+  locked 1.2% share, with the bumps 40 um apart (r16, r17). It follows the
+  leg's power.
 - Flat timing of the stack missed setup by 10.0 ps at SS in r16 (5.5 ps
   in r15) on stream inputs that the leg padded for hold behind their new
   clock gate. In r17 the leg's repairs keep a 40 ps setup margin on its
@@ -163,8 +162,8 @@ From `signoff/pending` and the runs:
   of its own, so its port budgets count from the ideal clock edge, while
   the legs' Liberty counts from their clock pins, and output setup misses
   by 217 ps and hold by 319 ps at SS (r13). Flat timing with every leg's
-  netlist and parasitics stands in; it passed in r13 and misses by
-  10.0 ps in r16 (above). `electrical`: 676 ports meet
+  netlist and parasitics stands in; it passed in r13, missed by 10.0 ps
+  in r16 and passes in r17 (above). `electrical`: 676 ports meet
   a leg pin with no buffer of the stack between, where each leg buffers its
   own ports inside, and the leg's electrical check passes.
 - Seven mutants of the default draw survive the two benches (four in the
