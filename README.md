@@ -123,6 +123,11 @@ passes.
 - Release 1.1's recovery and the leg's IR goal: the leg meets 0.72% on
   both rails (r16), its clock tree meets insertion and skew with the SRAM
   pins gated. The GDS is written without time stamps.
+- The stack's DRC deck at the off-grid legs' west pins (10 markers in r16):
+  each west port lies level with its leg pin and is joined to it by one
+  straight M4 wire after routing, and the deck passes at the stack (r17).
+- Flat timing of the stack at both corners (r17), after the leg's repairs
+  took a 40 ps setup margin on its inputs beside the hold margin.
 
 ## Open
 
