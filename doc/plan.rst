@@ -779,6 +779,21 @@ are counted in the synthesized netlist of r11.
   east strip of 257.256 - 178.234 = 79.02 um for the datapath's east end,
   the ring and the east pins.
 
+Pin metal
+~~~~~~~~~
+
+The signal pins are M4 boxes of 0.240 x 0.024 um on the west and east
+edges and M5 boxes of 0.024 x 0.240 um on the south and north edges. The
+GDS carries a pin on its pin datatype only, so the DRC deck sees no more
+metal there than the router drew. Where the router enters a pin with one
+via and no wire along it, that metal is the via's enclosure, 0.040 um along
+the pin against the 0.044 um minimum length of M4 and M5 (M4.W.5 and
+M5.W.5). The final stage therefore gives each such pin its own box as
+metal on its net. In r17 the router entered four east pins so
+(``up_i[9]``, ``up_i[10]``, ``up_q[1]`` and ``up_q[7]``), and a run of the
+deck's M4 to M7 rules over the whole leg found them there, outside the
+windows that the sign-off drew.
+
 Power
 -----
 
