@@ -167,7 +167,24 @@ the leg: ``M5.S.5`` (parallel run of two M5 wires on adjacent tracks, at
 least 44 nm) over 22 nm at x = 0.888 to 0.912 um, y = 30.229 to 30.251 um of
 the leg. A clip of the leg's own GDS around that place gives the same marker.
 The leg's sign-off DRC passed because its 89 windows of 442 do not hold it.
-This is a fault of the leg's routing that r17 did not fix.
+
+A later run of the deck's M4 to M7 rules over the whole leg GDS of r17
+(KLayout, the rules copied from the flow's deck into a scratch script)
+found 1,840 markers in four rules and 4 in a fifth::
+
+    M4.S.3  64    M4.S.4  24    M4.S.5  1662    M5.S.5  90
+    M4.W.5  4     at x = 258.07 to 258.11 um, y = 50.69, 51.74, 59.14, 65.47 um
+
+M4.S.3 to M5.S.5 are wire rules that the technology LEF does not give the
+router, and the command counts their markers as classes that stock blocks
+break too, without judging them. So the M5.S.5 marker above is one of
+those. The M4.W.5 markers are not. Each is the 40 nm of M4 of a via by which
+the router entered an east pin (``up_i[9]``, ``up_i[10]``, ``up_q[1]``,
+``up_q[7]``), against a minimum length of 44 nm, since the GDS draws the pin
+on its pin datatype only. Commit e6ff476 draws such a pin's box as metal on
+its net in the final stage. On r17's ECO database that touched those four
+pins, the same run then found no M4.W.5 marker and the other counts
+unchanged, and ``drc``, ``lvs`` and ``parasitics`` passed on the result.
 
 Not run
 -------

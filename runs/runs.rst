@@ -238,7 +238,7 @@ placement.
      - 0.0
      - +11.7 (leg)
      - 0
-     - 0 in the drawn windows at both levels; one M5.S.5 marker in the leg outside them
+     - 0 in the drawn windows at both levels; four M4.W.5 markers in the leg outside them
      - 15,877 (cells with signal pins)
      - 117,852
    * - r17t

@@ -71,7 +71,7 @@ window of the `workload` run (23,988 to 44,080 ns).
 | starting utilization | 54% | 54.4% | r17, floorplan |
 | outline | about 1.6:1, frozen | 258.336 x 162.270 um, 41,920 um2 | r17 |
 | SLVT share | at most 32% of cells | 7.2% | r17 |
-| DRC deck, LVS, router check of `rgc` | pass | pass on the drawn windows; one M5.S.5 marker outside them (see Open) | r17 |
+| DRC deck, LVS, router check of `rgc` | pass | pass on the drawn windows; four M4.W.5 markers outside them (see Open) | r17 |
 | scan shift through every chain | pass | 16 of 16 chains | r17 |
 | four-state simulation | no control output unknown after reset | pass | r17 |
 | Liberty against flat port timing | within 5 ps | pass at SS, TT and FF, worst 4.00 ps | r17 |
@@ -147,10 +147,15 @@ From `signoff/pending` and the runs:
   inputs beside the 40 ps hold margin (plan, Input hold margin), and flat
   timing passes at SS (setup +5.1 ps inside a leg, hold +40.3 ps) and at
   FF (hold +11.7 ps inside a leg).
-- The leg's routing has one marker of the DRC deck (`M5.S.5`, a parallel
-  run of 22 nm against 44 nm) at x = 0.89 um, y = 30.23 um, outside the
-  windows that the sign-off draws. A probe on a clip of the stack found it
-  in every leg (r17 record). It is not fixed.
+- The DRC deck runs on a fifth of each die's windows. A run of the deck's
+  M4 to M7 rules over the whole leg of r17 found 1,840 markers in M4.S.3,
+  M4.S.4, M4.S.5 and M5.S.5, wire rules that the router is not given and
+  that stock blocks break too, which the command counts and does not judge.
+  It also found four M4.W.5 markers (a via's 40 nm of M4 on a pin, against
+  44 nm) at east pins outside the drawn windows. Since commit e6ff476 the
+  final stage draws such a pin's box as metal, and on r17's layout that
+  left no M4.W.5 marker. The rest of the deck has not been run over the
+  whole leg.
 - The tree stage's hold repair leaves 8,211 hold cells in r17, 7,890 of
   them on scan hops, which need a cell against the 20 ps margin kept for
   routing. The earlier counts of 118 (t2) and 1,563 (r16) were log lines
@@ -177,8 +182,6 @@ From `signoff/pending` and the runs:
   interface can tell apart. Both bars are met.
 - The cell count is 2.4 times the planned 50,000, and the core is 256 x
   160 um rather than 205 x 128 um. The function is kept whole at four taps.
-- The DRC deck runs on a fifth of each die's windows, those the command
-  draws by default.
 
 ## Tools
 
