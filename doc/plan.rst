@@ -496,8 +496,13 @@ later at the slow corner in an early tree (647 against 572 ps). Two trims
 then even out the arrivals. Each branch whose registers are early on average
 against the latest branch gets trim buffers at its input until its mean is
 within half a buffer (22 ps) of the mean of that branch. Each leaf that is
-early against the latest tenth of leaves then gets trim buffers the same
-way, unless its latest register, through any gates, would pass that mark.
+early against the median leaf then gets trim buffers the same way, unless
+its latest register, through any gates, would pass that mark. Each trim
+buffer switches at the clock rate, so trims cost power. Trimmed up to the
+latest tenth of leaves, r17 had 735 of them, which drew 3.55 mW of the
+leg's 76.5 mW at TT on the heavy window. Up to the median, trial r18t on the
+same placement had 136 (0.66 mW), with a routed skew of 44.2 ps against the
+80 ps limit (34.0 ps in r17) and the same insertion delay.
 
 Once placed, every root, branch, level and leaf buffer is moved to the middle
 of the nearest pair of M5 VDD and VSS straps, by at most 2.7 um. A BUFx24
@@ -612,14 +617,22 @@ database of r17's tree stage there are 8,211 hold cells, and 7,890 of them
 drive an SI pin. Hops inside one leaf need them too, because a hop has only
 the flop's clock-to-output against the 20 ps hold margin that the tree stage
 keeps for routing. A hop has no logic whose delay routing could lower, so
-trial r17t left the scan inputs out of the functional hold passes of the
-tree, route and ECO stages and repaired them after those with a margin of
-5 ps. The SI checks of the flops are not all conditioned on the scan
-enable, so the scan inputs were excluded by a hold false path for those
-passes, not by case analysis. On r17's placement that left 637 hold cells
-at the tree stage, 307 of them on SI pins, but the trial's ECO stage
-stopped on a fault of the resizer (RSZ-0074). The flow keeps the functional
-margin for the hops until a whole run with the smaller one has passed.
+the scan inputs are left out of the functional hold passes of the tree,
+route and ECO stages and repaired after those with a margin of 5 ps. The SI
+checks of the flops are not all conditioned on the scan enable, so the scan
+inputs are excluded by a hold false path for those passes, not by case
+analysis. The exclusion lives only in the repair passes. The sign-off's
+constraints keep every SI hold check with its 8 ps uncertainty. On r17's
+placement this left 637 hold cells at the tree stage in trial r17t, 307 of
+them on SI pins. Trial r18t, which also trims leaves only up to the median
+(Clock tree), left 2,595 cells of repair named as hold cells in its routed
+database against 8,826 in r17's, and they drew 0.40 mW against 1.04 mW.
+
+The ECO stage of r17t stopped in its setup repair with RSZ-0074, when the
+resizer rebuilt an 80-pin net from the global routes read back from the
+routed database, although that net's guides reach every pin. Setup repair
+in the ECO stage therefore only resizes and leaves buffering to the earlier
+stages. In r17 it resized 19 cells and inserted none.
 
 The specification gives the scan ports no budget. The block constraints
 give each ``scan_in`` and ``scan_out`` 300 ps in and out against the mean
@@ -976,7 +989,11 @@ after, in the run record.
   done flags and registers read over the ring stay clear of, are kept.
 - Hold buffers. Hold repair at the clock tree stage of r11 inserted 6,565
   buffers. Each buffer sits on a path that toggles, so its class and cause
-  are found and fixed in the tree or the chain order.
+  are found and fixed in the tree or the chain order. The chains are
+  reordered leaf by leaf, and the scan hops, which took 7,890 of the 8,211
+  hold cells of r17's tree stage, get their own 5 ps margin (Scan chains).
+- Skew trims. The trims that even out the leaves switch at the clock rate,
+  and they are placed only up to the median leaf (Clock tree).
 
 If recovery alone cannot reach the IR targets, the grid of the leg and the
 modelled bump plan of the stack are the next levers, each derived here

@@ -783,9 +783,18 @@ repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap -verbose
 # The platform bars the HB delay cells with the other weak cells. They are freed for hold repair,
 # where one delay cell does the work of several buffers.
 unset_dont_use $hold_delay_cells
+# Scan hops, from one flop's QN straight to the next one's SI, have no logic whose delay routing could lower,
+# and with the functional margin they took 7,900 of the 8,210 hold cells of the tree stage (r17), each toggling
+# with its flop's data. They are left out of the first passes and repaired with a smaller margin after them.
+# The SI checks stay live under scan_en = 0, since the cells' hold arcs on SI are not all conditioned on SE.
+set scan_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "name==SI"]
+set_false_path -hold -to $scan_inputs
+
 # One pass stopped with 700 endpoints short of the margin (RSZ-0064), and a second one mended them.
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent -verbose
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent -verbose
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $cts_hold_buffer_percent -verbose
 restore_input_hold
 set_case_analysis 0 [get_ports scan_en]
 

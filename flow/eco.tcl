@@ -43,9 +43,16 @@ global_route -start_incremental
 repair_design
 unset_case_analysis [get_ports scan_en]
 source [file join [file dirname [info script]] input_hold.tcl]
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -verbose
+# Setup repair here only resizes. Rebuffering builds its tree from the global routes read back from the
+# routed database, and in trial r17t it stopped with RSZ-0074 on a net whose guides reach every pin.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffering -verbose
 unset_dont_use $hold_delay_cells
+# Scan hops get the smaller margin of the tree stage.
+set scan_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "name==SI"]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $shift_hold_margin -verbose
 restore_input_hold
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -251,3 +251,13 @@ placement.
      - 
      - 
      - 637 hold cells at the tree stage (8,211 in r17)
+   * - r18t
+     - r17's placement, scan hops with a 5 ps hold margin, trims up to the median leaf
+     - trial of the leg from the tree stage to its final database and five sign-off checks
+     - +2.9
+     - 0.0
+     - +0.9 (FF)
+     - 0
+     - not run
+     - 23,042 (route stage)
+     - 73.87 mW on the heavy window (76.53 in r17); 2,595 cells of hold repair (8,826)

@@ -66,11 +66,12 @@ set clock_gate_gate_loads 6
 set cts_trim_buffer BUFx4_ASAP7_75t_SL
 set cts_trim_step 22.0  ;# ps of one trim buffer in a chain at the slow corner
 set cts_trim_passes 6
-set cts_trim_percentile 0.9
+set cts_trim_percentile 0.5  ;# early leaves are trimmed up to the median leaf (plan, Clock tree)
 set cts_setup_margin 10
 set cts_hold_margin 20
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set cts_hold_buffer_percent 20
+set shift_hold_margin 5  ;# ps, scan hops in shift mode (plan, Scan chains)
 set input_hold_margin 40  ;# ps, the stack's leg-to-leg skew plus the spread of the port registers (plan, Input hold margin)
 set input_setup_margin 40  ;# ps, the same skew and spread on the late side (plan, Input hold margin)
 

@@ -156,13 +156,14 @@ From `signoff/pending` and the runs:
   final stage draws such a pin's box as metal, and on r17's layout that
   left no M4.W.5 marker. The rest of the deck has not been run over the
   whole leg.
-- The tree stage's hold repair leaves 8,211 hold cells in r17, 7,890 of
-  them on scan hops, which need a cell against the 20 ps margin kept for
-  routing. The earlier counts of 118 (t2) and 1,563 (r16) were log lines
-  that count only the last batch of a pass. A smaller margin for the hops
-  left 637 cells at the tree stage in trial r17t (commit 0bdec44), whose
-  ECO stage then stopped on a fault of the resizer (RSZ-0074), so its
-  power is not measured. The flow on main keeps the margin of r17.
+- The tree stage's hold repair left 8,211 hold cells in r17, 7,890 of them
+  on scan hops, and 735 skew trims switch at the clock rate. The earlier
+  counts of 118 (t2) and 1,563 (r16) were log lines that count only the
+  last batch of a pass. The flow on main now repairs the
+  hops with their own 5 ps margin and trims leaves only up to the median.
+  On r17's placement (trial r18t) that gave 2,595 cells of hold repair
+  against 8,826, 136 trims, 73.87 mW against 76.53 mW, skew 44.2 ps and
+  hold +0.9 ps at FF. No whole run has been made with this flow yet.
 - A review draw of the stack's mutants (`--seed 2`) caught 25 of 30, under
   the 85% bar, and 27 of 30 after a later case step (r16 record). Three
   survivors need inputs that the locked stack bench cannot play. The leg's
