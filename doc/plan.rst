@@ -805,7 +805,9 @@ M5.W.5). The final stage therefore gives each such pin its own box as
 metal on its net. In r17 the router entered four east pins so
 (``up_i[9]``, ``up_i[10]``, ``up_q[1]`` and ``up_q[7]``), and a run of the
 deck's M4 to M7 rules over the whole leg found them there, outside the
-windows that the sign-off drew.
+windows that the sign-off drew. The stack's router entered 123 of the
+stack's own east ports the same way in r18, and the stack's final stage
+mends them by the same step.
 
 Power
 -----

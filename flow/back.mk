@@ -23,6 +23,6 @@ $(FLOW_OUT)/7_eco.odb: $(FLOW_OUT)/6_route.odb flow/eco.tcl flow/input_hold.tcl 
 # FINAL VIEWS
 # The GDS is streamed by KLayout inside the final step, from the DEF and the kit's cell layouts.
 $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.gds &: $(FLOW_OUT)/7_eco.odb \
-  flow/final.tcl flow/stream.py flow/openroad.tcl $(FLOW_SDC) $(FLOW_COMMON)
+  flow/final.tcl flow/pin_stubs.tcl flow/stream.py flow/openroad.tcl $(FLOW_SDC) $(FLOW_COMMON)
 	$(FLOW_ENV) $(FLOW_OPENROAD) flow/final.tcl > $(FLOW_OUT)/logs/8_final.log 2>&1 \
 	  || (tail -20 $(FLOW_OUT)/logs/8_final.log; exit 1)

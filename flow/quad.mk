@@ -60,7 +60,7 @@ $(QUAD_OUT)/5_route.odb: $(QUAD_OUT)/4_place.odb flow/rgc_quad/route.tcl $(QUAD_
 # FINAL VIEWS
 # The legs' cells in the GDS come from the leg's own GDS.
 $(QUAD_OUT)/final.odb $(QUAD_OUT)/final.def $(QUAD_OUT)/final.v $(QUAD_OUT)/final.spef $(QUAD_OUT)/final.gds &: \
-  $(QUAD_OUT)/5_route.odb flow/rgc_quad/final.tcl flow/rgc_quad/stream.py $(QUAD_LEG_VIEWS)/rgc.gds $(QUAD_COMMON)
+  $(QUAD_OUT)/5_route.odb flow/rgc_quad/final.tcl flow/pin_stubs.tcl flow/rgc_quad/stream.py $(QUAD_LEG_VIEWS)/rgc.gds $(QUAD_COMMON)
 	$(QUAD_ENV) $(QUAD_OPENROAD) flow/rgc_quad/final.tcl > $(QUAD_OUT)/logs/6_final.log 2>&1 \
 	  || (tail -20 $(QUAD_OUT)/logs/6_final.log; exit 1)
 

@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] session.tcl]
 set ::clock_tree_built 1
 load_stage $out/5_route.odb
 
+# PIN STUBS
+source [file join [file dirname [info script]] .. pin_stubs.tcl]
+
 # DATABASE, DEF AND NETLIST
 # Written before extraction, which drops the router's patches.
 global_connect
