@@ -241,6 +241,16 @@ placement.
      - 0 in the drawn windows at both levels; four M4.W.5 markers in the leg outside them
      - 15,877 (cells with signal pins)
      - 117,852
+   * - r18
+     - 2553628 (make signoff, from e470ed3)
+     - whole sign-off run of both levels, views, own checks; the leg the same as r17's up to the ECO stage
+     - +5.1 (leg)
+     - 0.0
+     - +11.7 (leg)
+     - 0
+     - 0 in the drawn windows of the leg; the four M4.W.5 pin stubs of r17 drawn as metal
+     - 15,877 (cells with signal pins)
+     - 117,852
    * - r17t
      - r17's placement, scan hops with a 5 ps hold margin
      - trial of the leg from the tree stage; the ECO stage stopped (RSZ-0074)

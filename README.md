@@ -30,12 +30,15 @@ conditions, the correlator probe stopped at sweep end, scan chains
 reordered leaf by leaf at the tree stage, and the stack's modelled bumps
 moved from 50 to 40 um apart.
 
-**Release 1.1 is not signed off.** Its last run, r17 at commit 55c29ee,
-keeps the leg at 76.5 mW (99.6 mW for 1.0 on the heavy window, r14) with
-the leg's IR goal met (0.68%). The leg is open only on its power goal. The
-stack now passes its DRC deck and flat timing at both corners, and is open
-on its IR goal (1.12% against 1.08%), which follows the leg's power, and
-on the two `tool:` rows of release 1.0 (see Open).
+**Release 1.1 is not signed off.** Its candidate run, r18 at commit
+2553628, rebuilt the leg from a clean clone byte for byte as r17 did up to
+the ECO stage, and its sign-off is open only on the power goal: 76.5 mW
+against 73.7 mW (99.6 mW for 1.0 on the heavy window, r14), with the leg's
+IR goal met (0.68%). In r17 the stack passed its DRC deck and flat timing at
+both corners, and was open on its IR goal (1.12% against 1.08%), which
+follows the leg's power, and on the two `tool:` rows of release 1.0 (see
+Open). The flow on main has since taken scan-hop and skew-trim changes that
+brought the leg to 73.87 mW in trial r18t, with no whole run yet.
 
 ## Releases
 
@@ -45,55 +48,58 @@ off, since tags do not travel with the repository.
 | release | commit | run | verdicts |
 |---|---|---|---|
 | 1.0 | 738b169 | r13 | `rgc` SIGNOFF PASS, `rgc_quad` SIGNOFF OPEN on two `tool:` rows |
-| 1.1 (not released) | 55c29ee | r17 | `rgc` SIGNOFF OPEN on its power goal; `rgc_quad` see Open |
+| 1.1 (not released) | 2553628 | r18 | `rgc` SIGNOFF OPEN on its power goal; `rgc_quad` see Open |
 
 ## Targets and results
 
-Every figure comes from r17, whose stages ran on commit 55c29ee and whose
-stack was routed again on commit b0c15ad, unless another run is named.
-The run records are in `runs/`. Power and IR drop are taken on the heavy
-window of the `workload` run (23,988 to 44,080 ns).
+Leg figures come from r18 (commit 2553628), whose leg databases up to
+the ECO stage are the same files as r17's and whose sign-off gave the same
+figures. Stack figures come from r17, whose stages ran on commit 55c29ee
+and whose stack was routed again on commit b0c15ad. The run records are in
+`runs/`. Power and IR drop are taken on the heavy window of the `workload`
+run (23,988 to 44,080 ns).
 
 | target | limit or goal | measured | run |
 |---|---|---|---|
-| throughput | 2 cycles a sample | 2.00 | r17, bench `workload` |
-| fast-loop latency | 8 cycles | 7 | r17, bench `workload` |
-| slow-loop replay | 3 x taps = 12 cycles a sample | 12.03 | r17, bench `replay` |
-| RTL coverage, lines and branches | 90%, 90% | 99.23%, 98.36% (`rgc`); 98.88%, 97.54% (`rgc_quad`) | r17 |
-| mutants caught, all and control | 85%, 70% | 96.7%, 85% (`rgc`); 93.3%, 95% (`rgc_quad`) | r17 |
-| setup at SS with 5% OCV and 25 ps uncertainty, `func` and `shift` | slack >= 0 | +5.1 ps | r17 |
-| hold at SS and FF, `func` and `shift` | slack >= 0 | +11.7 ps (FF), +40.3 ps (SS) | r17 |
-| clock insertion and skew (`clk`, `make check-clock`, SRAM pins gated) | 350 ps, 80 ps | 333.8 ps, 34.0 ps | r17 |
-| clock pin slew at TT | 60 ps | 39.7 ps | r17 |
-| port registers about the mean clock arrival | 40.7 ps | 19.3 ps | r17 |
-| clock nets over a macro | none | 0 of 1,980 | r17 |
-| placed cells | about 50,000 | 117,852 and 7 SRAMs | r17 |
+| throughput | 2 cycles a sample | 2.00 | r18, bench `workload` |
+| fast-loop latency | 8 cycles | 7 | r18, bench `workload` |
+| slow-loop replay | 3 x taps = 12 cycles a sample | 12.03 | r18, bench `replay` |
+| RTL coverage, lines and branches | 90%, 90% | 99.23%, 98.36% (`rgc`); 98.88%, 97.54% (`rgc_quad`) | r18 (`rgc`), r17 (`rgc_quad`) |
+| mutants caught, all and control | 85%, 70% | 96.7%, 85% (`rgc`); 93.3%, 95% (`rgc_quad`) | r18 (`rgc`), r17 (`rgc_quad`) |
+| setup at SS with 5% OCV and 25 ps uncertainty, `func` and `shift` | slack >= 0 | +5.1 ps | r18 |
+| hold at SS and FF, `func` and `shift` | slack >= 0 | +11.7 ps (FF), +40.3 ps (SS) | r18 |
+| clock insertion and skew (`clk`, `make check-clock`, SRAM pins gated) | 350 ps, 80 ps | 333.8 ps, 34.0 ps | r18 |
+| clock pin slew at TT | 60 ps | 39.7 ps | r18 |
+| port registers about the mean clock arrival | 40.7 ps | 19.3 ps | r18 |
+| clock nets over a macro | none | 0 of 1,980 | r18 |
+| placed cells | about 50,000 | 117,852 and 7 SRAMs | r18 |
 | starting utilization | 54% | 54.4% | r17, floorplan |
-| outline | about 1.6:1, frozen | 258.336 x 162.270 um, 41,920 um2 | r17 |
-| SLVT share | at most 32% of cells | 7.2% | r17 |
-| DRC deck, LVS, router check of `rgc` | pass | pass on the drawn windows; four M4.W.5 markers outside them (see Open) | r17 |
-| scan shift through every chain | pass | 16 of 16 chains | r17 |
-| four-state simulation | no control output unknown after reset | pass | r17 |
+| outline | about 1.6:1, frozen | 258.336 x 162.270 um, 41,920 um2 | r18 |
+| SLVT share | at most 32% of cells | 7.2% | r18 |
+| DRC deck, LVS, router check of `rgc` | pass | pass on the drawn windows of two draws; the four M4.W.5 markers of r17 outside them mended (see Open) | r18 |
+| scan shift through every chain | pass | 16 of 16 chains | r18 |
+| four-state simulation | no control output unknown after reset | pass | r18 |
 | Liberty against flat port timing | within 5 ps | pass at SS, TT and FF, worst 4.00 ps | r17 |
-| static IR drop in `rgc` | 0.8% limit, 0.72% goal | 0.47% VDD, 0.68% VSS (estimate) | r17 |
+| static IR drop in `rgc` | 0.8% limit, 0.72% goal | 0.47% VDD, 0.68% VSS (estimate) | r18 |
 | static IR drop, M8 and M9 grid of `rgc_quad` | 1.2% limit, 1.08% goal | 1.12% VDD, 0.75% VSS (estimate, bumps 40 um apart); goal missed | r17 |
-| power of a leg at TT, heavy window | 73.7 mW goal | 76.5 mW (estimate); goal missed | r17 |
+| power of a leg at TT, heavy window | 73.7 mW goal | 76.5 mW (estimate); goal missed | r18 |
 | power of a leg at TT, heavy window, release 1.0 | none | 99.6 mW (estimate) | r14 |
 | flat timing of `rgc_quad` | slack >= 0 | setup +5.1 ps at SS, hold +11.7 ps at FF and +40.3 ps at SS | r17 |
 | abutted sync and ring hold | slack >= 0 | +106.1 ps at FF, +200.4 ps at SS | r17 |
 | DRC deck, LVS, router check of `rgc_quad` | pass | pass on the 370 windows drawn (10 deck markers in r16) | r17 |
 
 Power and IR drop rest on the SRAMs' typical view and are estimates. The
-sign-off verdicts of r17 were:
+sign-off verdicts were:
 
-    SIGNOFF OPEN rgc (not signed off): 26 passed; open: goals
-    SIGNOFF FAIL rgc_quad (not signed off): 23 passed; failed: drc; open: slack, electrical, levels, goals
+    SIGNOFF OPEN rgc (not signed off): 26 passed; open: goals                                       (r18)
+    SIGNOFF FAIL rgc_quad (not signed off): 23 passed; failed: drc; open: slack, electrical, levels, goals  (r17)
 
-The stack's one failure is the check of its pending list: its DRC deck
-passed, and the command asked for the stale `rgc_quad:drc` row to be
+The stack's one failure in r17 is the check of its pending list: its DRC
+deck passed, and the command asked for the stale `rgc_quad:drc` row to be
 removed, which was done after the run. With that row gone the stack is
 open only, on its IR goal, its levels check (the leg is OPEN) and the two
-`tool:` rows.
+`tool:` rows. The stack's sign-off of r18 had not ended when these tables
+were written.
 
 The clone had no lock folder beside it, and `signoff lock` in the project
 passes.
@@ -122,31 +128,33 @@ passes.
   manifest of commit 738b169 and a clean tree.
 - Release 1.1's recovery and the leg's IR goal: the leg meets 0.72% on
   both rails (r16), its clock tree meets insertion and skew with the SRAM
-  pins gated. The GDS is written without time stamps.
+  pins gated. The GDS is written without time stamps: r18's leg GDS and
+  one written from the same ECO database in another run have the same
+  SHA-256.
+- The leg rebuilt from a clean clone (r18) gives the same databases, byte
+  for byte, as r17 up to the ECO stage, and the same sign-off figures.
 - The stack's DRC deck at the off-grid legs' west pins (10 markers in r16):
   each west port lies level with its leg pin and is joined to it by one
   straight M4 wire after routing, and the deck passes at the stack (r17).
 - Flat timing of the stack at both corners (r17), after the leg's repairs
-  took a 40 ps setup margin on its inputs beside the hold margin.
+  took a 40 ps setup margin on its inputs beside the hold margin. It had
+  missed setup by 10.0 ps at SS in r16 on stream inputs that the leg
+  padded for hold.
 
 ## Open
 
 From `signoff/pending` and the runs:
 
 - Release 1.1 is not signed off. The leg's power on the heavy window is
-  76.5 mW against its goal of 73.7 mW (r16, r17). SRAM clock gates, bank gates
+  76.5 mW against its goal of 73.7 mW (r16, r17, r18). SRAM clock gates, bank gates
   by load condition and the probe stop took 23 mW off release 1.0's
   99.6 mW (r14). Most of the rest is the model, the block-LMS engine and
-  the interpolator switching at the sample rate, and the clock tree.
+  the interpolator switching at the sample rate, and the clock tree. A
+  fourth measure, the scan-hop margin with skew trims up to the median
+  leaf, reached 73.87 mW in trial r18t (below), still 0.17 mW over.
 - The stack's VDD drop is 1.12% against its goal of 1.08%, inside the
   locked 1.2% share, with the bumps 40 um apart (r16, r17). It follows the
   leg's power.
-- Flat timing of the stack missed setup by 10.0 ps at SS in r16 (5.5 ps
-  in r15) on stream inputs that the leg padded for hold behind their new
-  clock gate. In r17 the leg's repairs keep a 40 ps setup margin on its
-  inputs beside the 40 ps hold margin (plan, Input hold margin), and flat
-  timing passes at SS (setup +5.1 ps inside a leg, hold +40.3 ps) and at
-  FF (hold +11.7 ps inside a leg).
 - The DRC deck runs on a fifth of each die's windows. A run of the deck's
   M4 to M7 rules over the whole leg of r17 found 1,840 markers in M4.S.3,
   M4.S.4, M4.S.5 and M5.S.5, wire rules that the router is not given and
@@ -154,8 +162,10 @@ From `signoff/pending` and the runs:
   It also found four M4.W.5 markers (a via's 40 nm of M4 on a pin, against
   44 nm) at east pins outside the drawn windows. Since commit e6ff476 the
   final stage draws such a pin's box as metal, and on r17's layout that
-  left no M4.W.5 marker. The rest of the deck has not been run over the
-  whole leg.
+  left no M4.W.5 marker. The stack's router left the same stub on 123 of
+  the stack's own east ports in r18, which the stack's final stage mends
+  since commit a854028 (no whole run yet). The rest of the deck has not
+  been run over the whole leg.
 - The tree stage's hold repair left 8,211 hold cells in r17, 7,890 of them
   on scan hops, and 735 skew trims switch at the clock rate. The earlier
   counts of 118 (t2) and 1,563 (r16) were log lines that count only the
@@ -164,17 +174,17 @@ From `signoff/pending` and the runs:
   On r17's placement (trial r18t) that gave 2,595 cells of hold repair
   against 8,826, 136 trims, 73.87 mW against 76.53 mW, skew 44.2 ps and
   hold +0.9 ps at FF. No whole run has been made with this flow yet.
-- A review draw of the stack's mutants (`--seed 2`) caught 25 of 30, under
-  the 85% bar, and 27 of 30 after a later case step (r16 record). Three
-  survivors need inputs that the locked stack bench cannot play. The leg's
-  draw passed.
+- Review draws with `--seed 2` on r17's layouts, which r18 rebuilt: the
+  stack's mutants caught 27 of 30 and 17 of 20, and its survivors 6, 12 and
+  16 need inputs that the locked stack bench cannot play. The leg's draw
+  caught 30 of 30 and 17 of 20. Both DRC draws passed (r18 record).
 - Two checks of `rgc_quad` stay open as faults of the command, each with
   an own check passing in its place. `slack`: the stack has no registers
   of its own, so its port budgets count from the ideal clock edge, while
   the legs' Liberty counts from their clock pins, and output setup misses
   by 217 ps and hold by 319 ps at SS (r13). Flat timing with every leg's
   netlist and parasitics stands in; it passed in r13, missed by 10.0 ps
-  in r16 and passes in r17 (above). `electrical`: 676 ports meet
+  in r16 and passes in r17. `electrical`: 676 ports meet
   a leg pin with no buffer of the stack between, where each leg buffers its
   own ports inside, and the leg's electrical check passes.
 - Seven mutants of the default draw survive the two benches (four in the
