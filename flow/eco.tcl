@@ -20,7 +20,9 @@ foreach corner {slow fast} {
 report_tns -digits 1
 
 # NOTHING TO MEND
-# A routed design that meets setup, hold, slew and capacitance on its extracted parasitics keeps its wires.
+# A routed design that meets setup, slew and capacitance on its extracted parasitics, and hold by the ECO's
+# margin, keeps its wires. Trial r18t met hold by 0.9 ps after routing and kept that, with nothing in hand for
+# flat timing of the stack.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set slew_misses [sta::max_slew_violation_count]
@@ -29,7 +31,7 @@ puts [format "ECO: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misse
   $hold_slack $slew_misses $capacitance_misses]
 # The database is copied as routed, because extraction drops the router's patches, and r11's final database,
 # written after it, lost them: 33,328 minimum-area markers in the router check and 30,613 in the DRC deck.
-if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
+if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin && $slew_misses == 0 && $capacitance_misses == 0} {
   puts "ECO: nothing to mend, the routed database is kept"
   file copy -force $out/6_route.odb $out/7_eco.odb
   file mtime $out/7_eco.odb [clock seconds]
@@ -43,9 +45,11 @@ global_route -start_incremental
 repair_design
 unset_case_analysis [get_ports scan_en]
 source [file join [file dirname [info script]] input_hold.tcl]
-# Setup repair here only resizes. Rebuffering builds its tree from the global routes read back from the
-# routed database, and in trial r17t it stopped with RSZ-0074 on a net whose guides reach every pin.
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffering -verbose
+# Setup repair here only resizes. Moves that add or remove buffers build trees from the global routes read
+# back from the routed database: rebuffering stopped r17t with RSZ-0074 on a net whose guides reach every pin,
+# and buffer removal crashed r18t (signal 11 in stitchTrees).
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning -verbose
 unset_dont_use $hold_delay_cells
 # Scan hops get the smaller margin of the tree stage.
 set scan_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "name==SI"]

@@ -58,6 +58,10 @@ and leg databases as r18; r17's leg GDS lacks the four pin patches of r18)::
 The stack's survivors 6, 12 and 16 are those traced in the r16 record to
 inputs that the locked stack bench cannot play.
 
+The leg's DRC draw with ``--seed 2`` ran again on r18's own GDS, with the
+four pin patches, and passed on the same 89 windows with no marker beyond
+the stock classes (30,941 stock markers, as on r17's GDS).
+
 Stack
 -----
 

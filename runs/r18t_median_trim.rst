@@ -90,7 +90,28 @@ Weaknesses
   0.9 ps, so no hold margin was added after routing. Flat timing of the
   stack was not run on this leg.
 - The ECO stage's setup repair without buffering has not run on a design
-  that needed it.
+  that needed it in the trial itself. It ran in a second ECO of the trial
+  (below), where buffer removal then crashed.
+
+A second ECO
+------------
+
+The ECO stage ran again on the trial's routed database with its
+nothing-to-mend rule asking for hold by the ECO's own 5 ps margin
+(``eco_hold_margin``). Its setup repair then crashed in buffer removal,
+again on trees built from the global routes read back from the routed
+database::
+
+    [INFO RSZ-0100] Repair move sequence: UnbufferMove VTSwapSpeed SizeUpMove CloneMove
+    Signal 11 received
+     3# rsz::Resizer::stitchTrees(...)
+     6# rsz::UnbufferMove::doMove(sta::Path const*, float)
+
+With buffer removal and gate cloning also left out, so that the ECO's setup
+repair only resizes, the stage went through its repairs: setup from
+-5.1 ps (against its 5 ps margin) to +5.3 ps by 16 threshold-voltage
+swaps, and hold from +0.9 ps to +4.8 ps by 11 hold buffers, before its
+detailed routing. Both changes are in the ECO stage of the flow on main.
 - The trial ran at other thread counts than ``make signoff`` (8), so a
   whole run will not give these figures exactly.
 
