@@ -92,6 +92,8 @@ Weaknesses
 - The ECO stage's setup repair without buffering has not run on a design
   that needed it in the trial itself. It ran in a second ECO of the trial
   (below), where buffer removal then crashed.
+- The trial ran at other thread counts than ``make signoff`` (8), so a
+  whole run will not give these figures exactly.
 
 A second ECO
 ------------
@@ -108,12 +110,11 @@ database::
      6# rsz::UnbufferMove::doMove(sta::Path const*, float)
 
 With buffer removal and gate cloning also left out, so that the ECO's setup
-repair only resizes, the stage went through its repairs: setup from
--5.1 ps (against its 5 ps margin) to +5.3 ps by 16 threshold-voltage
-swaps, and hold from +0.9 ps to +4.8 ps by 11 hold buffers, before its
-detailed routing. Both changes are in the ECO stage of the flow on main.
-- The trial ran at other thread counts than ``make signoff`` (8), so a
-  whole run will not give these figures exactly.
+repair only resizes, the stage went through its repairs. Setup repair,
+which counts the inputs' 40 ps margin, began at -5.1 ps on a stream input
+(``u_stream_in/obs_in_q[8]_reg``) and ended at +5.3 ps after 16
+threshold-voltage swaps. Hold repair went from +0.9 ps to +4.8 ps with 11
+hold buffers. Both changes are in the ECO stage of the flow on main.
 
 Not run
 -------
