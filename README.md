@@ -173,7 +173,10 @@ From `signoff/pending` and the runs:
   hops with their own 5 ps margin and trims leaves only up to the median.
   On r17's placement (trial r18t) that gave 2,595 cells of hold repair
   against 8,826, 136 trims, 73.87 mW against 76.53 mW, skew 44.2 ps and
-  hold +0.9 ps at FF. No whole run has been made with this flow yet.
+  hold +0.9 ps at FF. The ECO stage now mends hold to its 5 ps margin and
+  only resizes in its setup repair, since buffering and buffer removal
+  failed there on the routed database (r18t record). No whole run has been
+  made with this flow yet.
 - Review draws with `--seed 2` on r17's layouts, which r18 rebuilt: the
   stack's mutants caught 27 of 30 and 17 of 20, and its survivors 6, 12 and
   16 need inputs that the locked stack bench cannot play. The leg's draw
