@@ -65,19 +65,34 @@ the stock classes (30,941 stock markers, as on r17's GDS).
 Stack
 -----
 
-The stack was built from r18's leg views and its sign-off was still
-running when this record was written. A run of the deck's M4 to M7 rules
-on a clip of r18's stack along its east edge (x = 250 to 275 um, the whole
-height) found 246 M4.W.5 markers away from the clip's cut, two at each of
-123 of the stack's own east ports, where the stack's router entered the
-port with one via. The same final step, run on r18's routed stack in
-another folder (commit a854028), drew those 123 ports as metal, after which
-the same run found none, and ``lvs``, ``routing`` and ``parasitics`` of the
-stack passed on the result. r18's own stack does not carry that step.
+The stack was built from r18's leg views, and ``make signoff`` ended with
+no failed step::
+
+    SIGNOFF OPEN rgc_quad (not signed off): 24 passed; open: slack, electrical, levels, goals
+            fail ir_drop_pct: 1.1209 (at most 1.08)
+    FLAT TIMING PASSED at slow   (setup +5.1 ps, hold +40.3 ps)
+    FLAT TIMING PASSED at fast   (hold +11.7 ps)
+    signoff steps failed:
+
+The stack's DRC deck passed on its 370 windows, and its figures are those
+of r17. The two ``tool:`` rows fail as before (output setup -249.8 ps and
+hold -323.4 ps at SS, 676 ports without a buffer). ``make handoff`` in the
+clone wrote a manifest of commit 2553628 with a clean tree. Against r17's
+hand-off only ``rgc.gds`` and the SPEF differ, by the four pin patches. The
+LEF, the Liberty views, the netlist and the constraints are the same files.
+
+A run of the deck's M4 to M7 rules on a clip of r18's stack along its east
+edge (x = 250 to 275 um, the whole height) found 246 M4.W.5 markers away
+from the clip's cut, two at each of 123 of the stack's own east ports,
+where the stack's router entered the port with one via. The same final
+step, run on r18's routed stack in another folder (commit a854028), drew
+those 123 ports as metal, after which the same run found none, and
+``lvs``, ``routing`` and ``parasitics`` of the stack passed on the result.
+r18's own stack does not carry that step.
 
 Not run
 -------
 
-``make handoff``, the pictures (the layout is r17's with four pin patches),
-and a run of the whole DRC deck over the whole leg.
+The pictures (the layout is r17's with four pin patches), and a run of the
+whole DRC deck over the whole leg.
 Power and IR drop rest on the SRAMs' typical view and are estimates.

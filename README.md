@@ -54,8 +54,8 @@ off, since tags do not travel with the repository.
 
 Leg figures come from r18 (commit 2553628), whose leg databases up to
 the ECO stage are the same files as r17's and whose sign-off gave the same
-figures. Stack figures come from r17, whose stages ran on commit 55c29ee
-and whose stack was routed again on commit b0c15ad. The run records are in
+figures. The stack of r18 gave the same figures as r17's, so the stack rows name
+r17. The run records are in
 `runs/`. Power and IR drop are taken on the heavy window of the `workload`
 run (23,988 to 44,080 ns).
 
@@ -92,14 +92,11 @@ Power and IR drop rest on the SRAMs' typical view and are estimates. The
 sign-off verdicts were:
 
     SIGNOFF OPEN rgc (not signed off): 26 passed; open: goals                                       (r18)
-    SIGNOFF FAIL rgc_quad (not signed off): 23 passed; failed: drc; open: slack, electrical, levels, goals  (r17)
+    SIGNOFF OPEN rgc_quad (not signed off): 24 passed; open: slack, electrical, levels, goals       (r18)
 
-The stack's one failure in r17 is the check of its pending list: its DRC
-deck passed, and the command asked for the stale `rgc_quad:drc` row to be
-removed, which was done after the run. With that row gone the stack is
-open only, on its IR goal, its levels check (the leg is OPEN) and the two
-`tool:` rows. The stack's sign-off of r18 had not ended when these tables
-were written.
+The stack is open on its IR goal, its levels check (the leg is OPEN) and
+the two `tool:` rows. Flat timing passed at both corners in r18, and
+`make handoff` wrote the hand-off set of commit 2553628 with a clean tree.
 
 The clone had no lock folder beside it, and `signoff lock` in the project
 passes.
