@@ -996,6 +996,9 @@ after, in the run record.
   hold cells of r17's tree stage, get their own 5 ps margin (Scan chains).
 - Skew trims. The trims that even out the leaves switch at the clock rate,
   and they are placed only up to the median leaf (Clock tree).
+- Downsizing. OpenROAD's power recovery in the ECO stage took 0.12 mW
+  off the heavy window and left setup and slew misses behind it (trial
+  r19t), so the flow does not use it.
 
 If recovery alone cannot reach the IR targets, the grid of the leg and the
 modelled bump plan of the stack are the next levers, each derived here

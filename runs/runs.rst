@@ -271,3 +271,13 @@ placement.
      - not run
      - 23,042 (route stage)
      - 73.87 mW on the heavy window (76.53 in r17); 2,595 cells of hold repair (8,826)
+   * - r19t
+     - r18t's routed database, power recovery by downsizing in the ECO stage
+     - trial of the ECO and final stages and the power check
+     - -6.55
+     - 
+     - 
+     - 0
+     - not run
+     - 23,016 (ECO stage)
+     - 73.75 mW on the heavy window (73.87 in r18t); 801 pins over the slew limit; not taken
