@@ -281,3 +281,13 @@ placement.
      - not run
      - 23,016 (ECO stage)
      - 73.75 mW on the heavy window (73.87 in r18t); 801 pins over the slew limit; not taken
+   * - r19
+     - 00acae5 (make signoff, release 1.1)
+     - whole sign-off run of both levels, views, own checks and make handoff
+     - +3.8 (leg)
+     - 0.0
+     - +4.8 (leg)
+     - 0
+     - 0 in the drawn windows of two draws at each level
+     - 15,170 (cells with signal pins)
+     - 110,911; 73.88 mW on the heavy window

@@ -11,7 +11,7 @@ polynomial by block LMS into one of 16 stored coefficient sets. The chip
 stacks four legs as `rgc_quad`, joined by a register ring and a frame sync
 strobe by abutment.
 
-<img src="runs/img/rgc_final_r17.png" width="480" alt="rgc as routed in r17, cells coloured by unit, the SRAMs in dark grey">
+<img src="runs/img/rgc_final_r19.png" width="480" alt="rgc as routed in r19, cells coloured by unit, the SRAMs in dark grey">
 
 **Release 1.0 (commit 738b169): `rgc` is signed off, and `rgc_quad` is
 open only on two faults of the sign-off command.** `make signoff` from a
@@ -30,15 +30,14 @@ conditions, the correlator probe stopped at sweep end, scan chains
 reordered leaf by leaf at the tree stage, and the stack's modelled bumps
 moved from 50 to 40 um apart.
 
-**Release 1.1 is not signed off.** Its candidate run, r18 at commit
-2553628, rebuilt the leg from a clean clone byte for byte as r17 did up to
-the ECO stage, and its sign-off is open only on the power goal: 76.5 mW
-against 73.7 mW (99.6 mW for 1.0 on the heavy window, r14), with the leg's
-IR goal met (0.68%). In r17 the stack passed its DRC deck and flat timing at
-both corners, and was open on its IR goal (1.12% against 1.08%), which
-follows the leg's power, and on the two `tool:` rows of release 1.0 (see
-Open). The flow on main has since taken scan-hop and skew-trim changes that
-brought the leg to 73.87 mW in trial r18t, with no whole run yet.
+**Release 1.1 (commit 00acae5, run r19) is not signed off.** `make
+signoff` from a clean clone of that commit gave SIGNOFF OPEN on `rgc`, open
+only on its power goal: 73.88 mW against 73.7 mW on the heavy window
+(99.6 mW for 1.0 on that window, r14), after four measures, with the leg's
+IR goal met (0.698% against 0.72%). The stack is open on its IR goal
+(1.081% against 1.08%), which follows the leg's power, on its levels check
+and on the two `tool:` rows of release 1.0 (see Open). Both goals stay in
+`signoff/pending` with these figures. Every own check passed.
 
 ## Releases
 
@@ -48,55 +47,54 @@ off, since tags do not travel with the repository.
 | release | commit | run | verdicts |
 |---|---|---|---|
 | 1.0 | 738b169 | r13 | `rgc` SIGNOFF PASS, `rgc_quad` SIGNOFF OPEN on two `tool:` rows |
-| 1.1 (not released) | 2553628 | r18 | `rgc` SIGNOFF OPEN on its power goal; `rgc_quad` see Open |
+| 1.1 | 00acae5 | r19 | `rgc` SIGNOFF OPEN on its power goal; `rgc_quad` SIGNOFF OPEN on its IR goal, levels and two `tool:` rows |
 
 ## Targets and results
 
-Leg figures come from r18 (commit 2553628), whose leg databases up to
-the ECO stage are the same files as r17's and whose sign-off gave the same
-figures. The stack of r18 gave the same figures as r17's, so the stack rows name
-r17. The run records are in
-`runs/`. Power and IR drop are taken on the heavy window of the `workload`
+Figures come from r19 (commit 00acae5) unless a row names another run.
+The run records are in `runs/`. Power and IR drop are taken on the heavy window of the `workload`
 run (23,988 to 44,080 ns).
 
 | target | limit or goal | measured | run |
 |---|---|---|---|
-| throughput | 2 cycles a sample | 2.00 | r18, bench `workload` |
-| fast-loop latency | 8 cycles | 7 | r18, bench `workload` |
-| slow-loop replay | 3 x taps = 12 cycles a sample | 12.03 | r18, bench `replay` |
-| RTL coverage, lines and branches | 90%, 90% | 99.23%, 98.36% (`rgc`); 98.88%, 97.54% (`rgc_quad`) | r18 (`rgc`), r17 (`rgc_quad`) |
-| mutants caught, all and control | 85%, 70% | 96.7%, 85% (`rgc`); 93.3%, 95% (`rgc_quad`) | r18 (`rgc`), r17 (`rgc_quad`) |
-| setup at SS with 5% OCV and 25 ps uncertainty, `func` and `shift` | slack >= 0 | +5.1 ps | r18 |
-| hold at SS and FF, `func` and `shift` | slack >= 0 | +11.7 ps (FF), +40.3 ps (SS) | r18 |
-| clock insertion and skew (`clk`, `make check-clock`, SRAM pins gated) | 350 ps, 80 ps | 333.8 ps, 34.0 ps | r18 |
-| clock pin slew at TT | 60 ps | 39.7 ps | r18 |
-| port registers about the mean clock arrival | 40.7 ps | 19.3 ps | r18 |
-| clock nets over a macro | none | 0 of 1,980 | r18 |
-| placed cells | about 50,000 | 117,852 and 7 SRAMs | r18 |
+| throughput | 2 cycles a sample | 2.00 | r19, bench `workload` |
+| fast-loop latency | 8 cycles | 7 | r19, bench `workload` |
+| slow-loop replay | 3 x taps = 12 cycles a sample | 12.03 | r19, bench `replay` |
+| RTL coverage, lines and branches | 90%, 90% | 99.23%, 98.36% (`rgc`); 98.88%, 97.54% (`rgc_quad`) | r19 |
+| mutants caught, all and control | 85%, 70% | 96.7%, 85% (`rgc`); 93.3%, 95% (`rgc_quad`) | r19 |
+| setup at SS with 5% OCV and 25 ps uncertainty, `func` and `shift` | slack >= 0 | +3.8 ps | r19 |
+| hold at SS and FF, `func` and `shift` | slack >= 0 | +4.8 ps (FF), +14.2 ps (SS) | r19 |
+| clock insertion and skew (`clk`, `make check-clock`, SRAM pins gated) | 350 ps, 80 ps | 331.4 ps, 43.7 ps | r19 |
+| clock pin slew at TT | 60 ps | 39.5 ps | r19 |
+| port registers about the mean clock arrival | 40.7 ps | 25.8 ps | r19 |
+| clock nets over a macro | none | 0 of 1,381 | r19 |
+| placed cells | about 50,000 | 110,911 and 7 SRAMs | r19 |
 | starting utilization | 54% | 54.4% | r17, floorplan |
-| outline | about 1.6:1, frozen | 258.336 x 162.270 um, 41,920 um2 | r18 |
-| SLVT share | at most 32% of cells | 7.2% | r18 |
-| DRC deck, LVS, router check of `rgc` | pass | pass on the drawn windows of two draws; the four M4.W.5 markers of r17 outside them mended (see Open) | r18 |
-| scan shift through every chain | pass | 16 of 16 chains | r18 |
-| four-state simulation | no control output unknown after reset | pass | r18 |
-| Liberty against flat port timing | within 5 ps | pass at SS, TT and FF, worst 4.00 ps | r17 |
-| static IR drop in `rgc` | 0.8% limit, 0.72% goal | 0.47% VDD, 0.68% VSS (estimate) | r18 |
-| static IR drop, M8 and M9 grid of `rgc_quad` | 1.2% limit, 1.08% goal | 1.12% VDD, 0.75% VSS (estimate, bumps 40 um apart); goal missed | r17 |
-| power of a leg at TT, heavy window | 73.7 mW goal | 76.5 mW (estimate); goal missed | r18 |
+| outline | about 1.6:1, frozen | 258.336 x 162.270 um, 41,920 um2 | r19 |
+| SLVT share | at most 32% of cells | 8.2% | r19 |
+| DRC deck, LVS, router check of `rgc` | pass | pass on the drawn windows of two draws (89 of 442 each) | r19 |
+| scan shift through every chain | pass | 16 of 16 chains | r19 |
+| four-state simulation | no control output unknown after reset | pass | r19 |
+| Liberty against flat port timing | within 5 ps | pass at SS, TT and FF, worst 4.38 ps | r19 |
+| static IR drop in `rgc` | 0.8% limit, 0.72% goal | 0.497% VDD, 0.698% VSS (estimate) | r19 |
+| static IR drop, M8 and M9 grid of `rgc_quad` | 1.2% limit, 1.08% goal | 1.082% VDD, 0.738% VSS (estimate, bumps 40 um apart); goal missed | r19 |
+| power of a leg at TT, heavy window | 73.7 mW goal | 73.88 mW (estimate); goal missed | r19 |
+| power of a leg at TT, whole `workload` run | none | 53.37 mW (estimate; 64.65 mW in r13) | r19 |
 | power of a leg at TT, heavy window, release 1.0 | none | 99.6 mW (estimate) | r14 |
-| flat timing of `rgc_quad` | slack >= 0 | setup +5.1 ps at SS, hold +11.7 ps at FF and +40.3 ps at SS | r17 |
-| abutted sync and ring hold | slack >= 0 | +106.1 ps at FF, +200.4 ps at SS | r17 |
-| DRC deck, LVS, router check of `rgc_quad` | pass | pass on the 370 windows drawn (10 deck markers in r16) | r17 |
+| flat timing of `rgc_quad` | slack >= 0 | setup +9.1 ps at SS, hold +4.8 ps at FF and +14.5 ps at SS | r19 |
+| abutted sync and ring hold | slack >= 0 | +104.6 ps at FF, +216.3 ps at SS | r19 |
+| DRC deck, LVS, router check of `rgc_quad` | pass | pass on the 370 windows drawn | r19 |
 
 Power and IR drop rest on the SRAMs' typical view and are estimates. The
 sign-off verdicts were:
 
-    SIGNOFF OPEN rgc (not signed off): 26 passed; open: goals                                       (r18)
-    SIGNOFF OPEN rgc_quad (not signed off): 24 passed; open: slack, electrical, levels, goals       (r18)
+    SIGNOFF OPEN rgc (not signed off): 26 passed; open: goals                                       (r19)
+    SIGNOFF OPEN rgc_quad (not signed off): 24 passed; open: slack, electrical, levels, goals       (r19)
 
-The stack is open on its IR goal, its levels check (the leg is OPEN) and
-the two `tool:` rows. Flat timing passed at both corners in r18, and
-`make handoff` wrote the hand-off set of commit 2553628 with a clean tree.
+The leg is open only on its power goal. The stack is open on its IR goal,
+its levels check (the leg is OPEN) and the two `tool:` rows. Flat timing
+passed at both corners, and `make handoff` wrote the hand-off set of
+commit 00acae5 with a clean tree.
 
 The clone had no lock folder beside it, and `signoff lock` in the project
 passes.
@@ -130,6 +128,14 @@ passes.
   SHA-256.
 - The leg rebuilt from a clean clone (r18) gives the same databases, byte
   for byte, as r17 up to the ECO stage, and the same sign-off figures.
+- Release 1.1 at commit 00acae5 (r19): every check of the leg but its
+  power goal passes, and every own check passes. Scan hops are repaired
+  with their own 5 ps margin and skew trims reach only the median leaf,
+  which took the hold-repair cells from 8,826 to 2,616 and the trims from
+  735 to 136. `make handoff` wrote the set with a clean tree.
+- The stack's own east ports, entered by the router with one via, are
+  drawn as metal by its final stage (123 in r19), and a run of the deck's
+  M4 to M7 rules along the stack's east edge found no M4.W.5 marker.
 - The stack's DRC deck at the off-grid legs' west pins (10 markers in r16):
   each west port lies level with its leg pin and is joined to it by one
   straight M4 wire after routing, and the deck passes at the stack (r17).
@@ -143,48 +149,37 @@ passes.
 From `signoff/pending` and the runs:
 
 - Release 1.1 is not signed off. The leg's power on the heavy window is
-  76.5 mW against its goal of 73.7 mW (r16, r17, r18). SRAM clock gates, bank gates
-  by load condition and the probe stop took 23 mW off release 1.0's
-  99.6 mW (r14). Most of the rest is the model, the block-LMS engine and
-  the interpolator switching at the sample rate, and the clock tree. A
-  fourth measure, the scan-hop margin with skew trims up to the median
-  leaf, reached 73.87 mW in trial r18t (below), still 0.17 mW over.
-- The stack's VDD drop is 1.12% against its goal of 1.08%, inside the
-  locked 1.2% share, with the bumps 40 um apart (r16, r17). It follows the
+  73.88 mW against its goal of 73.7 mW (r19), after four measures. SRAM
+  clock gates, bank gates by load condition and the probe stop took 23 mW
+  off release 1.0's 99.6 mW (r14). The scan-hop margin and trims up to the
+  median leaf took 2.65 mW more (76.53 mW in r18). Downsizing by OpenROAD's
+  power recovery in the ECO stage gave only 0.12 mW and left setup and slew
+  misses (trial r19t), so it is not used. Most of the rest is the model,
+  the block-LMS engine and the interpolator switching at the sample rate,
+  and the clock tree.
+- The stack's VDD drop is 1.082% against its goal of 1.08%, inside the
+  locked 1.2% share, with the bumps 40 um apart (r19). It follows the
   leg's power.
 - The DRC deck runs on a fifth of each die's windows. A run of the deck's
   M4 to M7 rules over the whole leg of r17 found 1,840 markers in M4.S.3,
   M4.S.4, M4.S.5 and M5.S.5, wire rules that the router is not given and
   that stock blocks break too, which the command counts and does not judge.
-  It also found four M4.W.5 markers (a via's 40 nm of M4 on a pin, against
-  44 nm) at east pins outside the drawn windows. Since commit e6ff476 the
-  final stage draws such a pin's box as metal, and on r17's layout that
-  left no M4.W.5 marker. The stack's router left the same stub on 123 of
-  the stack's own east ports in r18, which the stack's final stage mends
-  since commit a854028 (no whole run yet). The rest of the deck has not
-  been run over the whole leg.
-- The tree stage's hold repair left 8,211 hold cells in r17, 7,890 of them
-  on scan hops, and 735 skew trims switch at the clock rate. The earlier
-  counts of 118 (t2) and 1,563 (r16) were log lines that count only the
-  last batch of a pass. The flow on main now repairs the
-  hops with their own 5 ps margin and trims leaves only up to the median.
-  On r17's placement (trial r18t) that gave 2,595 cells of hold repair
-  against 8,826, 136 trims, 73.87 mW against 76.53 mW, skew 44.2 ps and
-  hold +0.9 ps at FF. The ECO stage now mends hold to its 5 ps margin and
-  only resizes in its setup repair, since buffering and buffer removal
-  failed there on the routed database (r18t record). No whole run has been
-  made with this flow yet.
-- Review draws with `--seed 2` on r17's layouts, which r18 rebuilt: the
-  stack's mutants caught 27 of 30 and 17 of 20, and its survivors 6, 12 and
-  16 need inputs that the locked stack bench cannot play. The leg's draw
-  caught 30 of 30 and 17 of 20. Both DRC draws passed (r18 record).
+  The rest of the deck has not been run over the whole leg, and the M4 to
+  M7 run has not been repeated on r19's leg.
+- Hold at FF is +4.8 ps in the leg and in flat timing of the stack, which
+  is the ECO stage's margin and no more.
+- Review draws with `--seed 2`: the DRC deck passed on r19's leg (89
+  windows) and stack (370 windows). The mutant draws ran on r17's
+  sources, which r19 shares: the stack's mutants caught 27 of 30 and 17 of
+  20, and its survivors 6, 12 and 16 need inputs that the locked stack
+  bench cannot play. The leg's draw caught 30 of 30 and 17 of 20.
 - Two checks of `rgc_quad` stay open as faults of the command, each with
   an own check passing in its place. `slack`: the stack has no registers
   of its own, so its port budgets count from the ideal clock edge, while
   the legs' Liberty counts from their clock pins, and output setup misses
-  by 217 ps and hold by 319 ps at SS (r13). Flat timing with every leg's
+  by 222 ps and hold by 338 ps at SS (r19). Flat timing with every leg's
   netlist and parasitics stands in; it passed in r13, missed by 10.0 ps
-  in r16 and passes in r17. `electrical`: 676 ports meet
+  in r16 and passes since r17. `electrical`: 676 ports meet
   a leg pin with no buffer of the stack between, where each leg buffers its
   own ports inside, and the leg's electrical check passes.
 - Seven mutants of the default draw survive the two benches (four in the
