@@ -9,8 +9,8 @@ up to the median leaf) and with the ECO stage of commit e79a294 (setup
 repair by resizing only, hold mended to the ECO's 5 ps margin). It is the
 release run of 1.1.
 
-The leg's synthesis and placement are those of r17 and r18. From the tree
-stage on, the databases differ from r18's. The ECO stage found setup at
+The leg's databases up to placement are the same files, byte for byte, as
+r18's. From the tree stage on they differ. The ECO stage found setup at
 +6.3 ps, hold at +1.8 ps and 26 slew misses on the routed database, so it
 mended them and routed again with no router violation::
 
