@@ -502,7 +502,9 @@ buffer switches at the clock rate, so trims cost power. Trimmed up to the
 latest tenth of leaves, r17 had 735 of them, which drew 3.55 mW of the
 leg's 76.5 mW at TT on the heavy window. Up to the median, trial r18t on the
 same placement had 136 (0.66 mW), with a routed skew of 44.2 ps against the
-80 ps limit (34.0 ps in r17) and the same insertion delay.
+80 ps limit (34.0 ps in r17) and the same insertion delay. The release run
+r19 built the tree this way from the same placement, with 136 trims and a
+skew of 43.7 ps.
 
 Once placed, every root, branch, level and leaf buffer is moved to the middle
 of the nearest pair of M5 VDD and VSS straps, by at most 2.7 um. A BUFx24
@@ -627,6 +629,7 @@ placement this left 637 hold cells at the tree stage in trial r17t, 307 of
 them on SI pins. Trial r18t, which also trims leaves only up to the median
 (Clock tree), left 2,595 cells of repair named as hold cells in its routed
 database against 8,826 in r17's, and they drew 0.40 mW against 1.04 mW.
+r19, the first whole run with this flow, kept 2,616 such cells.
 
 The ECO stage of r17t stopped in its setup repair with RSZ-0074, when the
 resizer rebuilt an 80-pin net from the global routes read back from the
