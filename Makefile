@@ -6,6 +6,7 @@ include flow/quad.mk
 include tests/tests.mk
 include tests/scan.mk
 include tests/checks.mk
+include tests/multiplier.mk
 include flow/back.mk
 include flow/views.mk
 include flow/handoff.mk
@@ -20,7 +21,7 @@ cases:
 	python3 model/make_cases.py
 
 # CI
-ci: test flow-ci early-quad four-state four-state-fails check-floorplan-utilization-fails
+ci: test flow-ci early-quad four-state four-state-fails check-floorplan-utilization-fails check-multipliers check-multipliers-fails
 
 # SIGN-OFF
 # Every level from its sources to GDS, then the command at both levels and the project's own checks.

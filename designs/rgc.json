@@ -7,7 +7,7 @@
     "rtl/rgc_sram_256x64.sv",
     "rtl/rgc_sram_256x128.sv",
     "rtl/rgc_carry_save_compressor.sv",
-    "rtl/rgc_carry_save_multiplier.sv",
+    "rtl/rgc_booth_multiplier.sv",
     "rtl/rgc_stream_in.sv",
     "rtl/rgc_delay_line.sv",
     "rtl/rgc_farrow.sv",

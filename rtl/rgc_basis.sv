@@ -141,7 +141,7 @@ module rgc_basis (
   assign m2_low = {1'b0, m2[7:0]};
   assign first_at_4 = stage_valid[3] & ~stage_second[3];
 
-  rgc_carry_save_multiplier #(
+  rgc_booth_multiplier #(
     .A_WIDTH (17),
     .B_WIDTH (16),
     .WIDTH   (34)
@@ -218,7 +218,7 @@ module rgc_basis (
     b1_sum = 16'((17'(x[5]) + (x[5][15] ? 17'sd7 : 17'sd8)) >>> 4);
   end
 
-  rgc_carry_save_multiplier #(
+  rgc_booth_multiplier #(
     .A_WIDTH (18),
     .B_WIDTH (16),
     .WIDTH   (34)
@@ -229,7 +229,7 @@ module rgc_basis (
     .carry (m4_tree_carry[0])
   );
 
-  rgc_carry_save_multiplier #(
+  rgc_booth_multiplier #(
     .A_WIDTH (18),
     .B_WIDTH (16),
     .WIDTH   (34)

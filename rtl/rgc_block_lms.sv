@@ -492,7 +492,7 @@ module rgc_block_lms #(
     end
   end
 
-  rgc_carry_save_multiplier #(
+  rgc_booth_multiplier #(
     .A_WIDTH (17),
     .B_WIDTH (18),
     .WIDTH   (35)
@@ -648,7 +648,7 @@ module rgc_block_lms #(
   end
 
   // Carry-save products
-  rgc_carry_save_multiplier #(
+  rgc_booth_multiplier #(
     .A_WIDTH (14),
     .B_WIDTH (12),
     .WIDTH   (27)
@@ -659,7 +659,7 @@ module rgc_block_lms #(
     .carry (prediction_product_carry[0])
   );
 
-  rgc_carry_save_multiplier #(
+  rgc_booth_multiplier #(
     .A_WIDTH (14),
     .B_WIDTH (12),
     .WIDTH   (27)
@@ -670,7 +670,7 @@ module rgc_block_lms #(
     .carry (prediction_product_carry[1])
   );
 
-  rgc_carry_save_multiplier #(
+  rgc_booth_multiplier #(
     .A_WIDTH (14),
     .B_WIDTH (12),
     .WIDTH   (27)
@@ -681,7 +681,7 @@ module rgc_block_lms #(
     .carry (prediction_product_carry[2])
   );
 
-  rgc_carry_save_multiplier #(
+  rgc_booth_multiplier #(
     .A_WIDTH (14),
     .B_WIDTH (12),
     .WIDTH   (27)
@@ -795,7 +795,7 @@ module rgc_block_lms #(
   end
 
   // Error times basis
-  rgc_carry_save_multiplier #(
+  rgc_booth_multiplier #(
     .A_WIDTH (16),
     .B_WIDTH (12),
     .WIDTH   (29)
@@ -806,7 +806,7 @@ module rgc_block_lms #(
     .carry (gradient_carry[0])
   );
 
-  rgc_carry_save_multiplier #(
+  rgc_booth_multiplier #(
     .A_WIDTH (16),
     .B_WIDTH (12),
     .WIDTH   (29)
@@ -817,7 +817,7 @@ module rgc_block_lms #(
     .carry (gradient_carry[1])
   );
 
-  rgc_carry_save_multiplier #(
+  rgc_booth_multiplier #(
     .A_WIDTH (16),
     .B_WIDTH (12),
     .WIDTH   (29)
@@ -828,7 +828,7 @@ module rgc_block_lms #(
     .carry (gradient_carry[2])
   );
 
-  rgc_carry_save_multiplier #(
+  rgc_booth_multiplier #(
     .A_WIDTH (16),
     .B_WIDTH (12),
     .WIDTH   (29)

@@ -153,7 +153,7 @@ module rgc_farrow (
   logic               t1_negative;
   logic signed [21:0] t0;
 
-  rgc_carry_save_multiplier #(
+  rgc_booth_multiplier #(
     .A_WIDTH (19),
     .B_WIDTH (9),
     .WIDTH   (29)
@@ -178,7 +178,7 @@ module rgc_farrow (
     t2 <= 21'(signed'((29'(c2_delayed) << 8) + product_c3_sum + product_c3_carry + (c3_negative ? 29'd127 : 29'd128)) >>> 8);
   end
 
-  rgc_carry_save_multiplier #(
+  rgc_booth_multiplier #(
     .A_WIDTH (21),
     .B_WIDTH (9),
     .WIDTH   (31)
@@ -199,7 +199,7 @@ module rgc_farrow (
     t1 <= 22'(signed'((31'(c1_delayed[4]) << 8) + product_t2_sum + product_t2_carry + (t2_negative ? 31'd127 : 31'd128)) >>> 8);
   end
 
-  rgc_carry_save_multiplier #(
+  rgc_booth_multiplier #(
     .A_WIDTH (22),
     .B_WIDTH (9),
     .WIDTH   (30)

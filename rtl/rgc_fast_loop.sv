@@ -74,6 +74,8 @@ module rgc_fast_loop (
   logic signed [15:0] z_in_q [ORDERS];
   logic signed [15:0] z_i [ORDERS];
   logic signed [15:0] z_q [ORDERS];
+  logic signed [16:0] z_plus [ORDERS];          // zI + zQ
+  logic signed [16:0] z_minus [ORDERS];         // zQ - zI
 
   assign z_in_i[0] = z1_i;
   assign z_in_q[0] = z1_q;
@@ -82,16 +84,22 @@ module rgc_fast_loop (
   assign z_in_i[2] = z5_i;
   assign z_in_q[2] = z5_q;
 
+  // zI + zQ and zQ - zI for the three-multiplier products are formed on the way in from the model's output
+  // registers.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int o = 0; o < ORDERS; o++) begin
         z_i[o] <= '0;
         z_q[o] <= '0;
+        z_plus[o] <= '0;
+        z_minus[o] <= '0;
       end
     end else if (z_valid) begin
       for (int o = 0; o < ORDERS; o++) begin
         z_i[o] <= z_in_i[o];
         z_q[o] <= z_in_q[o];
+        z_plus[o] <= 17'(z_in_i[o]) + 17'(z_in_q[o]);
+        z_minus[o] <= 17'(z_in_q[o]) - 17'(z_in_i[o]);
       end
     end
   end
@@ -103,76 +111,67 @@ module rgc_fast_loop (
 
   // PRODUCT STAGE 1
 
-  // Each product Gq z is left in carry-save form, so this stage holds one 16x14 partial-product tree and no adder.
-  // The words are as wide as the order sum, which they give modulo 2^32 once added.
+  // Each complex product takes three multipliers: real = zI (Gq_I + Gq_Q) - Gq_Q (zI + zQ) and
+  // imag = zI (Gq_I + Gq_Q) + Gq_I (zQ - zI). Every product is left in carry-save form, so this stage holds
+  // one partial-product tree and no carry-propagate adder behind it. The words are as wide as the order sum,
+  // which they give modulo 2^32 once added.
   logic signed [13:0] rounded_gain_i [ORDERS];  // Gq = sat14(rnd(G, 4)), loaded with G
   logic signed [13:0] rounded_gain_q [ORDERS];
-  logic [SUM_WIDTH-1:0] sum_ii [ORDERS];        // Gq_I zI
-  logic [SUM_WIDTH-1:0] carry_ii [ORDERS];
-  logic [SUM_WIDTH-1:0] sum_qq [ORDERS];        // Gq_Q zQ
-  logic [SUM_WIDTH-1:0] carry_qq [ORDERS];
-  logic [SUM_WIDTH-1:0] sum_iq [ORDERS];        // Gq_I zQ
-  logic [SUM_WIDTH-1:0] carry_iq [ORDERS];
-  logic [SUM_WIDTH-1:0] sum_qi [ORDERS];        // Gq_Q zI
-  logic [SUM_WIDTH-1:0] carry_qi [ORDERS];
+  logic [SUM_WIDTH-1:0] sum_shared [ORDERS];    // zI (Gq_I + Gq_Q)
+  logic [SUM_WIDTH-1:0] carry_shared [ORDERS];
+  logic [SUM_WIDTH-1:0] sum_real [ORDERS];      // Gq_Q (zI + zQ)
+  logic [SUM_WIDTH-1:0] carry_real [ORDERS];
+  logic [SUM_WIDTH-1:0] sum_imag [ORDERS];      // Gq_I (zQ - zI)
+  logic [SUM_WIDTH-1:0] carry_imag [ORDERS];
 
   for (genvar o = 0; o < ORDERS; o++) begin : g_order
-    logic [SUM_WIDTH-1:0] tree_sum [4];
-    logic [SUM_WIDTH-1:0] tree_carry [4];
+    logic signed [14:0]   gain_sum;             // Gq_I + Gq_Q
+    logic [SUM_WIDTH-1:0] tree_sum [3];
+    logic [SUM_WIDTH-1:0] tree_carry [3];
 
-    rgc_carry_save_multiplier #(
-      .A_WIDTH (16),
-      .B_WIDTH (14),
+    // The gain sum is the multiplicand, so its adder runs beside the recoding of zI.
+    assign gain_sum = 15'(rounded_gain_i[o]) + 15'(rounded_gain_q[o]);
+
+    rgc_booth_multiplier #(
+      .A_WIDTH (15),
+      .B_WIDTH (16),
       .WIDTH   (SUM_WIDTH)
-    ) u_product_ii (
-      .a     (z_i[o]),
-      .b     (rounded_gain_i[o]),
+    ) u_product_shared (
+      .a     (gain_sum),
+      .b     (z_i[o]),
       .sum   (tree_sum[0]),
       .carry (tree_carry[0])
     );
 
-    rgc_carry_save_multiplier #(
-      .A_WIDTH (16),
+    rgc_booth_multiplier #(
+      .A_WIDTH (17),
       .B_WIDTH (14),
       .WIDTH   (SUM_WIDTH)
-    ) u_product_qq (
-      .a     (z_q[o]),
+    ) u_product_real (
+      .a     (z_plus[o]),
       .b     (rounded_gain_q[o]),
       .sum   (tree_sum[1]),
       .carry (tree_carry[1])
     );
 
-    rgc_carry_save_multiplier #(
-      .A_WIDTH (16),
+    rgc_booth_multiplier #(
+      .A_WIDTH (17),
       .B_WIDTH (14),
       .WIDTH   (SUM_WIDTH)
-    ) u_product_iq (
-      .a     (z_q[o]),
+    ) u_product_imag (
+      .a     (z_minus[o]),
       .b     (rounded_gain_i[o]),
       .sum   (tree_sum[2]),
       .carry (tree_carry[2])
     );
 
-    rgc_carry_save_multiplier #(
-      .A_WIDTH (16),
-      .B_WIDTH (14),
-      .WIDTH   (SUM_WIDTH)
-    ) u_product_qi (
-      .a     (z_i[o]),
-      .b     (rounded_gain_q[o]),
-      .sum   (tree_sum[3]),
-      .carry (tree_carry[3])
-    );
-
     always_ff @(posedge clk) begin
-      sum_ii[o] <= tree_sum[0];
-      carry_ii[o] <= tree_carry[0];
-      sum_qq[o] <= tree_sum[1];
-      carry_qq[o] <= tree_carry[1];
-      sum_iq[o] <= tree_sum[2];
-      carry_iq[o] <= tree_carry[2];
-      sum_qi[o] <= tree_sum[3];
-      carry_qi[o] <= tree_carry[3];
+      sum_shared[o] <= tree_sum[0];
+      carry_shared[o] <= tree_carry[0];
+      sum_real[o] <= tree_sum[1];
+      carry_real[o] <= tree_carry[1];
+      sum_imag[o] <= tree_sum[2];
+      carry_imag[o] <= tree_carry[2];
     end
   end
 
@@ -202,10 +201,10 @@ module rgc_fast_loop (
       .WIDTH    (SUM_WIDTH),
       .SUBTRACT (1'b1)
     ) u_real (
-      .a     (sum_ii[o]),
-      .b     (carry_ii[o]),
-      .c     (sum_qq[o]),
-      .d     (carry_qq[o]),
+      .a     (sum_shared[o]),
+      .b     (carry_shared[o]),
+      .c     (sum_real[o]),
+      .d     (carry_real[o]),
       .sum   (real_sum[o]),
       .carry (real_carry[o])
     );
@@ -213,10 +212,10 @@ module rgc_fast_loop (
     rgc_carry_save_compressor #(
       .WIDTH (SUM_WIDTH)
     ) u_imag (
-      .a     (sum_iq[o]),
-      .b     (carry_iq[o]),
-      .c     (sum_qi[o]),
-      .d     (carry_qi[o]),
+      .a     (sum_shared[o]),
+      .b     (carry_shared[o]),
+      .c     (sum_imag[o]),
+      .d     (carry_imag[o]),
       .sum   (imag_sum[o]),
       .carry (imag_carry[o])
     );

@@ -182,7 +182,7 @@ module rgc_model #(
       logic [SUM_WIDTH-1:0] sum_b;
       logic [SUM_WIDTH-1:0] carry_b;
 
-      rgc_carry_save_multiplier #(
+      rgc_booth_multiplier #(
         .A_WIDTH (14),
         .B_WIDTH (12),
         .WIDTH   (SUM_WIDTH)
@@ -193,7 +193,7 @@ module rgc_model #(
         .carry (carry_a)
       );
 
-      rgc_carry_save_multiplier #(
+      rgc_booth_multiplier #(
         .A_WIDTH (14),
         .B_WIDTH (13),
         .WIDTH   (SUM_WIDTH)
