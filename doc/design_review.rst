@@ -8,7 +8,9 @@ and rgc interface. A second reading of the plan later added cases S1 to S6,
 and later changes to the clock plan and to the stack margins added C1 and C2.
 The plan after release 1.0 (power at service activity, and the area work
 planned for release 1.2) added P1 to P5, and a reading of the power plan of
-release 1.1 against the rest of the plan added Q1 to Q8.
+release 1.1 against the rest of the plan added Q1 to Q8. The plan for
+release 1.2 added P6 to P8, and a reading of its multipliers and outline by
+a reviewer who saw only the requirements and the plan added N1 to N4.
 
 The "covered by" column names the testbench run (``+test=NAME`` of the `rgc`
 testbench, or of the `rgc_quad` testbench) or the flow check that shows the
@@ -213,17 +215,79 @@ case.
      - high
      - Release 1.2 is a derivative with its own RTL freeze, at which the
        die-area goal is replaced, not relaxed.
-     - no run yet
+     - rgc plan, Release 1.2 and Changes after freeze; the die-area goal is
+       listed in ``signoff/pending`` until the limits carry the new outline
    * - P5
      - The estimate in cycle c uses the gains and basis values of cycle c - 4
        in every cycle. A multiplier shared over two cycles refreshes each
        product in one cycle of two, so the estimate misses the new basis value
        or the new gain, and the fast loop then takes 8 or 9 cycles against 8.
      - high
-     - The fast loop keeps its twelve multipliers in release 1.2. Booth
-       recoding and three-multiplier complex products keep every product
-       exact.
-     - no run yet
+     - No multiplier of the fast loop is shared over cycles. Each forms one
+       product in every cycle, and release 1.2 takes Booth recoding and
+       three-multiplier complex products, which keep every product exact.
+     - ``bench_fast_loop_cycles`` (7) and every bench run bit for bit
+       against the model (r20)
+   * - P6
+     - The model shares each of its 24 multipliers over the two cycles of a
+       sample. The three-multiplier form needs 36 products a sample, so it
+       needs 36 wider multipliers, a select in front of a multiplier (which
+       missed by 170.7 ps in r02) or 348 more flops at four taps.
+     - high
+     - The model takes Booth recoding only.
+     - synthesis by unit with each unit's multiplier count (r20)
+   * - P7
+     - A height derived freely moves the observation pins, so leg 3's west
+       edge lands about 27 um from where a front-end DSP laid out for the
+       162.27 um pitch expects it, and it misses the M4 track grid again.
+     - medium
+     - The die height is a whole number of 2.16 um steps, and the
+       integration notes give the new pitch and every west pin's offset as
+       a change from release 1.1.
+     - the pin table of the 1.2 LEF against the stack's M4 tracks, and the
+       stack's DRC deck at the legs' side pins
+   * - P8
+     - With Gq_I, Gq_Q - Gq_I and Gq_I + Gq_Q on the gain side, the update
+       cycle needs two 15-bit adders in series after the rounding, a cycle
+       that missed by 64 ps in r02.
+     - low
+     - zI + zQ and zQ - zI are formed on the z side, and the gain side needs
+       only Gq_I + Gq_Q.
+     - placed timing at SS, +1.0 ps worst (r20), and
+       ``bench_fast_loop_cycles`` (7)
+   * - N1
+     - A Gq_I + Gq_Q register loaded only by updates goes stale after a ring
+       write of one part with ``FAST_ENABLE`` at 0. With Gq_I = 4,096, zI =
+       16,384 and zQ = 0, the estimate is -16,384 j against 16,384.
+     - high
+     - The sum has no register. It is formed from the Gq registers in the
+       product stage.
+     - every bench run bit for bit against the model (r20)
+   * - N2
+     - Loaded beside Gq, the sum puts a 15-bit adder behind the gain
+       update's rounding and saturation. The first placement of r20 missed
+       by 47.0 ps on that path.
+     - medium
+     - The sum is the multiplicand of the shared product, and its adder runs
+       beside the recoding of zI. Synthesis flattens the shared product into
+       the fast loop, so that the adder is not mapped as a ripple chain.
+     - placed timing at SS, +1.0 ps worst (r20)
+   * - N3
+     - The plan measured the datapath band from the core's south edge. Between
+       the south-west group and the capture band it is 27.36 um against
+       34.11 um, 20% lower, while its cells shrink by 17%.
+     - medium
+     - Height restated. The placed density and congestion of the band are
+       read before the freeze.
+     - placement picture and a global route of the placed database, 0
+       overflow and 15.9% of the tracks used (r20)
+   * - N4
+     - The basis generator's trial count and the final synthesis differed by
+       two cells without saying which run gave which, and the estimate's
+       cycle rule named the basis values instead of the z register.
+     - low
+     - Both corrected.
+     - rgc plan, Release 1.2
    * - Q1
      - A bank gated by its load condition alone misses a ``clk`` reset in
        mid-traffic: during the reset no copy is made and no gain update runs,

@@ -1133,6 +1133,244 @@ target, such as the long clock net of r08, whose registers spread over
 110.9 ps. None of these figures rests on the typical view of the SRAMs,
 because the clock paths and the port paths contain only standard cells.
 
+Release 1.2: multipliers and outline
+------------------------------------
+
+Release 1.1 (commit 00acae5, run r19) placed 110,911 cells, of which the
+multipliers, each an AND array of partial products reduced by rows of full
+adders, were the largest share. Release 1.2 keeps the function, the cycle
+tables and every output bit of 1.1, and rebuilds the multipliers. The
+outline is then derived again from the smaller netlist, so 1.2 is a
+derivative with its own RTL freeze and its own outline.
+
+Multipliers
+~~~~~~~~~~~
+
+Every general multiplier becomes ``rgc_booth_multiplier``, which recodes
+its B operand in radix-4 Booth digits (0, +-1, +-2). A B operand of n bits
+gives ceil(n / 2) partial products of A + 1 bits instead of n, and the
+negation bit of each digit is placed in the free low position of the next
+row, so the tree has ceil(n / 2) + 1 rows against n + 1. Each row keeps its
+sign bit inverted and one constant row takes back the offsets, as in the
+array form. The result is still a sum word and a carry word, equal to the
+product modulo 2^WIDTH, so every unit adds them where it did before. The
+module stops at elaboration when the last negation bit would meet the
+constant row (2 ceil(n / 2) - 2 >= A), which no shape in the RTL does.
+
+The fast loop also takes the three-multiplier form of its three complex
+products. With Gq = Gq_I + j Gq_Q and z = zI + j zQ for each order:
+
+- real = zI (Gq_I + Gq_Q) - Gq_Q (zI + zQ)
+- imag = zI (Gq_I + Gq_Q) + Gq_I (zQ - zI)
+
+zI + zQ and zQ - zI (17 bits each) are formed on the way from the model's
+output registers into the z register, which held no logic in 1.1.
+Gq_I + Gq_Q (15 bits) is formed in the product stage from the Gq
+registers, as the multiplicand of the shared product, while zI is recoded.
+It has no register of its own, so it can never disagree with Gq after a
+reset or a ring write to one part of a gain (review finding N1), and the
+gain update's cycle keeps its 1.1 logic (review findings P8 and N2). Each
+product is at most 2^29 in magnitude and is kept in the 32-bit words of the
+order sum, so the real and imaginary sums are the same numbers as in 1.1.
+Every multiplier still forms one product in every cycle, so the estimate of
+cycle c uses the z register and the gains of cycle c - 4 as before (review
+finding P5), and the loop stays at 7 cycles against the 8-cycle bound.
+
+The model keeps its two multipliers a coefficient, shared over the two
+cycles of a sample and fed straight from registers (review finding P6).
+The basis generator builds its squares I^2 + Q^2 and m2^2 from six byte
+products (the high byte squared, high times low, the low byte squared),
+which Yosys maps from the product operator. Booth recoding made them larger
+in trial syntheses of r20 (6,888 cells for the unit with all six recoded and
+6,269 with the two cross products alone, against 6,260 with none, each with
+the same multipliers elsewhere), because a square's partial products pair
+up and the array form merges them, so the byte products stay as they are. The Farrow's two constant products (x 85
+and x 43) are not general multipliers either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - 1.1
+     - 1.2
+     - shapes in 1.2 (A x B, B recoded, modulo 2^WIDTH)
+   * - model
+     - 24 array
+     - 24 Booth
+     - 12 x (14 x 12, 2^29), 12 x (14 x 13, 2^29)
+   * - fast loop
+     - 12 array (16 x 14)
+     - 9 Booth
+     - 3 x (15 x 16, 2^32), 6 x (17 x 14, 2^32)
+   * - block-LMS engine
+     - 9 array
+     - 9 Booth
+     - 17 x 18 (2^35), 4 x (14 x 12, 2^27), 4 x (16 x 12, 2^29)
+   * - basis generator
+     - 3 array, 6 byte products
+     - 3 Booth, 6 byte products
+     - 17 x 16 (2^34), 2 x (18 x 16, 2^34)
+   * - Farrow
+     - 3 array
+     - 3 Booth
+     - 19 x 9 (2^29), 21 x 9 (2^31), 22 x 9 (2^30)
+   * - all
+     - 51 array
+     - 48 Booth
+     -
+
+The architecture's count of 58 takes the basis generator as ten
+multipliers. The RTL has the 51 above, besides the six byte products.
+
+Every shape is checked against the product operator by
+``make check-multipliers`` (tests/multiplier), exhaustively where A + B is
+at most 30 bits, and elsewhere at each operand's corner values (both
+extremes, the one above the minimum, -1, 0 and 1) against every value of
+the other operand up to 20 bits, and against 2^24 random pairs.
+``make check-multipliers-fails`` builds a copy without the last negation
+bit and expects mismatches.
+
+Expected cells
+~~~~~~~~~~~~~~
+
+The synthesis of 1.1's RTL and of 1.2's, by unit, is recorded in r20. The
+cell counts below are Yosys's, with buffers and tie cells, and the areas
+leave out the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - 1.1 cells
+     - 1.2 cells
+     - 1.1 area (um2)
+     - 1.2 area (um2)
+   * - model
+     - 35,014
+     - 28,150
+     - 4,232
+     - 3,562
+   * - fast loop
+     - 24,766
+     - 18,339
+     - 3,030
+     - 2,351
+   * - block-LMS engine
+     - 21,735
+     - 18,723
+     - 2,816
+     - 2,515
+   * - basis generator
+     - 8,057
+     - 6,255
+     - 1,005
+     - 833
+   * - Farrow
+     - 6,905
+     - 6,105
+     - 905
+     - 819
+   * - all other units
+     - 11,219
+     - 11,223
+     - 1,566
+     - 1,566
+   * - total
+     - 107,696
+     - 88,795
+     - 13,553
+     - 11,646
+
+The block goes from 13,553 to 11,646 um2 (14.1%). The 51 multipliers of
+1.1 took 5,689 um2. In 1.2, 45 of them stay modules of their own with
+3,461 um2, and synthesis flattens the fast loop's three shared products
+into the fast loop, so that ABC maps the gain-sum adder and the tree as
+one path (r20).
+
+Outline
+~~~~~~~
+
+The outline is derived as in 1.0 (Floorplan), from the synthesized netlist
+with each flop counted at its scan flop's size, at 54% starting
+utilization and an aspect of 1.6:1. One rule is added: the die height is a
+whole number of 2.16 um steps (eight rows, 45 M4 pitches). With 1.08 um of
+margin on each side the core height is then also a whole number of steps.
+The leg pitch in the stack is the die height, so every leg's east and west
+pins land on the stack's M4 tracks (review finding P7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - 1.2
+   * - cells
+     - the synthesized netlist of 1.2, flops at their scan twins' size
+     - 12,497 um2
+   * - macros
+     - unchanged
+     - 7,725 um2
+   * - core area at 54%
+     - (12,497 + 7,725) / 0.54
+     - 37,448 um2
+   * - core height
+     - sqrt(37,448 / 1.6) = 152.99 um, up to 71 steps of 2.16 um (568 rows)
+     - 153.360 um
+   * - core width
+     - 1.6 x 153.360, 4,544 sites of 0.054 um
+     - 245.376 um
+   * - die
+     - the core with 1.08 um on each side
+     - 247.536 x 155.520 um (38,497 um2)
+   * - utilization
+     - 20,222 / 37,631
+     - 53.7%
+   * - die height in M4 pitches
+     - 155.520 / 0.048
+     - 3,240
+
+The die shrinks from 41,920 to 38,497 um2 (8.2%) and the height from 162.270
+to 155.520 um. The die-area goal of the locked limits holds 1.1's outline,
+and is replaced by the new one at the freeze of 1.2 (review finding P4).
+
+Placed at SS with scan flops, clock gates, 5% OCV and 25 ps of uncertainty,
+the frozen netlist has a worst setup slack of +1.0 ps, on the fast loop's
+shared product (r20).
+
+Floorplan, grid and stack
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan keeps its topology and its scripts, which place every object
+from the outline and the macro sizes.
+
+- The macros keep their x places, since they are set from the core's west
+  edge and the channel widths. The capture band still runs from 81.270 to
+  178.234 um, and the east strip narrows from 79.02 to 68.22 um. The
+  capture band's tops stay flush with the core's north edge, which moves
+  down by 6.75 um. Under the capture band the rows run 69.36 um up from the
+  core's south edge (76.11 um in 1.1). Between the top of the south-west
+  group (43.08 um) and the capture band's bottom (70.44 um) the datapath
+  band, which carries the clock trunks from west to east, is 27.36 um tall
+  (101 rows, 34.11 um in 1.1), 20% lower while its cells shrink by 17%
+  (review finding N3). A global route of the placed database of r20 left no
+  overflow and used 15.9% of the tracks.
+- The reference pins keep their offsets, since they follow the south-west
+  group. The observation pins are spread from the top of that group to
+  2 um below the keep-out, and so end 6.75 um lower. The east streams
+  follow the capture band's bottom, and the clock and scan pins the die's
+  middle and top. The ring and sync window stays centred between the
+  capture band and the core's east edge, at one x on both edges.
+  Integration notes give every pin's change.
+- The east and west edges hold 104 and 66 pins, 0.67 and 0.42 per um of
+  155.52 um, on tracks of 0.048 um.
+- The leg's grid keeps its pitches (M5 and M6 at 5.4 um, M7 at 10.8 um), so
+  the narrower die has fewer straps and the same metal share.
+- The stack is four of the new legs at a 155.520 um pitch. Its grid and its
+  modelled bumps are placed again against the new legs' M7 pins.
+- The macros keep their power (19.9 mW in r19) while the cells shrink. The
+  IR goals of 1.1 hold (0.72% in the leg, 1.08% in the stack), and the power
+  goal is derived again from the first IR run of the new outline.
+
 Changes after freeze
 --------------------
 
@@ -1199,3 +1437,35 @@ whole flow from its RTL with the outline, pins and macro places kept.
        and the SRAM address only with an access
      - Both were loaded in every cycle.
      - 1.1
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is a derivative of 1.1 with its own RTL freeze and outline
+(review finding P4). Its RTL changes keep every output bit of 1.1, and the
+testbench, the model and its cases are those of 1.1. Each change is listed
+with the reason that the synthesis by unit (r20) or a review finding gave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - change
+     - reason
+     - release
+   * - ``rgc_booth_multiplier`` (radix-4 Booth digits) replaces the AND
+       array multiplier in the model, fast loop, block-LMS engine, basis
+       generator and Farrow
+     - The 51 multipliers were 5,689 of the 13,553 um2 of cells in 1.1's
+       synthesis, and Booth digits halve their partial-product rows. They
+       take 3,461 um2 in 1.2 in 45 modules, beside the three that are
+       flattened into the fast loop (r20).
+     - 1.2
+   * - The fast loop forms each complex product with three multipliers,
+       with zI + zQ and zQ - zI loaded into the z register beside z, and
+       Gq_I + Gq_Q formed from the Gq registers in the product stage
+     - The fast loop was 24,766 cells in 1.1, half of them in its twelve
+       multipliers. Three multipliers fewer, with the extra terms on the z
+       side, where the model's output registers feed the z register
+       without logic (review findings P5, P8, N1 and N2).
+     - 1.2

@@ -22,6 +22,11 @@ memory -nowiden
 # State machines keep their RTL encoding. Recoded, the ring's command register found no partner in the
 # RTL comparison of r08, where 105 registers differed, nearly all of them in the ring and its side of the CDC.
 synth -top $design_top -nofsm -run :fine
+
+# The fast loop's shared products are flattened into the fast loop, so that ABC sees the gain-sum adder and the
+# partial-product tree as one cone. Kept apart, each side met the delay target alone, and the adder came out as a
+# ripple chain that missed by 25 ps at placement (r20).
+flatten rgc_fast_loop*/c:*u_product_shared*
 keep_hierarchy
 synth -top $design_top -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove

@@ -108,13 +108,15 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap_up [expr {sqrt($core_area / $core_aspect)}] $row_height]
+# The core height is a whole number of eight-row steps. With four rows of margin on each side the die height is
+# one too, so stacked legs keep their side pins on the M4 tracks.
+set core_height [snap_up [expr {sqrt($core_area / $core_aspect)}] [expr {8 * $row_height}]]
 set core_width [snap_up [expr {$core_aspect * $core_height}] $site_width]
 puts [format "Floorplan: %.0f um2 of cells and %.0f um2 of macros at %.0f%% give a core of %.2f x %.2f um" \
   $cell_area $macro_area [expr {100 * $core_utilization}] $core_width $core_height]
 
-# From RTL freeze on the core keeps its frozen size. Derived afresh, it grew by 0.43 x 0.27 um with the
-# netlist of r08, which moved every pin and the rows under the clock entry buffers.
+# From RTL freeze on the core keeps its frozen size, since a derivation from a later netlist moves every pin and
+# the rows under the clock entry buffers (r08).
 lassign $frozen_core core_width core_height
 puts [format "Floorplan: core fixed at %.3f x %.3f um, %.1f%% utilization" $core_width $core_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

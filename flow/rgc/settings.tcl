@@ -11,7 +11,7 @@ set slvt_cap 0.30
 set core_utilization 0.54
 set core_aspect 1.6
 set core_margin 1.08
-set frozen_core {256.176 160.110}  ;# um, fixed at RTL freeze
+set frozen_core {245.376 153.360}  ;# um, derived for release 1.2 (plan, Floorplan)
 set keepout_size 18.0
 set capture_channel 15.0
 set south_west_channel 10.0

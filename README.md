@@ -35,7 +35,7 @@ signoff` from a clean clone of that commit gave SIGNOFF OPEN on `rgc`, open
 only on its power goal: 73.88 mW against 73.7 mW on the heavy window
 (99.6 mW for 1.0 on that window, r14), after four measures, with the leg's
 IR goal met (0.698% against 0.72%). The stack is open on its IR goal
-(1.081% against 1.08%), which follows the leg's power, on its levels check
+(1.082% against 1.08%), which follows the leg's power, on its levels check
 and on the two `tool:` rows of release 1.0 (see Open). Both goals stay in
 `signoff/pending` with these figures. Every own check passed.
 
