@@ -1442,9 +1442,12 @@ Release 1.2
 ~~~~~~~~~~~
 
 Release 1.2 is a derivative of 1.1 with its own RTL freeze and outline
-(review finding P4). Its RTL changes keep every output bit of 1.1, and the
-testbench, the model and its cases are those of 1.1. Each change is listed
-with the reason that the synthesis by unit (r20) or a review finding gave.
+(review finding P4). The RTL of 1.2 is frozen at commit 56b0c44, with the
+outline of the section Release 1.2: multipliers and outline, after placed
+timing at SS met the period (r20). Its RTL changes keep every output bit of
+1.1, and the testbench, the model and its cases are those of 1.1. Each
+change is listed with the reason that the synthesis by unit (r20) or a
+review finding gave.
 
 .. list-table::
    :header-rows: 1

@@ -291,3 +291,13 @@ placement.
      - 0 in the drawn windows of two draws at each level
      - 15,170 (cells with signal pins)
      - 110,911; 73.88 mW on the heavy window
+   * - r20
+     - 56b0c44 (RTL freeze of 1.2)
+     - synthesis by unit of 1.1 and 1.2, three placements at SS on the new outline, global route of the second
+     - +1.0 (third placement)
+     - 0.0
+     - 
+     - 0 (second placement)
+     - not run
+     - 11,646 (synthesis)
+     - 88,795 synthesized, 91,613 placed; die 247.536 x 155.520 um
