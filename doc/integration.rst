@@ -102,6 +102,12 @@ A few points hold for every hand-off:
   leg's M5 wires over the west pins and shorted four inputs of each
   off-grid leg (q11b). With them written in, the stack routes, and passes
   LVS and the DRC deck (q12t, r13).
+- From release 1.2 the leg is 155.52 um high, 3,240 M4 pitches, and a
+  stack keeps every leg's pins on its tracks. A trial stack of 1.2 legs, built
+  from the power grid database of the frozen leg (r20), routed with no
+  violation both with the windows and with every layer obstructed solid. The
+  windows are kept, since a top that places the leg off its tracks needs
+  them and the shapes written inside them leave a router nothing to short.
 
 ``make handoff`` on the r13 build wrote all 14 files and the manifest
 (manifest of commit 738b169, tree clean).
@@ -110,7 +116,7 @@ Outline and pins
 ----------------
 
 The table below comes from the LEF of r13, whose outline is the frozen
-258.336 x 162.270 um.
+258.336 x 162.270 um of releases 1.0 and 1.1.
 
 Signal pins are 0.024 um wide and reach 0.24 um into the block.
 
@@ -163,6 +169,244 @@ flat-timing``, r13) gives these margins for the 30 abutted nets:
 
 Every abutted sync and ring path holds by 121.7 ps or more at FF and by
 240.5 ps or more at SS (r13).
+
+Release 1.2 outline and pins
+----------------------------
+
+Release 1.2 rebuilds the multipliers and derives the outline again from the
+smaller netlist, at 54% utilization and with the die height a whole number
+of 2.16 um steps (rgc plan, Release 1.2). The ports, their edges and their
+order are those of 1.1. In ``rgc_quad`` the leg pitch is the die height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - die (um)
+     - 258.336 x 162.270
+     - 247.536 x 155.520
+   * - core (um)
+     - 256.176 x 160.110
+     - 245.376 x 153.360
+   * - leg pitch in ``rgc_quad`` (um)
+     - 162.270
+     - 155.520
+   * - leg pitch in M4 pitches of 0.048 um
+     - 3,380.625
+     - 3,240
+   * - north-west keep-out, y (um)
+     - 144.270 to 162.270
+     - 137.520 to 155.520
+   * - M7 supply straps on each rail
+     - 24
+     - 23
+
+A chip built at the 162.27 um pitch keeps release 1.1 (commit 00acae5). The
+1.2 leg does not fit such a chip. Leg n of a stack stands n x 6.75 um further
+south than in 1.1, so the pins of leg 3 lie 20.25 um lower before their own
+changes below, and the observation pins move inside the leg as well.
+
+The 1.2 offsets below were read from the block's terminals in the floorplan
+database of the frozen leg (r20), and will be regenerated from the LEF of
+the release run. A LEF written from that leg's power grid database gives the
+same offsets. The 1.1 offsets are those of the
+pin table above (r13, the same pins as 1.1). Offsets are pin centres as in
+that table, and bit k of a bus lies at its first offset plus k times its
+pitch.
+
+West edge
+~~~~~~~~~
+
+The reference pins follow the south-west macro group and keep their offsets
+and their 1.152 um pitch. The observation pins are spread between that group
+and 2 um below the keep-out, which moved down with the north edge, and
+their pitch closes from 3.024 to 2.784 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - pins
+     - 1.1 first (um)
+     - 1.1 last (um)
+     - 1.2 first (um)
+     - 1.2 last (um)
+     - change of first (um)
+     - change of last (um)
+   * - ``ref_valid``
+     - 3.084
+     -
+     - 3.084
+     -
+     - 0
+     -
+   * - ``ref_i[15:0]``
+     - 4.236
+     - 21.516
+     - 4.236
+     - 21.516
+     - 0
+     - 0
+   * - ``ref_q[15:0]``
+     - 22.668
+     - 39.948
+     - 22.668
+     - 39.948
+     - 0
+     - 0
+   * - ``obs_valid``
+     - 45.084
+     -
+     - 45.084
+     -
+     - 0
+     -
+   * - ``obs_i[15:0]``
+     - 48.108
+     - 93.468
+     - 47.868
+     - 89.628
+     - -0.240
+     - -3.840
+   * - ``obs_q[15:0]``
+     - 96.492
+     - 141.852
+     - 92.412
+     - 134.172
+     - -4.080
+     - -7.680
+
+East, south and north edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The residual and upstream streams are spread over the datapath band under
+the capture band, whose bottom is 6.75 um lower, so their pitch closes from
+1.056 to 0.960 um. The clock, reset and test inputs keep their 0.960 um
+steps from the middle of the edge and move down with it. The scan pins run
+from 8 um above the middle to 4 um below the north edge, at a pitch of
+4.224 um against 4.416 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - pins
+     - 1.1 first (um)
+     - 1.1 last (um)
+     - 1.2 first (um)
+     - 1.2 last (um)
+     - change of first (um)
+     - change of last (um)
+   * - ``res_valid``
+     - 3.084
+     -
+     - 3.084
+     -
+     - 0
+     -
+   * - ``res_i[15:0]``
+     - 4.140
+     - 19.980
+     - 4.044
+     - 18.444
+     - -0.096
+     - -1.536
+   * - ``res_q[15:0]``
+     - 21.036
+     - 36.876
+     - 19.404
+     - 33.804
+     - -1.632
+     - -3.072
+   * - ``up_valid``
+     - 40.140
+     -
+     - 36.780
+     -
+     - -3.360
+     -
+   * - ``up_i[15:0]``
+     - 41.196
+     - 57.036
+     - 37.740
+     - 52.140
+     - -3.456
+     - -4.896
+   * - ``up_q[15:0]``
+     - 58.092
+     - 73.932
+     - 53.100
+     - 67.500
+     - -4.992
+     - -6.432
+   * - ``clk`` to ``test_mode`` (six pins)
+     - 81.180
+     - 85.980
+     - 77.772
+     - 82.572
+     - -3.408
+     - -3.408
+   * - ``scan_in[15:0]``
+     - 89.148
+     - 155.388
+     - 85.788
+     - 149.148
+     - -3.360
+     - -6.240
+   * - ``scan_out[15:0]``
+     - 91.356
+     - 157.596
+     - 87.900
+     - 151.260
+     - -3.456
+     - -6.336
+
+The ring and sync window stays centred between the capture band and the
+core's east edge, which moved 10.8 um west. The window therefore moves
+5.424 um west and keeps its 0.432 um pitch. It lies at the same x on both
+edges, and stacked 1.2 legs join by abutment as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - pins
+     - 1.1 (um)
+     - 1.2 (um)
+     - change (um)
+   * - ``sync_in``, ``sync_out``
+     - 215.628
+     - 210.204
+     - -5.424
+   * - ``ring_in_frame``, ``ring_out_frame``
+     - 216.060
+     - 210.636
+     - -5.424
+   * - ``ring_in_data[7:0]``, ``ring_out_data[7:0]``
+     - 216.492 to 219.516
+     - 211.068 to 214.092
+     - -5.424
+
+Stack of 1.2 legs
+~~~~~~~~~~~~~~~~~
+
+The stack keeps its 2.16 um margin and its 12.96 um channel. Four 1.2 legs
+give a die of 262.656 x 626.400 um against 273.456 x 653.400 um in 1.1, and
+every one of the 264 west and 392 east ports of a trial stack built on the
+frozen leg's power grid database (r20) lies on an M4 track level with its
+leg pin. In 1.1 the east
+ports of legs 1 to 3 stood 18, 12 and 6 nm off their pins on the nearest
+tracks, and the west ports lay level with off-track pins. The modelled bumps
+of the stack (40 um apart, 16 um pads) now sit on a lattice centred on the
+die. Started from the die's south-west corner as in 1.1, the array lost its
+east column of VDD bumps on the smaller die, and its last VDD column lay
+42.7 um from the east edge against 13.5 um in 1.1. Centred, it has 7 VDD
+columns by 16 rows and 6 VSS columns by 15 rows, which feed 304 points on
+VDD and 240 on VSS (304 and 256 in 1.1), and the outer VDD columns lie
+11.3 um from the west and east edges.
 
 Clocks and port timing
 ----------------------

@@ -1043,17 +1043,20 @@ the margin.
      - width (um)
      - height (um)
    * - legs
-     - 258.336
-     - 4 x 162.270 = 649.080
+     - 247.536
+     - 4 x 155.520 = 622.080
    * - die
-     - 2.160 + 258.336 + 12.960 = 273.456
-     - 2.160 + 649.080 + 2.160 = 653.400
+     - 2.160 + 247.536 + 12.960 = 262.656
+     - 2.160 + 622.080 + 2.160 = 626.400
 
-Legs 1 to 3 stand 162.27 um above each other, which is not a whole number
-of M4 pitches, and their east and west pins therefore lie off the tracks of
-the stack. The router reaches them with a short M5 stub from a neighbouring
+From release 1.2 the legs stand 155.52 um (3,240 M4 pitches) above each
+other, so every east and west pin of every leg lies on a track of the
+stack. In release 1.1 the legs stood 162.27 um apart, which is not a whole
+number of M4 pitches, and the east and west pins of legs 1 to 3 lay off the
+tracks. The router reached them with a short M5 stub from a neighbouring
 track, inside the access window that the abstract of the leg leaves around
-each pin. The abstract keeps the wires of other nets in the leg obstructed
+each pin. The windows and the straight M4 joins of the west ports hold for
+a leg of any height and are kept. The abstract keeps the wires of other nets in the leg obstructed
 inside each window, because stubs that landed on them shorted four inputs of
 each off-grid leg (q11b). With these obstructions the stack of r12 routed
 with no violation and passed LVS and the DRC deck, and each port net got a
@@ -1356,7 +1359,8 @@ from the outline and the macro sizes.
   overflow and used 15.9% of the tracks.
 - The reference pins keep their offsets, since they follow the south-west
   group. The observation pins are spread from the top of that group to
-  2 um below the keep-out, and so end 6.75 um lower. The east streams
+  2 um below the keep-out, at 2.784 um against 3.024 um, and so end 7.68 um
+  lower (``obs_q[15]`` at 134.172 um against 141.852 um). The east streams
   follow the capture band's bottom, and the clock and scan pins the die's
   middle and top. The ring and sync window stays centred between the
   capture band and the core's east edge, at one x on both edges.
@@ -1366,7 +1370,11 @@ from the outline and the macro sizes.
 - The leg's grid keeps its pitches (M5 and M6 at 5.4 um, M7 at 10.8 um), so
   the narrower die has fewer straps and the same metal share.
 - The stack is four of the new legs at a 155.520 um pitch. Its grid and its
-  modelled bumps are placed again against the new legs' M7 pins.
+  modelled bumps are placed again against the new legs' M7 pins. The bumps
+  now sit on a lattice centred on the die, since a lattice started at the
+  die's corner lost the east column of VDD bumps on the smaller die and
+  left 42.7 um between the last one and the east edge. Centred, VDD has 7
+  columns by 16 rows of bumps as in 1.1, and VSS 6 by 15.
 - The macros keep their power (19.9 mW in r19) while the cells shrink. The
   IR goals of 1.1 hold (0.72% in the leg, 1.08% in the stack), and the power
   goal is derived again from the first IR run of the new outline.

@@ -14,11 +14,13 @@ set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 write_abstract_lef -bloat_occupied_layers $out/views/rgc.lef
 
 # PIN ACCESS WINDOWS
-# The stack places its legs 162.27 um apart, which is no whole number of M4 pitches, so the M4 pins of legs 1 to
-# 3 lie off the stack's tracks. The router finds no access point to such a pin under a solid obstruction, so
-# each signal pin keeps a window 0.3 um around it on its own layer and the layer above. Inside a window the
-# block's own wires of other nets stay obstructed as drawn, because a stack via dropped onto an M5 wire that
-# runs over the west pins shorted four inputs of each off-grid leg.
+# Each signal pin keeps a window 0.3 um around it on its own layer and the layer above. Legs 162.27 um high (1.1),
+# no whole number of M4 pitches, put the pins of legs 1 to 3 off the stack's tracks, and under a solid obstruction
+# the router found no access point to them (DRT-0073). From 1.2 the leg is 3,240 M4 pitches high and the stack's
+# legs keep their pins on its tracks, where the router reached them without windows too. The windows are kept for
+# a top that places the leg off its tracks, and they cost nothing, since inside a window the block's own wires of
+# other nets stay obstructed as drawn. Without those, a stack via dropped onto an M5 wire that runs over the west
+# pins shorted four inputs of each off-grid leg.
 set access_margin 0.3
 
 proc read_lef_lines {path} {

@@ -68,572 +68,557 @@ figure = "ir_drop_pct"
 max = 1.08
 
 # POWER SOURCES
-# Bumps 40 um apart on each rail with 16 um pads, fed at every M9 strap under a pad.
-# The lists are the output of flow/rgc_quad/bumps.tcl (make quad-bumps) on the stack's grid.
+# Bumps 40 um apart on each rail with 16 um pads, on a lattice centred on the die, fed at every M9 strap under a pad.
+# The lists are the output of flow/rgc_quad/bumps.tcl (make quad-bumps) on the stack's grid of 262.656 x 626.400 um,
+# built on the frozen 1.2 leg's floorplan and grid (r20).
 [power]
 sources.VDD = [
-  ["M9", 13.160, 20.000],
-  ["M9", 19.160, 20.000],
-  ["M9", 25.160, 20.000],
-  ["M9", 55.160, 20.000],
-  ["M9", 61.160, 20.000],
-  ["M9", 67.160, 20.000],
-  ["M9", 97.160, 20.000],
-  ["M9", 103.160, 20.000],
-  ["M9", 133.160, 20.000],
-  ["M9", 139.160, 20.000],
-  ["M9", 145.160, 20.000],
-  ["M9", 175.160, 20.000],
-  ["M9", 181.160, 20.000],
-  ["M9", 187.160, 20.000],
-  ["M9", 217.160, 20.000],
-  ["M9", 223.160, 20.000],
-  ["M9", 253.160, 20.000],
-  ["M9", 259.160, 20.000],
-  ["M9", 265.160, 20.000],
-  ["M9", 13.160, 60.000],
-  ["M9", 19.160, 60.000],
-  ["M9", 25.160, 60.000],
-  ["M9", 55.160, 60.000],
-  ["M9", 61.160, 60.000],
-  ["M9", 67.160, 60.000],
-  ["M9", 97.160, 60.000],
-  ["M9", 103.160, 60.000],
-  ["M9", 133.160, 60.000],
-  ["M9", 139.160, 60.000],
-  ["M9", 145.160, 60.000],
-  ["M9", 175.160, 60.000],
-  ["M9", 181.160, 60.000],
-  ["M9", 187.160, 60.000],
-  ["M9", 217.160, 60.000],
-  ["M9", 223.160, 60.000],
-  ["M9", 253.160, 60.000],
-  ["M9", 259.160, 60.000],
-  ["M9", 265.160, 60.000],
-  ["M9", 13.160, 100.000],
-  ["M9", 19.160, 100.000],
-  ["M9", 25.160, 100.000],
-  ["M9", 55.160, 100.000],
-  ["M9", 61.160, 100.000],
-  ["M9", 67.160, 100.000],
-  ["M9", 97.160, 100.000],
-  ["M9", 103.160, 100.000],
-  ["M9", 133.160, 100.000],
-  ["M9", 139.160, 100.000],
-  ["M9", 145.160, 100.000],
-  ["M9", 175.160, 100.000],
-  ["M9", 181.160, 100.000],
-  ["M9", 187.160, 100.000],
-  ["M9", 217.160, 100.000],
-  ["M9", 223.160, 100.000],
-  ["M9", 253.160, 100.000],
-  ["M9", 259.160, 100.000],
-  ["M9", 265.160, 100.000],
-  ["M9", 13.160, 140.000],
-  ["M9", 19.160, 140.000],
-  ["M9", 25.160, 140.000],
-  ["M9", 55.160, 140.000],
-  ["M9", 61.160, 140.000],
-  ["M9", 67.160, 140.000],
-  ["M9", 97.160, 140.000],
-  ["M9", 103.160, 140.000],
-  ["M9", 133.160, 140.000],
-  ["M9", 139.160, 140.000],
-  ["M9", 145.160, 140.000],
-  ["M9", 175.160, 140.000],
-  ["M9", 181.160, 140.000],
-  ["M9", 187.160, 140.000],
-  ["M9", 217.160, 140.000],
-  ["M9", 223.160, 140.000],
-  ["M9", 253.160, 140.000],
-  ["M9", 259.160, 140.000],
-  ["M9", 265.160, 140.000],
-  ["M9", 13.160, 180.000],
-  ["M9", 19.160, 180.000],
-  ["M9", 25.160, 180.000],
-  ["M9", 55.160, 180.000],
-  ["M9", 61.160, 180.000],
-  ["M9", 67.160, 180.000],
-  ["M9", 97.160, 180.000],
-  ["M9", 103.160, 180.000],
-  ["M9", 133.160, 180.000],
-  ["M9", 139.160, 180.000],
-  ["M9", 145.160, 180.000],
-  ["M9", 175.160, 180.000],
-  ["M9", 181.160, 180.000],
-  ["M9", 187.160, 180.000],
-  ["M9", 217.160, 180.000],
-  ["M9", 223.160, 180.000],
-  ["M9", 253.160, 180.000],
-  ["M9", 259.160, 180.000],
-  ["M9", 265.160, 180.000],
-  ["M9", 13.160, 220.000],
-  ["M9", 19.160, 220.000],
-  ["M9", 25.160, 220.000],
-  ["M9", 55.160, 220.000],
-  ["M9", 61.160, 220.000],
-  ["M9", 67.160, 220.000],
-  ["M9", 97.160, 220.000],
-  ["M9", 103.160, 220.000],
-  ["M9", 133.160, 220.000],
-  ["M9", 139.160, 220.000],
-  ["M9", 145.160, 220.000],
-  ["M9", 175.160, 220.000],
-  ["M9", 181.160, 220.000],
-  ["M9", 187.160, 220.000],
-  ["M9", 217.160, 220.000],
-  ["M9", 223.160, 220.000],
-  ["M9", 253.160, 220.000],
-  ["M9", 259.160, 220.000],
-  ["M9", 265.160, 220.000],
-  ["M9", 13.160, 260.000],
-  ["M9", 19.160, 260.000],
-  ["M9", 25.160, 260.000],
-  ["M9", 55.160, 260.000],
-  ["M9", 61.160, 260.000],
-  ["M9", 67.160, 260.000],
-  ["M9", 97.160, 260.000],
-  ["M9", 103.160, 260.000],
-  ["M9", 133.160, 260.000],
-  ["M9", 139.160, 260.000],
-  ["M9", 145.160, 260.000],
-  ["M9", 175.160, 260.000],
-  ["M9", 181.160, 260.000],
-  ["M9", 187.160, 260.000],
-  ["M9", 217.160, 260.000],
-  ["M9", 223.160, 260.000],
-  ["M9", 253.160, 260.000],
-  ["M9", 259.160, 260.000],
-  ["M9", 265.160, 260.000],
-  ["M9", 13.160, 300.000],
-  ["M9", 19.160, 300.000],
-  ["M9", 25.160, 300.000],
-  ["M9", 55.160, 300.000],
-  ["M9", 61.160, 300.000],
-  ["M9", 67.160, 300.000],
-  ["M9", 97.160, 300.000],
-  ["M9", 103.160, 300.000],
-  ["M9", 133.160, 300.000],
-  ["M9", 139.160, 300.000],
-  ["M9", 145.160, 300.000],
-  ["M9", 175.160, 300.000],
-  ["M9", 181.160, 300.000],
-  ["M9", 187.160, 300.000],
-  ["M9", 217.160, 300.000],
-  ["M9", 223.160, 300.000],
-  ["M9", 253.160, 300.000],
-  ["M9", 259.160, 300.000],
-  ["M9", 265.160, 300.000],
-  ["M9", 13.160, 340.000],
-  ["M9", 19.160, 340.000],
-  ["M9", 25.160, 340.000],
-  ["M9", 55.160, 340.000],
-  ["M9", 61.160, 340.000],
-  ["M9", 67.160, 340.000],
-  ["M9", 97.160, 340.000],
-  ["M9", 103.160, 340.000],
-  ["M9", 133.160, 340.000],
-  ["M9", 139.160, 340.000],
-  ["M9", 145.160, 340.000],
-  ["M9", 175.160, 340.000],
-  ["M9", 181.160, 340.000],
-  ["M9", 187.160, 340.000],
-  ["M9", 217.160, 340.000],
-  ["M9", 223.160, 340.000],
-  ["M9", 253.160, 340.000],
-  ["M9", 259.160, 340.000],
-  ["M9", 265.160, 340.000],
-  ["M9", 13.160, 380.000],
-  ["M9", 19.160, 380.000],
-  ["M9", 25.160, 380.000],
-  ["M9", 55.160, 380.000],
-  ["M9", 61.160, 380.000],
-  ["M9", 67.160, 380.000],
-  ["M9", 97.160, 380.000],
-  ["M9", 103.160, 380.000],
-  ["M9", 133.160, 380.000],
-  ["M9", 139.160, 380.000],
-  ["M9", 145.160, 380.000],
-  ["M9", 175.160, 380.000],
-  ["M9", 181.160, 380.000],
-  ["M9", 187.160, 380.000],
-  ["M9", 217.160, 380.000],
-  ["M9", 223.160, 380.000],
-  ["M9", 253.160, 380.000],
-  ["M9", 259.160, 380.000],
-  ["M9", 265.160, 380.000],
-  ["M9", 13.160, 420.000],
-  ["M9", 19.160, 420.000],
-  ["M9", 25.160, 420.000],
-  ["M9", 55.160, 420.000],
-  ["M9", 61.160, 420.000],
-  ["M9", 67.160, 420.000],
-  ["M9", 97.160, 420.000],
-  ["M9", 103.160, 420.000],
-  ["M9", 133.160, 420.000],
-  ["M9", 139.160, 420.000],
-  ["M9", 145.160, 420.000],
-  ["M9", 175.160, 420.000],
-  ["M9", 181.160, 420.000],
-  ["M9", 187.160, 420.000],
-  ["M9", 217.160, 420.000],
-  ["M9", 223.160, 420.000],
-  ["M9", 253.160, 420.000],
-  ["M9", 259.160, 420.000],
-  ["M9", 265.160, 420.000],
-  ["M9", 13.160, 460.000],
-  ["M9", 19.160, 460.000],
-  ["M9", 25.160, 460.000],
-  ["M9", 55.160, 460.000],
-  ["M9", 61.160, 460.000],
-  ["M9", 67.160, 460.000],
-  ["M9", 97.160, 460.000],
-  ["M9", 103.160, 460.000],
-  ["M9", 133.160, 460.000],
-  ["M9", 139.160, 460.000],
-  ["M9", 145.160, 460.000],
-  ["M9", 175.160, 460.000],
-  ["M9", 181.160, 460.000],
-  ["M9", 187.160, 460.000],
-  ["M9", 217.160, 460.000],
-  ["M9", 223.160, 460.000],
-  ["M9", 253.160, 460.000],
-  ["M9", 259.160, 460.000],
-  ["M9", 265.160, 460.000],
-  ["M9", 13.160, 500.000],
-  ["M9", 19.160, 500.000],
-  ["M9", 25.160, 500.000],
-  ["M9", 55.160, 500.000],
-  ["M9", 61.160, 500.000],
-  ["M9", 67.160, 500.000],
-  ["M9", 97.160, 500.000],
-  ["M9", 103.160, 500.000],
-  ["M9", 133.160, 500.000],
-  ["M9", 139.160, 500.000],
-  ["M9", 145.160, 500.000],
-  ["M9", 175.160, 500.000],
-  ["M9", 181.160, 500.000],
-  ["M9", 187.160, 500.000],
-  ["M9", 217.160, 500.000],
-  ["M9", 223.160, 500.000],
-  ["M9", 253.160, 500.000],
-  ["M9", 259.160, 500.000],
-  ["M9", 265.160, 500.000],
-  ["M9", 13.160, 540.000],
-  ["M9", 19.160, 540.000],
-  ["M9", 25.160, 540.000],
-  ["M9", 55.160, 540.000],
-  ["M9", 61.160, 540.000],
-  ["M9", 67.160, 540.000],
-  ["M9", 97.160, 540.000],
-  ["M9", 103.160, 540.000],
-  ["M9", 133.160, 540.000],
-  ["M9", 139.160, 540.000],
-  ["M9", 145.160, 540.000],
-  ["M9", 175.160, 540.000],
-  ["M9", 181.160, 540.000],
-  ["M9", 187.160, 540.000],
-  ["M9", 217.160, 540.000],
-  ["M9", 223.160, 540.000],
-  ["M9", 253.160, 540.000],
-  ["M9", 259.160, 540.000],
-  ["M9", 265.160, 540.000],
-  ["M9", 13.160, 580.000],
-  ["M9", 19.160, 580.000],
-  ["M9", 25.160, 580.000],
-  ["M9", 55.160, 580.000],
-  ["M9", 61.160, 580.000],
-  ["M9", 67.160, 580.000],
-  ["M9", 97.160, 580.000],
-  ["M9", 103.160, 580.000],
-  ["M9", 133.160, 580.000],
-  ["M9", 139.160, 580.000],
-  ["M9", 145.160, 580.000],
-  ["M9", 175.160, 580.000],
-  ["M9", 181.160, 580.000],
-  ["M9", 187.160, 580.000],
-  ["M9", 217.160, 580.000],
-  ["M9", 223.160, 580.000],
-  ["M9", 253.160, 580.000],
-  ["M9", 259.160, 580.000],
-  ["M9", 265.160, 580.000],
-  ["M9", 13.160, 620.000],
-  ["M9", 19.160, 620.000],
-  ["M9", 25.160, 620.000],
-  ["M9", 55.160, 620.000],
-  ["M9", 61.160, 620.000],
-  ["M9", 67.160, 620.000],
-  ["M9", 97.160, 620.000],
-  ["M9", 103.160, 620.000],
-  ["M9", 133.160, 620.000],
-  ["M9", 139.160, 620.000],
-  ["M9", 145.160, 620.000],
-  ["M9", 175.160, 620.000],
-  ["M9", 181.160, 620.000],
-  ["M9", 187.160, 620.000],
-  ["M9", 217.160, 620.000],
-  ["M9", 223.160, 620.000],
-  ["M9", 253.160, 620.000],
-  ["M9", 259.160, 620.000],
-  ["M9", 265.160, 620.000],
+  ["M9", 7.160, 13.200],
+  ["M9", 13.160, 13.200],
+  ["M9", 19.160, 13.200],
+  ["M9", 49.160, 13.200],
+  ["M9", 55.160, 13.200],
+  ["M9", 85.160, 13.200],
+  ["M9", 91.160, 13.200],
+  ["M9", 97.160, 13.200],
+  ["M9", 127.160, 13.200],
+  ["M9", 133.160, 13.200],
+  ["M9", 139.160, 13.200],
+  ["M9", 169.160, 13.200],
+  ["M9", 175.160, 13.200],
+  ["M9", 205.160, 13.200],
+  ["M9", 211.160, 13.200],
+  ["M9", 217.160, 13.200],
+  ["M9", 247.160, 13.200],
+  ["M9", 253.160, 13.200],
+  ["M9", 259.160, 13.200],
+  ["M9", 7.160, 53.200],
+  ["M9", 13.160, 53.200],
+  ["M9", 19.160, 53.200],
+  ["M9", 49.160, 53.200],
+  ["M9", 55.160, 53.200],
+  ["M9", 85.160, 53.200],
+  ["M9", 91.160, 53.200],
+  ["M9", 97.160, 53.200],
+  ["M9", 127.160, 53.200],
+  ["M9", 133.160, 53.200],
+  ["M9", 139.160, 53.200],
+  ["M9", 169.160, 53.200],
+  ["M9", 175.160, 53.200],
+  ["M9", 205.160, 53.200],
+  ["M9", 211.160, 53.200],
+  ["M9", 217.160, 53.200],
+  ["M9", 247.160, 53.200],
+  ["M9", 253.160, 53.200],
+  ["M9", 259.160, 53.200],
+  ["M9", 7.160, 93.200],
+  ["M9", 13.160, 93.200],
+  ["M9", 19.160, 93.200],
+  ["M9", 49.160, 93.200],
+  ["M9", 55.160, 93.200],
+  ["M9", 85.160, 93.200],
+  ["M9", 91.160, 93.200],
+  ["M9", 97.160, 93.200],
+  ["M9", 127.160, 93.200],
+  ["M9", 133.160, 93.200],
+  ["M9", 139.160, 93.200],
+  ["M9", 169.160, 93.200],
+  ["M9", 175.160, 93.200],
+  ["M9", 205.160, 93.200],
+  ["M9", 211.160, 93.200],
+  ["M9", 217.160, 93.200],
+  ["M9", 247.160, 93.200],
+  ["M9", 253.160, 93.200],
+  ["M9", 259.160, 93.200],
+  ["M9", 7.160, 133.200],
+  ["M9", 13.160, 133.200],
+  ["M9", 19.160, 133.200],
+  ["M9", 49.160, 133.200],
+  ["M9", 55.160, 133.200],
+  ["M9", 85.160, 133.200],
+  ["M9", 91.160, 133.200],
+  ["M9", 97.160, 133.200],
+  ["M9", 127.160, 133.200],
+  ["M9", 133.160, 133.200],
+  ["M9", 139.160, 133.200],
+  ["M9", 169.160, 133.200],
+  ["M9", 175.160, 133.200],
+  ["M9", 205.160, 133.200],
+  ["M9", 211.160, 133.200],
+  ["M9", 217.160, 133.200],
+  ["M9", 247.160, 133.200],
+  ["M9", 253.160, 133.200],
+  ["M9", 259.160, 133.200],
+  ["M9", 7.160, 173.200],
+  ["M9", 13.160, 173.200],
+  ["M9", 19.160, 173.200],
+  ["M9", 49.160, 173.200],
+  ["M9", 55.160, 173.200],
+  ["M9", 85.160, 173.200],
+  ["M9", 91.160, 173.200],
+  ["M9", 97.160, 173.200],
+  ["M9", 127.160, 173.200],
+  ["M9", 133.160, 173.200],
+  ["M9", 139.160, 173.200],
+  ["M9", 169.160, 173.200],
+  ["M9", 175.160, 173.200],
+  ["M9", 205.160, 173.200],
+  ["M9", 211.160, 173.200],
+  ["M9", 217.160, 173.200],
+  ["M9", 247.160, 173.200],
+  ["M9", 253.160, 173.200],
+  ["M9", 259.160, 173.200],
+  ["M9", 7.160, 213.200],
+  ["M9", 13.160, 213.200],
+  ["M9", 19.160, 213.200],
+  ["M9", 49.160, 213.200],
+  ["M9", 55.160, 213.200],
+  ["M9", 85.160, 213.200],
+  ["M9", 91.160, 213.200],
+  ["M9", 97.160, 213.200],
+  ["M9", 127.160, 213.200],
+  ["M9", 133.160, 213.200],
+  ["M9", 139.160, 213.200],
+  ["M9", 169.160, 213.200],
+  ["M9", 175.160, 213.200],
+  ["M9", 205.160, 213.200],
+  ["M9", 211.160, 213.200],
+  ["M9", 217.160, 213.200],
+  ["M9", 247.160, 213.200],
+  ["M9", 253.160, 213.200],
+  ["M9", 259.160, 213.200],
+  ["M9", 7.160, 253.200],
+  ["M9", 13.160, 253.200],
+  ["M9", 19.160, 253.200],
+  ["M9", 49.160, 253.200],
+  ["M9", 55.160, 253.200],
+  ["M9", 85.160, 253.200],
+  ["M9", 91.160, 253.200],
+  ["M9", 97.160, 253.200],
+  ["M9", 127.160, 253.200],
+  ["M9", 133.160, 253.200],
+  ["M9", 139.160, 253.200],
+  ["M9", 169.160, 253.200],
+  ["M9", 175.160, 253.200],
+  ["M9", 205.160, 253.200],
+  ["M9", 211.160, 253.200],
+  ["M9", 217.160, 253.200],
+  ["M9", 247.160, 253.200],
+  ["M9", 253.160, 253.200],
+  ["M9", 259.160, 253.200],
+  ["M9", 7.160, 293.200],
+  ["M9", 13.160, 293.200],
+  ["M9", 19.160, 293.200],
+  ["M9", 49.160, 293.200],
+  ["M9", 55.160, 293.200],
+  ["M9", 85.160, 293.200],
+  ["M9", 91.160, 293.200],
+  ["M9", 97.160, 293.200],
+  ["M9", 127.160, 293.200],
+  ["M9", 133.160, 293.200],
+  ["M9", 139.160, 293.200],
+  ["M9", 169.160, 293.200],
+  ["M9", 175.160, 293.200],
+  ["M9", 205.160, 293.200],
+  ["M9", 211.160, 293.200],
+  ["M9", 217.160, 293.200],
+  ["M9", 247.160, 293.200],
+  ["M9", 253.160, 293.200],
+  ["M9", 259.160, 293.200],
+  ["M9", 7.160, 333.200],
+  ["M9", 13.160, 333.200],
+  ["M9", 19.160, 333.200],
+  ["M9", 49.160, 333.200],
+  ["M9", 55.160, 333.200],
+  ["M9", 85.160, 333.200],
+  ["M9", 91.160, 333.200],
+  ["M9", 97.160, 333.200],
+  ["M9", 127.160, 333.200],
+  ["M9", 133.160, 333.200],
+  ["M9", 139.160, 333.200],
+  ["M9", 169.160, 333.200],
+  ["M9", 175.160, 333.200],
+  ["M9", 205.160, 333.200],
+  ["M9", 211.160, 333.200],
+  ["M9", 217.160, 333.200],
+  ["M9", 247.160, 333.200],
+  ["M9", 253.160, 333.200],
+  ["M9", 259.160, 333.200],
+  ["M9", 7.160, 373.200],
+  ["M9", 13.160, 373.200],
+  ["M9", 19.160, 373.200],
+  ["M9", 49.160, 373.200],
+  ["M9", 55.160, 373.200],
+  ["M9", 85.160, 373.200],
+  ["M9", 91.160, 373.200],
+  ["M9", 97.160, 373.200],
+  ["M9", 127.160, 373.200],
+  ["M9", 133.160, 373.200],
+  ["M9", 139.160, 373.200],
+  ["M9", 169.160, 373.200],
+  ["M9", 175.160, 373.200],
+  ["M9", 205.160, 373.200],
+  ["M9", 211.160, 373.200],
+  ["M9", 217.160, 373.200],
+  ["M9", 247.160, 373.200],
+  ["M9", 253.160, 373.200],
+  ["M9", 259.160, 373.200],
+  ["M9", 7.160, 413.200],
+  ["M9", 13.160, 413.200],
+  ["M9", 19.160, 413.200],
+  ["M9", 49.160, 413.200],
+  ["M9", 55.160, 413.200],
+  ["M9", 85.160, 413.200],
+  ["M9", 91.160, 413.200],
+  ["M9", 97.160, 413.200],
+  ["M9", 127.160, 413.200],
+  ["M9", 133.160, 413.200],
+  ["M9", 139.160, 413.200],
+  ["M9", 169.160, 413.200],
+  ["M9", 175.160, 413.200],
+  ["M9", 205.160, 413.200],
+  ["M9", 211.160, 413.200],
+  ["M9", 217.160, 413.200],
+  ["M9", 247.160, 413.200],
+  ["M9", 253.160, 413.200],
+  ["M9", 259.160, 413.200],
+  ["M9", 7.160, 453.200],
+  ["M9", 13.160, 453.200],
+  ["M9", 19.160, 453.200],
+  ["M9", 49.160, 453.200],
+  ["M9", 55.160, 453.200],
+  ["M9", 85.160, 453.200],
+  ["M9", 91.160, 453.200],
+  ["M9", 97.160, 453.200],
+  ["M9", 127.160, 453.200],
+  ["M9", 133.160, 453.200],
+  ["M9", 139.160, 453.200],
+  ["M9", 169.160, 453.200],
+  ["M9", 175.160, 453.200],
+  ["M9", 205.160, 453.200],
+  ["M9", 211.160, 453.200],
+  ["M9", 217.160, 453.200],
+  ["M9", 247.160, 453.200],
+  ["M9", 253.160, 453.200],
+  ["M9", 259.160, 453.200],
+  ["M9", 7.160, 493.200],
+  ["M9", 13.160, 493.200],
+  ["M9", 19.160, 493.200],
+  ["M9", 49.160, 493.200],
+  ["M9", 55.160, 493.200],
+  ["M9", 85.160, 493.200],
+  ["M9", 91.160, 493.200],
+  ["M9", 97.160, 493.200],
+  ["M9", 127.160, 493.200],
+  ["M9", 133.160, 493.200],
+  ["M9", 139.160, 493.200],
+  ["M9", 169.160, 493.200],
+  ["M9", 175.160, 493.200],
+  ["M9", 205.160, 493.200],
+  ["M9", 211.160, 493.200],
+  ["M9", 217.160, 493.200],
+  ["M9", 247.160, 493.200],
+  ["M9", 253.160, 493.200],
+  ["M9", 259.160, 493.200],
+  ["M9", 7.160, 533.200],
+  ["M9", 13.160, 533.200],
+  ["M9", 19.160, 533.200],
+  ["M9", 49.160, 533.200],
+  ["M9", 55.160, 533.200],
+  ["M9", 85.160, 533.200],
+  ["M9", 91.160, 533.200],
+  ["M9", 97.160, 533.200],
+  ["M9", 127.160, 533.200],
+  ["M9", 133.160, 533.200],
+  ["M9", 139.160, 533.200],
+  ["M9", 169.160, 533.200],
+  ["M9", 175.160, 533.200],
+  ["M9", 205.160, 533.200],
+  ["M9", 211.160, 533.200],
+  ["M9", 217.160, 533.200],
+  ["M9", 247.160, 533.200],
+  ["M9", 253.160, 533.200],
+  ["M9", 259.160, 533.200],
+  ["M9", 7.160, 573.200],
+  ["M9", 13.160, 573.200],
+  ["M9", 19.160, 573.200],
+  ["M9", 49.160, 573.200],
+  ["M9", 55.160, 573.200],
+  ["M9", 85.160, 573.200],
+  ["M9", 91.160, 573.200],
+  ["M9", 97.160, 573.200],
+  ["M9", 127.160, 573.200],
+  ["M9", 133.160, 573.200],
+  ["M9", 139.160, 573.200],
+  ["M9", 169.160, 573.200],
+  ["M9", 175.160, 573.200],
+  ["M9", 205.160, 573.200],
+  ["M9", 211.160, 573.200],
+  ["M9", 217.160, 573.200],
+  ["M9", 247.160, 573.200],
+  ["M9", 253.160, 573.200],
+  ["M9", 259.160, 573.200],
+  ["M9", 7.160, 613.200],
+  ["M9", 13.160, 613.200],
+  ["M9", 19.160, 613.200],
+  ["M9", 49.160, 613.200],
+  ["M9", 55.160, 613.200],
+  ["M9", 85.160, 613.200],
+  ["M9", 91.160, 613.200],
+  ["M9", 97.160, 613.200],
+  ["M9", 127.160, 613.200],
+  ["M9", 133.160, 613.200],
+  ["M9", 139.160, 613.200],
+  ["M9", 169.160, 613.200],
+  ["M9", 175.160, 613.200],
+  ["M9", 205.160, 613.200],
+  ["M9", 211.160, 613.200],
+  ["M9", 217.160, 613.200],
+  ["M9", 247.160, 613.200],
+  ["M9", 253.160, 613.200],
+  ["M9", 259.160, 613.200],
 ]
 sources.VSS = [
-  ["M9", 34.160, 40.000],
-  ["M9", 40.160, 40.000],
-  ["M9", 46.160, 40.000],
-  ["M9", 76.160, 40.000],
-  ["M9", 82.160, 40.000],
-  ["M9", 112.160, 40.000],
-  ["M9", 118.160, 40.000],
-  ["M9", 124.160, 40.000],
-  ["M9", 154.160, 40.000],
-  ["M9", 160.160, 40.000],
-  ["M9", 166.160, 40.000],
-  ["M9", 196.160, 40.000],
-  ["M9", 202.160, 40.000],
-  ["M9", 232.160, 40.000],
-  ["M9", 238.160, 40.000],
-  ["M9", 244.160, 40.000],
-  ["M9", 34.160, 80.000],
-  ["M9", 40.160, 80.000],
-  ["M9", 46.160, 80.000],
-  ["M9", 76.160, 80.000],
-  ["M9", 82.160, 80.000],
-  ["M9", 112.160, 80.000],
-  ["M9", 118.160, 80.000],
-  ["M9", 124.160, 80.000],
-  ["M9", 154.160, 80.000],
-  ["M9", 160.160, 80.000],
-  ["M9", 166.160, 80.000],
-  ["M9", 196.160, 80.000],
-  ["M9", 202.160, 80.000],
-  ["M9", 232.160, 80.000],
-  ["M9", 238.160, 80.000],
-  ["M9", 244.160, 80.000],
-  ["M9", 34.160, 120.000],
-  ["M9", 40.160, 120.000],
-  ["M9", 46.160, 120.000],
-  ["M9", 76.160, 120.000],
-  ["M9", 82.160, 120.000],
-  ["M9", 112.160, 120.000],
-  ["M9", 118.160, 120.000],
-  ["M9", 124.160, 120.000],
-  ["M9", 154.160, 120.000],
-  ["M9", 160.160, 120.000],
-  ["M9", 166.160, 120.000],
-  ["M9", 196.160, 120.000],
-  ["M9", 202.160, 120.000],
-  ["M9", 232.160, 120.000],
-  ["M9", 238.160, 120.000],
-  ["M9", 244.160, 120.000],
-  ["M9", 34.160, 160.000],
-  ["M9", 40.160, 160.000],
-  ["M9", 46.160, 160.000],
-  ["M9", 76.160, 160.000],
-  ["M9", 82.160, 160.000],
-  ["M9", 112.160, 160.000],
-  ["M9", 118.160, 160.000],
-  ["M9", 124.160, 160.000],
-  ["M9", 154.160, 160.000],
-  ["M9", 160.160, 160.000],
-  ["M9", 166.160, 160.000],
-  ["M9", 196.160, 160.000],
-  ["M9", 202.160, 160.000],
-  ["M9", 232.160, 160.000],
-  ["M9", 238.160, 160.000],
-  ["M9", 244.160, 160.000],
-  ["M9", 34.160, 200.000],
-  ["M9", 40.160, 200.000],
-  ["M9", 46.160, 200.000],
-  ["M9", 76.160, 200.000],
-  ["M9", 82.160, 200.000],
-  ["M9", 112.160, 200.000],
-  ["M9", 118.160, 200.000],
-  ["M9", 124.160, 200.000],
-  ["M9", 154.160, 200.000],
-  ["M9", 160.160, 200.000],
-  ["M9", 166.160, 200.000],
-  ["M9", 196.160, 200.000],
-  ["M9", 202.160, 200.000],
-  ["M9", 232.160, 200.000],
-  ["M9", 238.160, 200.000],
-  ["M9", 244.160, 200.000],
-  ["M9", 34.160, 240.000],
-  ["M9", 40.160, 240.000],
-  ["M9", 46.160, 240.000],
-  ["M9", 76.160, 240.000],
-  ["M9", 82.160, 240.000],
-  ["M9", 112.160, 240.000],
-  ["M9", 118.160, 240.000],
-  ["M9", 124.160, 240.000],
-  ["M9", 154.160, 240.000],
-  ["M9", 160.160, 240.000],
-  ["M9", 166.160, 240.000],
-  ["M9", 196.160, 240.000],
-  ["M9", 202.160, 240.000],
-  ["M9", 232.160, 240.000],
-  ["M9", 238.160, 240.000],
-  ["M9", 244.160, 240.000],
-  ["M9", 34.160, 280.000],
-  ["M9", 40.160, 280.000],
-  ["M9", 46.160, 280.000],
-  ["M9", 76.160, 280.000],
-  ["M9", 82.160, 280.000],
-  ["M9", 112.160, 280.000],
-  ["M9", 118.160, 280.000],
-  ["M9", 124.160, 280.000],
-  ["M9", 154.160, 280.000],
-  ["M9", 160.160, 280.000],
-  ["M9", 166.160, 280.000],
-  ["M9", 196.160, 280.000],
-  ["M9", 202.160, 280.000],
-  ["M9", 232.160, 280.000],
-  ["M9", 238.160, 280.000],
-  ["M9", 244.160, 280.000],
-  ["M9", 34.160, 320.000],
-  ["M9", 40.160, 320.000],
-  ["M9", 46.160, 320.000],
-  ["M9", 76.160, 320.000],
-  ["M9", 82.160, 320.000],
-  ["M9", 112.160, 320.000],
-  ["M9", 118.160, 320.000],
-  ["M9", 124.160, 320.000],
-  ["M9", 154.160, 320.000],
-  ["M9", 160.160, 320.000],
-  ["M9", 166.160, 320.000],
-  ["M9", 196.160, 320.000],
-  ["M9", 202.160, 320.000],
-  ["M9", 232.160, 320.000],
-  ["M9", 238.160, 320.000],
-  ["M9", 244.160, 320.000],
-  ["M9", 34.160, 360.000],
-  ["M9", 40.160, 360.000],
-  ["M9", 46.160, 360.000],
-  ["M9", 76.160, 360.000],
-  ["M9", 82.160, 360.000],
-  ["M9", 112.160, 360.000],
-  ["M9", 118.160, 360.000],
-  ["M9", 124.160, 360.000],
-  ["M9", 154.160, 360.000],
-  ["M9", 160.160, 360.000],
-  ["M9", 166.160, 360.000],
-  ["M9", 196.160, 360.000],
-  ["M9", 202.160, 360.000],
-  ["M9", 232.160, 360.000],
-  ["M9", 238.160, 360.000],
-  ["M9", 244.160, 360.000],
-  ["M9", 34.160, 400.000],
-  ["M9", 40.160, 400.000],
-  ["M9", 46.160, 400.000],
-  ["M9", 76.160, 400.000],
-  ["M9", 82.160, 400.000],
-  ["M9", 112.160, 400.000],
-  ["M9", 118.160, 400.000],
-  ["M9", 124.160, 400.000],
-  ["M9", 154.160, 400.000],
-  ["M9", 160.160, 400.000],
-  ["M9", 166.160, 400.000],
-  ["M9", 196.160, 400.000],
-  ["M9", 202.160, 400.000],
-  ["M9", 232.160, 400.000],
-  ["M9", 238.160, 400.000],
-  ["M9", 244.160, 400.000],
-  ["M9", 34.160, 440.000],
-  ["M9", 40.160, 440.000],
-  ["M9", 46.160, 440.000],
-  ["M9", 76.160, 440.000],
-  ["M9", 82.160, 440.000],
-  ["M9", 112.160, 440.000],
-  ["M9", 118.160, 440.000],
-  ["M9", 124.160, 440.000],
-  ["M9", 154.160, 440.000],
-  ["M9", 160.160, 440.000],
-  ["M9", 166.160, 440.000],
-  ["M9", 196.160, 440.000],
-  ["M9", 202.160, 440.000],
-  ["M9", 232.160, 440.000],
-  ["M9", 238.160, 440.000],
-  ["M9", 244.160, 440.000],
-  ["M9", 34.160, 480.000],
-  ["M9", 40.160, 480.000],
-  ["M9", 46.160, 480.000],
-  ["M9", 76.160, 480.000],
-  ["M9", 82.160, 480.000],
-  ["M9", 112.160, 480.000],
-  ["M9", 118.160, 480.000],
-  ["M9", 124.160, 480.000],
-  ["M9", 154.160, 480.000],
-  ["M9", 160.160, 480.000],
-  ["M9", 166.160, 480.000],
-  ["M9", 196.160, 480.000],
-  ["M9", 202.160, 480.000],
-  ["M9", 232.160, 480.000],
-  ["M9", 238.160, 480.000],
-  ["M9", 244.160, 480.000],
-  ["M9", 34.160, 520.000],
-  ["M9", 40.160, 520.000],
-  ["M9", 46.160, 520.000],
-  ["M9", 76.160, 520.000],
-  ["M9", 82.160, 520.000],
-  ["M9", 112.160, 520.000],
-  ["M9", 118.160, 520.000],
-  ["M9", 124.160, 520.000],
-  ["M9", 154.160, 520.000],
-  ["M9", 160.160, 520.000],
-  ["M9", 166.160, 520.000],
-  ["M9", 196.160, 520.000],
-  ["M9", 202.160, 520.000],
-  ["M9", 232.160, 520.000],
-  ["M9", 238.160, 520.000],
-  ["M9", 244.160, 520.000],
-  ["M9", 34.160, 560.000],
-  ["M9", 40.160, 560.000],
-  ["M9", 46.160, 560.000],
-  ["M9", 76.160, 560.000],
-  ["M9", 82.160, 560.000],
-  ["M9", 112.160, 560.000],
-  ["M9", 118.160, 560.000],
-  ["M9", 124.160, 560.000],
-  ["M9", 154.160, 560.000],
-  ["M9", 160.160, 560.000],
-  ["M9", 166.160, 560.000],
-  ["M9", 196.160, 560.000],
-  ["M9", 202.160, 560.000],
-  ["M9", 232.160, 560.000],
-  ["M9", 238.160, 560.000],
-  ["M9", 244.160, 560.000],
-  ["M9", 34.160, 600.000],
-  ["M9", 40.160, 600.000],
-  ["M9", 46.160, 600.000],
-  ["M9", 76.160, 600.000],
-  ["M9", 82.160, 600.000],
-  ["M9", 112.160, 600.000],
-  ["M9", 118.160, 600.000],
-  ["M9", 124.160, 600.000],
-  ["M9", 154.160, 600.000],
-  ["M9", 160.160, 600.000],
-  ["M9", 166.160, 600.000],
-  ["M9", 196.160, 600.000],
-  ["M9", 202.160, 600.000],
-  ["M9", 232.160, 600.000],
-  ["M9", 238.160, 600.000],
-  ["M9", 244.160, 600.000],
-  ["M9", 34.160, 640.000],
-  ["M9", 40.160, 640.000],
-  ["M9", 46.160, 640.000],
-  ["M9", 76.160, 640.000],
-  ["M9", 82.160, 640.000],
-  ["M9", 112.160, 640.000],
-  ["M9", 118.160, 640.000],
-  ["M9", 124.160, 640.000],
-  ["M9", 154.160, 640.000],
-  ["M9", 160.160, 640.000],
-  ["M9", 166.160, 640.000],
-  ["M9", 196.160, 640.000],
-  ["M9", 202.160, 640.000],
-  ["M9", 232.160, 640.000],
-  ["M9", 238.160, 640.000],
-  ["M9", 244.160, 640.000],
+  ["M9", 28.160, 33.200],
+  ["M9", 34.160, 33.200],
+  ["M9", 64.160, 33.200],
+  ["M9", 70.160, 33.200],
+  ["M9", 76.160, 33.200],
+  ["M9", 106.160, 33.200],
+  ["M9", 112.160, 33.200],
+  ["M9", 118.160, 33.200],
+  ["M9", 148.160, 33.200],
+  ["M9", 154.160, 33.200],
+  ["M9", 184.160, 33.200],
+  ["M9", 190.160, 33.200],
+  ["M9", 196.160, 33.200],
+  ["M9", 226.160, 33.200],
+  ["M9", 232.160, 33.200],
+  ["M9", 238.160, 33.200],
+  ["M9", 28.160, 73.200],
+  ["M9", 34.160, 73.200],
+  ["M9", 64.160, 73.200],
+  ["M9", 70.160, 73.200],
+  ["M9", 76.160, 73.200],
+  ["M9", 106.160, 73.200],
+  ["M9", 112.160, 73.200],
+  ["M9", 118.160, 73.200],
+  ["M9", 148.160, 73.200],
+  ["M9", 154.160, 73.200],
+  ["M9", 184.160, 73.200],
+  ["M9", 190.160, 73.200],
+  ["M9", 196.160, 73.200],
+  ["M9", 226.160, 73.200],
+  ["M9", 232.160, 73.200],
+  ["M9", 238.160, 73.200],
+  ["M9", 28.160, 113.200],
+  ["M9", 34.160, 113.200],
+  ["M9", 64.160, 113.200],
+  ["M9", 70.160, 113.200],
+  ["M9", 76.160, 113.200],
+  ["M9", 106.160, 113.200],
+  ["M9", 112.160, 113.200],
+  ["M9", 118.160, 113.200],
+  ["M9", 148.160, 113.200],
+  ["M9", 154.160, 113.200],
+  ["M9", 184.160, 113.200],
+  ["M9", 190.160, 113.200],
+  ["M9", 196.160, 113.200],
+  ["M9", 226.160, 113.200],
+  ["M9", 232.160, 113.200],
+  ["M9", 238.160, 113.200],
+  ["M9", 28.160, 153.200],
+  ["M9", 34.160, 153.200],
+  ["M9", 64.160, 153.200],
+  ["M9", 70.160, 153.200],
+  ["M9", 76.160, 153.200],
+  ["M9", 106.160, 153.200],
+  ["M9", 112.160, 153.200],
+  ["M9", 118.160, 153.200],
+  ["M9", 148.160, 153.200],
+  ["M9", 154.160, 153.200],
+  ["M9", 184.160, 153.200],
+  ["M9", 190.160, 153.200],
+  ["M9", 196.160, 153.200],
+  ["M9", 226.160, 153.200],
+  ["M9", 232.160, 153.200],
+  ["M9", 238.160, 153.200],
+  ["M9", 28.160, 193.200],
+  ["M9", 34.160, 193.200],
+  ["M9", 64.160, 193.200],
+  ["M9", 70.160, 193.200],
+  ["M9", 76.160, 193.200],
+  ["M9", 106.160, 193.200],
+  ["M9", 112.160, 193.200],
+  ["M9", 118.160, 193.200],
+  ["M9", 148.160, 193.200],
+  ["M9", 154.160, 193.200],
+  ["M9", 184.160, 193.200],
+  ["M9", 190.160, 193.200],
+  ["M9", 196.160, 193.200],
+  ["M9", 226.160, 193.200],
+  ["M9", 232.160, 193.200],
+  ["M9", 238.160, 193.200],
+  ["M9", 28.160, 233.200],
+  ["M9", 34.160, 233.200],
+  ["M9", 64.160, 233.200],
+  ["M9", 70.160, 233.200],
+  ["M9", 76.160, 233.200],
+  ["M9", 106.160, 233.200],
+  ["M9", 112.160, 233.200],
+  ["M9", 118.160, 233.200],
+  ["M9", 148.160, 233.200],
+  ["M9", 154.160, 233.200],
+  ["M9", 184.160, 233.200],
+  ["M9", 190.160, 233.200],
+  ["M9", 196.160, 233.200],
+  ["M9", 226.160, 233.200],
+  ["M9", 232.160, 233.200],
+  ["M9", 238.160, 233.200],
+  ["M9", 28.160, 273.200],
+  ["M9", 34.160, 273.200],
+  ["M9", 64.160, 273.200],
+  ["M9", 70.160, 273.200],
+  ["M9", 76.160, 273.200],
+  ["M9", 106.160, 273.200],
+  ["M9", 112.160, 273.200],
+  ["M9", 118.160, 273.200],
+  ["M9", 148.160, 273.200],
+  ["M9", 154.160, 273.200],
+  ["M9", 184.160, 273.200],
+  ["M9", 190.160, 273.200],
+  ["M9", 196.160, 273.200],
+  ["M9", 226.160, 273.200],
+  ["M9", 232.160, 273.200],
+  ["M9", 238.160, 273.200],
+  ["M9", 28.160, 313.200],
+  ["M9", 34.160, 313.200],
+  ["M9", 64.160, 313.200],
+  ["M9", 70.160, 313.200],
+  ["M9", 76.160, 313.200],
+  ["M9", 106.160, 313.200],
+  ["M9", 112.160, 313.200],
+  ["M9", 118.160, 313.200],
+  ["M9", 148.160, 313.200],
+  ["M9", 154.160, 313.200],
+  ["M9", 184.160, 313.200],
+  ["M9", 190.160, 313.200],
+  ["M9", 196.160, 313.200],
+  ["M9", 226.160, 313.200],
+  ["M9", 232.160, 313.200],
+  ["M9", 238.160, 313.200],
+  ["M9", 28.160, 353.200],
+  ["M9", 34.160, 353.200],
+  ["M9", 64.160, 353.200],
+  ["M9", 70.160, 353.200],
+  ["M9", 76.160, 353.200],
+  ["M9", 106.160, 353.200],
+  ["M9", 112.160, 353.200],
+  ["M9", 118.160, 353.200],
+  ["M9", 148.160, 353.200],
+  ["M9", 154.160, 353.200],
+  ["M9", 184.160, 353.200],
+  ["M9", 190.160, 353.200],
+  ["M9", 196.160, 353.200],
+  ["M9", 226.160, 353.200],
+  ["M9", 232.160, 353.200],
+  ["M9", 238.160, 353.200],
+  ["M9", 28.160, 393.200],
+  ["M9", 34.160, 393.200],
+  ["M9", 64.160, 393.200],
+  ["M9", 70.160, 393.200],
+  ["M9", 76.160, 393.200],
+  ["M9", 106.160, 393.200],
+  ["M9", 112.160, 393.200],
+  ["M9", 118.160, 393.200],
+  ["M9", 148.160, 393.200],
+  ["M9", 154.160, 393.200],
+  ["M9", 184.160, 393.200],
+  ["M9", 190.160, 393.200],
+  ["M9", 196.160, 393.200],
+  ["M9", 226.160, 393.200],
+  ["M9", 232.160, 393.200],
+  ["M9", 238.160, 393.200],
+  ["M9", 28.160, 433.200],
+  ["M9", 34.160, 433.200],
+  ["M9", 64.160, 433.200],
+  ["M9", 70.160, 433.200],
+  ["M9", 76.160, 433.200],
+  ["M9", 106.160, 433.200],
+  ["M9", 112.160, 433.200],
+  ["M9", 118.160, 433.200],
+  ["M9", 148.160, 433.200],
+  ["M9", 154.160, 433.200],
+  ["M9", 184.160, 433.200],
+  ["M9", 190.160, 433.200],
+  ["M9", 196.160, 433.200],
+  ["M9", 226.160, 433.200],
+  ["M9", 232.160, 433.200],
+  ["M9", 238.160, 433.200],
+  ["M9", 28.160, 473.200],
+  ["M9", 34.160, 473.200],
+  ["M9", 64.160, 473.200],
+  ["M9", 70.160, 473.200],
+  ["M9", 76.160, 473.200],
+  ["M9", 106.160, 473.200],
+  ["M9", 112.160, 473.200],
+  ["M9", 118.160, 473.200],
+  ["M9", 148.160, 473.200],
+  ["M9", 154.160, 473.200],
+  ["M9", 184.160, 473.200],
+  ["M9", 190.160, 473.200],
+  ["M9", 196.160, 473.200],
+  ["M9", 226.160, 473.200],
+  ["M9", 232.160, 473.200],
+  ["M9", 238.160, 473.200],
+  ["M9", 28.160, 513.200],
+  ["M9", 34.160, 513.200],
+  ["M9", 64.160, 513.200],
+  ["M9", 70.160, 513.200],
+  ["M9", 76.160, 513.200],
+  ["M9", 106.160, 513.200],
+  ["M9", 112.160, 513.200],
+  ["M9", 118.160, 513.200],
+  ["M9", 148.160, 513.200],
+  ["M9", 154.160, 513.200],
+  ["M9", 184.160, 513.200],
+  ["M9", 190.160, 513.200],
+  ["M9", 196.160, 513.200],
+  ["M9", 226.160, 513.200],
+  ["M9", 232.160, 513.200],
+  ["M9", 238.160, 513.200],
+  ["M9", 28.160, 553.200],
+  ["M9", 34.160, 553.200],
+  ["M9", 64.160, 553.200],
+  ["M9", 70.160, 553.200],
+  ["M9", 76.160, 553.200],
+  ["M9", 106.160, 553.200],
+  ["M9", 112.160, 553.200],
+  ["M9", 118.160, 553.200],
+  ["M9", 148.160, 553.200],
+  ["M9", 154.160, 553.200],
+  ["M9", 184.160, 553.200],
+  ["M9", 190.160, 553.200],
+  ["M9", 196.160, 553.200],
+  ["M9", 226.160, 553.200],
+  ["M9", 232.160, 553.200],
+  ["M9", 238.160, 553.200],
+  ["M9", 28.160, 593.200],
+  ["M9", 34.160, 593.200],
+  ["M9", 64.160, 593.200],
+  ["M9", 70.160, 593.200],
+  ["M9", 76.160, 593.200],
+  ["M9", 106.160, 593.200],
+  ["M9", 112.160, 593.200],
+  ["M9", 118.160, 593.200],
+  ["M9", 148.160, 593.200],
+  ["M9", 154.160, 593.200],
+  ["M9", 184.160, 593.200],
+  ["M9", 190.160, 593.200],
+  ["M9", 196.160, 593.200],
+  ["M9", 226.160, 593.200],
+  ["M9", 232.160, 593.200],
+  ["M9", 238.160, 593.200],
 ]
 
 

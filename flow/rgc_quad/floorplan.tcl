@@ -108,8 +108,9 @@ proc place_port {bterm layer x_min y_min x_max y_max} {
   $bpin setPlacementStatus FIRM
 }
 
-# A port on the east edge goes on the M4 track nearest its leg pin. Leg n sits n times 162.27 um above leg 0, which
-# is off the 48 nm track grid for legs 1 to 3, and a port off the grid broke the router's connectivity check.
+# A port on the east edge goes on the M4 track nearest its leg pin, because a port off the track grid broke the
+# router's connectivity check. With legs a whole number of M4 pitches high (155.52 um from release 1.2) that is
+# the pin's own level. At 1.1's 162.27 um the east ports of legs 1 to 3 moved by 18, 12 and 6 nm.
 # A port on the west edge lies level with its leg pin, since the route stage draws that net as one straight wire.
 # South and north pins are on the vertical tracks already, since the margin is a whole number of pitches.
 set m4 [[$db getTech] findLayer M4]
@@ -117,6 +118,8 @@ set m4_pitch [$m4 getPitch]
 set m4_width [$m4 getWidth]
 set m4_offset [expr {$m4_pitch / 4}]
 set depth [expr {round($pin_depth * $dbu)}]
+set moved_ports 0
+set off_track_ports 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getName] in $shared_inputs} {
     continue
@@ -133,11 +136,17 @@ foreach bterm [$block getBTerms] {
   if {[$box xMax] == [$leg xMax]} {
     place_port $bterm $m4 [expr {$die_width - $depth}] [expr {$y - $m4_width / 2}] $die_width \
       [expr {$y + $m4_width / 2}]
+    if {$y != [$box yCenter]} {
+      incr moved_ports
+    }
   } elseif {[$box xMin] == [$leg xMin]} {
     if {$layer ne $m4} {
       error "Floorplan: west pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on M4"
     }
     place_port $bterm $m4 0 [$box yMin] $depth [$box yMax]
+    if {$y != [$box yCenter]} {
+      incr off_track_ports
+    }
   } elseif {[$box yMin] == [$leg yMin]} {
     place_port $bterm $layer [$box xMin] 0 [$box xMax] $depth
   } elseif {[$box yMax] == [$leg yMax]} {
@@ -146,6 +155,8 @@ foreach bterm [$block getBTerms] {
     error "Floorplan: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is on no edge of its leg"
   }
 }
+puts [format "Floorplan: leg pitch %.3f um, %d east ports moved onto the M4 tracks, %d west ports off them" \
+  [expr {$leg_height / double($dbu)}] $moved_ports $off_track_ports]
 
 # The shared inputs enter at the middle of the east edge, beside their tree roots, four M4 tracks apart.
 set y [expr {($die_height / 2 / $m4_pitch) * $m4_pitch + $m4_offset}]

@@ -10,8 +10,9 @@ set leaf_x [expr {$leg_east / double($dbu) + $channel_margin}]
 # DISTRIBUTION TREES
 # Each leg pin gets a leaf buffer beside it, each leg pair a branch buffer halfway between its two leaves, and the
 # root sits halfway between the branches. Every leg pin is then the same wire length from the root.
-# A trunk buffer halves each 162 um run from the root to a branch. Unbroken, the reset and test trees routed it on
-# M3 and reached the branches at 440 ps of slew at the slow corner, against the limit of 320.
+# A trunk buffer halves each run of one leg pitch from the root to a branch. Unbroken over 1.1's 162 um, the reset
+# and test trees routed it on M3 and reached the branches at 440 ps of slew at the slow corner, against the limit
+# of 320.
 # Buffers and nets get different names, since SPEF can't tell a net's node from a pin of an instance of the same name.
 proc pin_y {pin} {
   set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]

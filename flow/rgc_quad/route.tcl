@@ -4,11 +4,12 @@ load_stage $out/4_place.odb
 file mkdir $out/reports
 
 # WEST PORT NETS
-# On legs 1 to 3 the west pins lie off the stack's M4 tracks. The router reached two of them in each leg with a
-# track wire beside the pin and a via onto the part of the pin that the leg's own wire leaves bare, which broke the
-# DRC deck in r15 and r16. Each west port net is kept from the router as a special net, and gets one straight M4
-# wire over its port and leg pin after detailed routing. A wire drawn before routing was gone from the routed
-# database (r17).
+# Each west port net is kept from the router as a special net, and gets one straight M4 wire over its port and leg
+# pin after detailed routing. At 1.1's leg pitch of 162.27 um the west pins of legs 1 to 3 lay off the stack's M4
+# tracks, and the router reached two of them in each leg with a track wire beside the pin and a via onto the part of
+# the pin that the leg's own wire leaves bare, which broke the DRC deck in r15 and r16. From 1.2 the legs are a
+# whole number of M4 pitches high, so the wire lies on the pin's own track, and the step is kept because it holds
+# for a leg of any height. A wire drawn before routing was gone from the routed database (r17).
 set block [ord::get_db_block]
 set west_nets {}
 foreach bterm [$block getBTerms] {
