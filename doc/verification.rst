@@ -309,6 +309,18 @@ control output of `rgc` is unknown after reset, and no ``up_`` bit after the
 first output. ``make four-state-fails`` shows that it fails on an output
 forced unknown.
 
+``make check-multipliers`` builds ``rgc_booth_multiplier`` in Verilator at
+each of the 12 shapes that the RTL uses and compares the sum and carry words,
+added modulo 2^WIDTH, with the product operator. A shape of at most 30
+operand bits is checked over every operand pair. A wider one is checked at
+each operand's corner values (both extremes, the one above the minimum, -1,
+0 and 1) against every value of the other operand up to 20 bits, or 2^20
+random values above that, and at 2^24 random pairs.
+``make check-multipliers-fails`` builds a copy that leaves out the last
+digit's negation bit and expects mismatches (33,554,432 of 67,108,864 at
+14 x 12 in r20). The check does not cover the flattened products as
+synthesized, which the sign-off's equivalence and gate-level runs cover.
+
 Coverage is measured by sign-off on the RTL, and mutants by sign-off on the
 frozen RTL (run h5), both with the testbenches above.
 

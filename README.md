@@ -39,6 +39,15 @@ IR goal met (0.698% against 0.72%). The stack is open on its IR goal
 and on the two `tool:` rows of release 1.0 (see Open). Both goals stay in
 `signoff/pending` with these figures. Every own check passed.
 
+**Main is working toward release 1.2, and 1.1 is the latest release.**
+Release 1.2 keeps every output bit of 1.1 and rebuilds the multipliers with
+radix-4 Booth digits, with three multipliers for each complex product of the
+fast loop, and derives a smaller outline from the smaller netlist. Its RTL
+is frozen at commit 56b0c44 with a die of 247.536 x 155.520 um (38,497 um2
+against 41,920), 88,795 synthesized cells against 107,696, and setup at SS
+met at placement (+1.0 ps), all from r20. Its first whole `make signoff` is
+open, so no routed figure of 1.2 is given here.
+
 ## Releases
 
 A release is named by its commit and the `make signoff` run that signed it
@@ -48,6 +57,21 @@ off, since tags do not travel with the repository.
 |---|---|---|---|
 | 1.0 | 738b169 | r13 | `rgc` SIGNOFF PASS, `rgc_quad` SIGNOFF OPEN on two `tool:` rows |
 | 1.1 | 00acae5 | r19 | `rgc` SIGNOFF OPEN on its power goal; `rgc_quad` SIGNOFF OPEN on its IR goal, levels and two `tool:` rows |
+
+## Release 1.2 so far
+
+Figures come from r20 (RTL freeze 56b0c44), synthesis and placement only.
+
+| figure | 1.1 (r19, or 1.1's RTL synthesized again in r20) | 1.2 (r20) |
+|---|---|---|
+| multipliers | 51 AND arrays | 48 Booth |
+| synthesized cells, cell area | 107,696, 13,553 um2 | 88,795, 11,646 um2 |
+| die | 258.336 x 162.270 um | 247.536 x 155.520 um |
+| leg pitch in the stack, in M4 pitches | 3,380.625 | 3,240 |
+| setup at SS at placement, 5% OCV, 25 ps uncertainty | | +1.0 ps |
+| global-route overflow at placement | | 0, 15.9% of the tracks |
+| throughput, fast-loop latency, replay | 2.00, 7, 12.03 | 2.00, 7, 12.03 (bench on the frozen RTL) |
+| mutants caught, all and control | 96.7%, 85% | 96.7%, 85% |
 
 ## Targets and results
 
@@ -101,6 +125,14 @@ passes.
 
 ## Closed
 
+- Release 1.2's RTL freeze at 56b0c44 (r20): radix-4 Booth multipliers in
+  every unit, three multipliers for each of the fast loop's complex
+  products, every bench run bit for bit against the model, each multiplier
+  shape checked against the product operator (`make check-multipliers`),
+  the outline derived again with the die height in whole 2.16 um steps, and
+  placed setup met at SS. The stack's bumps sit on a lattice centred on its
+  die, and the integration notes give the new pitch and every pin's change.
+
 - Specification, interface, design review (R1 to R10, S1 to S6, C1, C2),
   verification and integration notes in `doc/`.
 - RTL of `rgc` and `rgc_quad`, the reference model and both benches.
@@ -148,6 +180,13 @@ passes.
 
 From `signoff/pending` and the runs:
 
+- Release 1.2's first whole `make signoff` (both levels, power and IR on
+  the heavy window, the power goal derived again from its IR figures) is not
+  yet recorded. Until then 1.2 has no routed, timed, power or IR figure.
+- The locked die-area goal holds 1.1's outline, so `goals` fails on
+  `die_area_um2` for 1.2 until the limits carry the new die of 247.536 x
+  155.520 um. It stands in `signoff/pending` with the freeze commit.
+
 - Release 1.1 is not signed off. The leg's power on the heavy window is
   73.88 mW against its goal of 73.7 mW (r19), after four measures. SRAM
   clock gates, bank gates by load condition and the probe stop took 23 mW
@@ -186,8 +225,10 @@ From `signoff/pending` and the runs:
   leg, three in the stack, r15), as many as in r13. Those of r13 are traced
   in the verification notes to behaviour that no input sequence of the
   interface can tell apart. Both bars are met.
-- The cell count is 2.4 times the planned 50,000, and the core is 256 x
-  160 um rather than 205 x 128 um. The function is kept whole at four taps.
+- The cell count of 1.1 is 2.2 times the planned 50,000 (110,911 placed in
+  r19), and its core is 256 x 160 um rather than 205 x 128 um. Release 1.2
+  places 91,613 cells on a core of 245 x 153 um (r20). The function is kept
+  whole at four taps.
 
 ## Tools
 
@@ -205,7 +246,7 @@ The project needs these, installed on the build machine:
 | command | does |
 |---|---|
 | `make test` | `signoff run signoff/rgc.toml --only lock,design,bench,mutants,coverage` |
-| `make ci` | the test, the flow through placement, the floorplan check, the early sign-off runs of both levels and the four-state simulation, as CI runs them |
+| `make ci` | the test, the flow through placement, the floorplan check, the early sign-off runs of both levels, the four-state simulation and the multiplier check, as CI runs them |
 | `make signoff` | every level from its sources to GDS, the command at both levels and the project's own checks (hours) |
 | `make views` | the hand-off views of `rgc` under `build/flow/rgc/views/` |
 | `make handoff` | the views checked and copied to `build/handoff/` with a manifest |
@@ -213,6 +254,7 @@ The project needs these, installed on the build machine:
 | `make check-floorplan`, `check-clock`, `check-cells`, `check-views`, `four-state`, `scan-shift`, `flat-timing`, `pin-table` | the project's own checks, each with a `-fails` target that shows it refusing a bad input |
 | `make quad-image` | the picture of the routed stack for the run records |
 | `make cases` | the bench vectors, from the reference model |
+| `make check-multipliers` | every multiplier shape of the RTL against the product operator, with `check-multipliers-fails` on a wrong copy |
 
 ## Hand-off
 
