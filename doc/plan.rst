@@ -708,6 +708,8 @@ The RTL is frozen at commit ba970dc, and the outline with it:
      - 1.60:1
 
 Any later change of function goes in as an ECO on the frozen design.
+Release 1.2 is a derivative with its own freeze, and its outline is derived
+in Release 1.2: multipliers and outline.
 
 The macros stand upright, with their pins facing their logic, because their
 pins and supply rails are on M4.
@@ -1368,7 +1370,8 @@ from the outline and the macro sizes.
 - The east and west edges hold 104 and 66 pins, 0.67 and 0.42 per um of
   155.52 um, on tracks of 0.048 um.
 - The leg's grid keeps its pitches (M5 and M6 at 5.4 um, M7 at 10.8 um), so
-  the narrower die has fewer straps and the same metal share.
+  the narrower die has fewer straps and the same metal share, 23 M7 supply
+  straps a rail against 24.
 - The stack is four of the new legs at a 155.520 um pitch. Its grid and its
   modelled bumps are placed again against the new legs' M7 pins. The bumps
   now sit on a lattice centred on the die, since a lattice started at the
