@@ -244,8 +244,8 @@ case.
      - The die height is a whole number of 2.16 um steps, and the
        integration notes give the new pitch and every west pin's offset as
        a change from release 1.1.
-     - the pin table of the 1.2 LEF against the stack's M4 tracks, and the
-       stack's DRC deck at the legs' side pins
+     - the pin table of r21's LEF, every side port of the r21 stack on an
+       M4 track level with its leg pin, and the stack's DRC deck (r21)
    * - P8
      - With Gq_I, Gq_Q - Gq_I and Gq_I + Gq_Q on the gain side, the update
        cycle needs two 15-bit adders in series after the rounding, a cycle

@@ -115,8 +115,10 @@ A few points hold for every hand-off:
 Outline and pins
 ----------------
 
-The table below comes from the LEF of r13, whose outline is the frozen
-258.336 x 162.270 um of releases 1.0 and 1.1.
+The table below comes from the LEF of r21, the first whole run of release
+1.2, whose outline is 247.536 x 155.520 um. The pins of releases 1.0 and
+1.1 (258.336 x 162.270 um) are those of the pin table of r13, and their
+changes are given in Release 1.2 outline and pins.
 
 Signal pins are 0.024 um wide and reach 0.24 um into the block.
 
@@ -210,12 +212,10 @@ south than in 1.1, so the pins of leg 3 lie 20.25 um lower before their own
 changes below, and the observation pins move inside the leg as well.
 
 The 1.2 offsets below were read from the block's terminals in the floorplan
-database of the frozen leg (r20), and will be regenerated from the LEF of
-the release run. A LEF written from that leg's power grid database gives the
-same offsets. The 1.1 offsets are those of the
-pin table above (r13, the same pins as 1.1). Offsets are pin centres as in
-that table, and bit k of a bus lies at its first offset plus k times its
-pitch.
+database of the frozen leg (r20), and the LEF of r21 (the pin table above)
+gives the same offsets. The 1.1 offsets are those of the pin table of r13,
+the same pins as 1.1. Offsets are pin centres as in that table, and bit k of
+a bus lies at its first offset plus k times its pitch.
 
 West edge
 ~~~~~~~~~

@@ -1382,6 +1382,37 @@ from the outline and the macro sizes.
   IR goals of 1.1 hold (0.72% in the leg, 1.08% in the stack), and the power
   goal is derived again from the first IR run of the new outline.
 
+Power goal
+~~~~~~~~~~
+
+The first whole run of the frozen design (r21) gives the power goal of 1.2
+from its IR figures, as in 1.1 (Service activity). Static drop scales with
+the current, so each share allows the leg's power times the goal over the
+drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - drop at 74.46 mW a leg (r21)
+     - figure
+     - goal
+     - power a leg that meets the goal
+   * - `rgc`, VDD
+     - 0.569%
+     - 0.72%
+     - 74.46 x 0.72 / 0.569 = 94.2 mW
+   * - `rgc_quad`, VDD, bumps 40 um apart on the centred lattice
+     - 0.971%
+     - 1.08%
+     - 74.46 x 1.08 / 0.971 = 82.8 mW
+
+The goal is 82.8 mW a leg on the heavy window at TT. The stack's VDD drop
+fell from 1.082% in r19 to 0.971% with the bump lattice centred on the
+smaller die, while its VSS drop rose from 0.738% to 0.930%, since VSS has
+6 x 15 bumps against 6 x 16. The power itself rose from 73.88 to 74.46 mW
+with 17% fewer cells (r21), so the goal moves with the bump plan and not
+with the area.
+
 Changes after freeze
 --------------------
 

@@ -301,3 +301,13 @@ placement.
      - not run
      - 11,646 (synthesis)
      - 88,795 synthesized, 91,613 placed; die 247.536 x 155.520 um
+   * - r21
+     - 0c95c50 (make signoff of the frozen 1.2 design, started at d2a24ad)
+     - whole sign-off run of both levels, views, own checks and make handoff
+     - +8.5 (leg)
+     - 0.0
+     - +3.7 (leg)
+     - 0
+     - 0 in the drawn windows at each level
+     - 13,234 (cells with signal pins)
+     - 92,387; 74.46 mW on the heavy window; leg FAIL on goals (die area, power, a misnamed pending row), check-clock 354.4 ps over 350

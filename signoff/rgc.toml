@@ -32,15 +32,15 @@ from_ns = 23988
 to_ns = 44080
 
 # POWER AND IR GOALS AT THE HEAVY WINDOW
-# A tenth of the leg's 0.8% share stays in hand, and 73.7 mW a leg keeps the stack's grid within 1.08% on the
-# modelled bump plan (plan, Service activity).
+# A tenth of the leg's 0.8% share stays in hand, and 82.8 mW a leg keeps the 1.2 stack's grid within 1.08% on the
+# modelled bump plan (plan, Release 1.2: power goal).
 [[goal]]
 figure = "ir_drop_pct"
 max = 0.72
 
 [[goal]]
 figure = "power_mw"
-max = 73.7
+max = 82.8
 
 [[inserted]]
 hold = { scan_en = 0 }

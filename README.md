@@ -45,8 +45,13 @@ radix-4 Booth digits, with three multipliers for each complex product of the
 fast loop, and derives a smaller outline from the smaller netlist. Its RTL
 is frozen at commit 56b0c44 with a die of 247.536 x 155.520 um (38,497 um2
 against 41,920), 88,795 synthesized cells against 107,696, and setup at SS
-met at placement (+1.0 ps), all from r20. Its first whole `make signoff` is
-open, so no routed figure of 1.2 is given here.
+met at placement (+1.0 ps), all from r20. Its first whole `make signoff`
+(r21, commit 0c95c50) gave SIGNOFF FAIL at both levels: the leg on its
+die-area goal, which holds 1.1's outline, on a pending row that named that
+goal's item wrongly, and on power against 1.1's goal, and the stack on its
+levels check and a pending row that its met IR goal left empty. The clock
+tree misses its insertion delay by 4.4 ps (354.4 ps). Every other check
+passed, and closure of 1.2 is the next work.
 
 ## Releases
 
@@ -60,22 +65,29 @@ off, since tags do not travel with the repository.
 
 ## Release 1.2 so far
 
-Figures come from r20 (RTL freeze 56b0c44), synthesis and placement only.
+Figures come from r21 (commit 0c95c50, the frozen RTL of 56b0c44), with
+synthesis and placement from r20. Power and IR drop are on the heavy window
+and are estimates.
 
-| figure | 1.1 (r19, or 1.1's RTL synthesized again in r20) | 1.2 (r20) |
+| figure | 1.1 (r19) | 1.2 (r21) |
 |---|---|---|
 | multipliers | 51 AND arrays | 48 Booth |
-| synthesized cells, cell area | 107,696, 13,553 um2 | 88,795, 11,646 um2 |
+| synthesized cells, placed cells | 107,696, 110,911 | 88,795, 92,387 |
 | die | 258.336 x 162.270 um | 247.536 x 155.520 um |
 | leg pitch in the stack, in M4 pitches | 3,380.625 | 3,240 |
-| setup at SS at placement, 5% OCV, 25 ps uncertainty | | +1.0 ps |
-| global-route overflow at placement | | 0, 15.9% of the tracks |
-| throughput, fast-loop latency, replay | 2.00, 7, 12.03 | 2.00, 7, 12.03 (bench on the frozen RTL) |
-| mutants caught, all and control | 96.7%, 85% | 96.7%, 85% |
+| setup at SS, hold at FF and SS | +3.8, +4.8, +14.2 ps | +8.5, +3.7, +14.1 ps |
+| clock insertion and skew (350 ps, 80 ps) | 331.4, 43.7 ps | 354.4 ps (missed), 75.9 ps |
+| power of a leg at TT | 73.88 mW | 74.46 mW (goal of 1.2: 82.8 mW) |
+| IR drop in `rgc`, VDD and VSS (0.72% goal) | 0.497%, 0.698% | 0.569%, 0.559% |
+| IR drop of `rgc_quad`, VDD and VSS (1.08% goal) | 1.082%, 0.738% | 0.971%, 0.930% |
+| flat timing of the stack, setup and hold at SS, hold at FF | +9.1, +14.5, +4.8 ps | +13.6, +14.1, +3.7 ps |
+| DRC deck, LVS, router at both levels | pass | pass |
+| throughput, fast-loop latency, replay | 2.00, 7, 12.03 | 2.00, 7, 12.03 |
+| mutants caught in the leg, all and control | 96.7%, 85% | 96.7%, 85% |
 
 ## Targets and results
 
-Figures come from r19 (commit 00acae5) unless a row names another run.
+The table below is release 1.1. Its figures come from r19 (commit 00acae5) unless a row names another run.
 The run records are in `runs/`. Power and IR drop are taken on the heavy window of the `workload`
 run (23,988 to 44,080 ns).
 
@@ -132,6 +144,11 @@ passes.
   the outline derived again with the die height in whole 2.16 um steps, and
   placed setup met at SS. The stack's bumps sit on a lattice centred on its
   die, and the integration notes give the new pitch and every pin's change.
+- Release 1.2's first whole run (r21): DRC deck, LVS and routing at both
+  levels, timing at SS and FF in both modes, the leg's IR goal, the stack's
+  IR goal (0.971% against 1.08%), flat timing and the abutted joins, views
+  within 3.75 ps, four-state, scan shift, floorplan and cells, and
+  `make handoff` with a manifest of 0c95c50 and a clean tree.
 
 - Specification, interface, design review (R1 to R10, S1 to S6, C1, C2),
   verification and integration notes in `doc/`.
@@ -180,12 +197,25 @@ passes.
 
 From `signoff/pending` and the runs:
 
-- Release 1.2's first whole `make signoff` (both levels, power and IR on
-  the heavy window, the power goal derived again from its IR figures) is not
-  yet recorded. Until then 1.2 has no routed, timed, power or IR figure.
+- Release 1.2 is not signed off. Its first whole run (r21) gave SIGNOFF
+  FAIL at both levels. The leg's die-area row in `signoff/pending` was
+  keyed without the goal's item name (`die_area_um2/min`), so the command
+  judged the miss as unlisted, and the corrected row has not run yet. The
+  stack's pending IR row of 1.1 had nothing under it, since the stack now
+  meets 1.08%, and is removed. The leg's power of 74.46 mW missed 1.1's
+  goal of 73.7 mW, and the goal derived again from r21's IR figures is
+  82.8 mW, which it meets; r21 ran against 73.7 mW.
 - The locked die-area goal holds 1.1's outline, so `goals` fails on
   `die_area_um2` for 1.2 until the limits carry the new die of 247.536 x
   155.520 um. It stands in `signoff/pending` with the freeze commit.
+- `make check-clock` fails on 1.2 (r21): insertion 354.4 ps against 350 ps.
+  The branch in the datapath band between the south-west group and the
+  capture band, 27.36 um tall against 34.11 um in 1.1, reaches its leaves
+  176 ps after its input against 105 to 130 ps for the others, and the
+  trims take every branch to its mean. Not yet tried.
+- Hold at FF is +3.7 ps in 1.2 (r21), inside the ECO stage's 5 ps margin.
+- 1.2 draws 0.58 mW more than 1.1 on the heavy window with 17% fewer cells
+  (r21). The cause is not measured.
 
 - Release 1.1 is not signed off. The leg's power on the heavy window is
   73.88 mW against its goal of 73.7 mW (r19), after four measures. SRAM
