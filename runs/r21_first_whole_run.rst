@@ -219,5 +219,21 @@ passes.
    :width: 200
    :alt: rgc_quad of four 1.2 legs as routed in r21
 
+r21b: the command again
+-----------------------
+
+The sign-off command ran again on r21's leg databases with the
+configuration of commit 148d906, with its corrected die-area row and the
+82.8 mW power goal, at ``-j 8`` in its own folder and without
+``--record``::
+
+    OPEN  goals        5 of 6 items passed, 0 s
+            fail die_area_um2/min: 38497 (at least 41915) [open: the locked goal holds release 1.1's outline ...]
+    SIGNOFF OPEN rgc (not signed off): 28 passed; open: goals
+
+The leg is then open only on the die-area goal that the limits have not
+yet replaced, and ``make check-clock`` stays failed. The stack was not run
+again.
+
 Not run: review draws with another ``--seed``, the deck's M4 to M7 rules
 over the whole leg, and the stack's IR drop over the whole workload run.

@@ -311,3 +311,13 @@ placement.
      - 0 in the drawn windows at each level
      - 13,234 (cells with signal pins)
      - 92,387; 74.46 mW on the heavy window; leg FAIL on goals (die area, power, a misnamed pending row), check-clock 354.4 ps over 350
+   * - r21b
+     - r21's leg databases, configuration of 148d906
+     - the leg's sign-off command again, with the corrected pending row and the 82.8 mW goal
+     - +8.5
+     - 0.0
+     - +3.7
+     - 0
+     - 0 in the drawn windows
+     - 13,234
+     - SIGNOFF OPEN on the die-area goal only

@@ -49,9 +49,11 @@ met at placement (+1.0 ps), all from r20. Its first whole `make signoff`
 (r21, commit 0c95c50) gave SIGNOFF FAIL at both levels: the leg on its
 die-area goal, which holds 1.1's outline, on a pending row that named that
 goal's item wrongly, and on power against 1.1's goal, and the stack on its
-levels check and a pending row that its met IR goal left empty. The clock
-tree misses its insertion delay by 4.4 ps (354.4 ps). Every other check
-passed, and closure of 1.2 is the next work.
+levels check and a pending row that its met IR goal left empty. With the
+row corrected and the power goal derived again (82.8 mW), the command on
+r21's leg databases gives SIGNOFF OPEN, open only on the die-area goal
+(r21b). The clock tree misses its insertion delay by 4.4 ps (354.4 ps).
+Every other check passed, and closure of 1.2 is the next work.
 
 ## Releases
 
@@ -200,7 +202,8 @@ From `signoff/pending` and the runs:
 - Release 1.2 is not signed off. Its first whole run (r21) gave SIGNOFF
   FAIL at both levels. The leg's die-area row in `signoff/pending` was
   keyed without the goal's item name (`die_area_um2/min`), so the command
-  judged the miss as unlisted, and the corrected row has not run yet. The
+  judged the miss as unlisted. With the corrected row the leg's command is
+  OPEN on that goal alone (r21b, on r21's databases). The
   stack's pending IR row of 1.1 had nothing under it, since the stack now
   meets 1.08%, and is removed. The leg's power of 74.46 mW missed 1.1's
   goal of 73.7 mW, and the goal derived again from r21's IR figures is
