@@ -1376,6 +1376,21 @@ def case_capture_corr():
     case.check(ADDR_CORR_RESULT)
     if case.leg.corr_result != lag | peak << 16:
         raise ScenarioError("correlator peak %08x" % case.leg.corr_result)
+
+    # Captures of odd length over the eight pairs of title 5. Each must leave the pair after its last one as it
+    # was, although the macro writes two pairs a word.
+    case.title(7)
+    tail = quantize(noise(np.random.default_rng(104), 240, 0.3))
+    for k, length in enumerate((3, 5, 1)):
+        before = case.leg.capture_sram[length]
+        case.write(ADDR_CAPTURE_LENGTH, length)
+        case.write(ADDR_COMMAND, CAPTURE_START)
+        samples = tail[80 * k:80 * k + 80]
+        case.play(lockstep(samples, None, samples))
+        case.poll(ADDR_STATUS, ST_CAPTURE_DONE, ST_CAPTURE_DONE | ST_CAPTURE_BUSY, 2000)
+        check_words(case, ADDR_CAPTURE, 16)
+        if case.leg.capture_sram[length] != before or case.leg.capture_sram[length - 2] == before:
+            raise ScenarioError("capture of %d pairs gives no test of pair %d" % (length, length))
     return case
 
 

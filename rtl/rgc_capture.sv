@@ -51,6 +51,8 @@ module rgc_capture (
   logic        pair_taken;
   logic        last_pair;
   logic        write_issue;
+  logic        fetch_issue;
+  logic [11:0] fetch_pair;
   logic [31:0] aligned_held;             // newest aligned reference
 
   assign capture_busy = state != IDLE;
@@ -60,6 +62,11 @@ module rgc_capture (
   assign pair_taken = state == ACTIVE && obs_in_valid;
   assign last_pair = pair_count == length - 12'd1;
   assign write_issue = pair_taken && (pair_count[0] || last_pair);
+
+  // The macro has no write mask. A capture of odd length first reads the word of its last pair into the read
+  // registers, which no other access uses while the capture runs, and writes the word's odd half back as it was.
+  assign fetch_issue = start_accepted && start_length[0];
+  assign fetch_pair = start_length - 12'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -120,6 +127,10 @@ module rgc_capture (
   logic        gate_enable;
   logic        write_clk;
   logic [127:0] write_data;
+  logic        fetch_returning;
+  logic        fetch_east;
+  logic [63:0] fetched_half;
+  logic [63:0] fetched_held;
 
   assign gate_enable = state == ACTIVE || rst;
 
@@ -137,6 +148,8 @@ module rgc_capture (
     end
     if (pair_taken && pair_count[0]) begin
       write_data[127:64] <= {aligned_held, obs_in_i, obs_in_q};
+    end else if (pair_taken && last_pair) begin
+      write_data[127:64] <= fetch_returning ? fetched_half : fetched_held;
     end
   end
 
@@ -153,8 +166,8 @@ module rgc_capture (
   logic [127:0] bank_data [4];
 
   // Capture writes, replay reads and ring reads never meet, because each refuses the others.
-  assign ring_accepted = capture_request && !capture_busy && !replay_busy;
-  assign access = write_issue || replay_read || ring_accepted;
+  assign ring_accepted = capture_request && !capture_busy && !replay_busy && !fetch_issue;
+  assign access = write_issue || replay_read || fetch_issue || ring_accepted;
 
   always_comb begin
     if (write_issue) begin
@@ -165,6 +178,10 @@ module rgc_capture (
       access_bank = replay_pair[10:9];
       access_word = replay_pair[8:1];
       access_half = replay_pair[0];
+    end else if (fetch_issue) begin
+      access_bank = fetch_pair[10:9];
+      access_word = fetch_pair[8:1];
+      access_half = 1'b1;
     end else begin
       access_bank = capture_address[11:10];
       access_word = capture_address[9:2];
@@ -231,6 +248,7 @@ module rgc_capture (
   // READ PIPELINE
 
   logic       replay_access;             // SRAM cycle
+  logic       fetch_access;
   logic       ring_access;
   logic       ring_refused;
   logic [1:0] access_bank_held;
@@ -256,6 +274,8 @@ module rgc_capture (
   always_ff @(posedge clk) begin
     if (rst) begin
       replay_access <= 1'b0;
+      fetch_access <= 1'b0;
+      fetch_returning <= 1'b0;
       ring_access <= 1'b0;
       ring_refused <= 1'b0;
       replay_returning <= 1'b0;
@@ -266,6 +286,8 @@ module rgc_capture (
       output_refused <= 1'b0;
     end else begin
       replay_access <= replay_read;
+      fetch_access <= fetch_issue;
+      fetch_returning <= fetch_access;
       ring_access <= capture_request;
       ring_refused <= capture_request && !ring_accepted;
       replay_returning <= replay_access;
@@ -289,9 +311,17 @@ module rgc_capture (
   end
 
   // Read data registered beside each pair of macros
-  assign read_returning = replay_returning || (ring_returning && !refused_returning);
+  assign read_returning = replay_returning || fetch_returning || (ring_returning && !refused_returning);
   assign west_word = return_bank[0] ? bank_data[1] : bank_data[0];
   assign east_word = return_bank[0] ? bank_data[3] : bank_data[2];
+  assign fetched_half = return_bank[1] ? east_word[127:64] : west_word[127:64];
+  assign fetched_held = fetch_east ? read_east : read_west;
+
+  always_ff @(posedge clk) begin
+    if (fetch_returning) begin
+      fetch_east <= return_bank[1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (read_returning && !return_bank[1]) begin

@@ -26,7 +26,8 @@ module rgc_sync_strobe (
 
   // SYNC HOP
 
-  // The input register samples during reset, so a sync line held high across the reset gives no strobe.
+  // The input register samples during reset, so a sync line held high across the reset gives no strobe. The
+  // hop passes a high level on only from a counted edge, so that the next leg sees no edge from it either.
   logic        sync_in_register;
   logic        sync_previous;
   logic        strobe;
@@ -36,15 +37,15 @@ module rgc_sync_strobe (
     sync_previous <= sync_in_register;
   end
 
+  assign strobe = sync_in_register && !sync_previous;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sync_out <= 1'b0;
     end else begin
-      sync_out <= sync_in_register;
+      sync_out <= sync_in_register && (strobe || sync_out);
     end
   end
-
-  assign strobe = sync_in_register && !sync_previous;
 
   always_ff @(posedge clk) begin
     if (rst) begin

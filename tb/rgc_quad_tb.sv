@@ -431,6 +431,7 @@ module rgc_quad_tb;
   bit reset_checks = 1'b0;
   bit ring_reset_checks = 1'b0;
   bit edge_checks = 1'b0;                      // outputs judged against rst_n pulses in traffic
+  bit sync_held = 1'b0;                        // sync_in held high across a release of rst_n
   bit running = 1'b0;
   logic [15:0] sync_history = '0;
 
@@ -455,7 +456,9 @@ module rgc_quad_tb;
     end
     if (reset_checks && sync_out !== 1'b0)
       fail("sync_out not low in reset");
-    if (running && sync_out !== sync_history[7])
+    if (running && sync_held && sync_out !== 1'b0)
+      fail("sync_out passed on a sync_in level held across the release of rst_n");
+    if (running && !sync_held && sync_out !== sync_history[7])
       fail($sformatf("sync_out is %b, sync_in eight cycles earlier was %b", sync_out, sync_history[7]));
   end
 
@@ -1163,6 +1166,43 @@ module rgc_quad_tb;
     check_sticky_clear();
   endtask
 
+  // A sync_in level held high across the release of rst_n is no strobe in any leg, so every leg counts the
+  // strobe after it as its first.
+  task automatic sync_held_across_reset();
+    logic [31:0] set_status [LEGS];
+    longint at_cycle;
+    at_cycle = cycle + 40;
+    do
+      @(negedge clk);
+    while (cycle < at_cycle);
+    rst_n = 1'b0;
+    edge_fall[edge_pulses] = cycle;
+    edge_rise[edge_pulses] = NEVER;
+    edge_pulses++;
+    repeat (17) @(negedge clk);
+    sync_held = 1'b1;
+    sync_in = 1'b1;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    edge_rise[edge_pulses - 1] = cycle;
+    repeat (6) @(negedge clk);
+    sync_in = 1'b0;
+    wait_cycles(20);
+    sync_held = 1'b0;
+    wait_cycles(100);
+    expect_all(ADDRESS_STROBE_COUNT, 0, 32'h0000FFFF, "STROBE_COUNT after sync_in held across the release");
+
+    for (int leg = 0; leg < LEGS; leg++)
+      write_register(leg, ADDRESS_SET_DELAY, SWITCH_DELAY - 2 * leg);
+    arm_all(SET_A);
+    pulse_sync_with_parity(0);
+    wait_cycles(SWITCH_DELAY + 100);
+    read_all(ADDRESS_SET_STATUS, set_status);
+    for (int leg = 0; leg < LEGS; leg++)
+      expect_switch(leg, set_status[leg], SET_A, 1);
+    expect_all(ADDRESS_STROBE_COUNT, 1, 32'h0000FFFF, "STROBE_COUNT after the first strobe");
+  endtask
+
   // With SET_DELAY at its reset value an armed leg takes nothing at the first strobe. rst_n pulsed in the traffic
   // afterwards must return every leg to its reset state.
   task automatic test_first_strobe();
@@ -1188,6 +1228,7 @@ module rgc_quad_tb;
     check_outputs();
     check_sticky_clear();
     reset_in_traffic();
+    sync_held_across_reset();
   endtask
 
   // Leg 3's arm reaches it after the strobe, so leg 3 takes the next strobe, as its SET_STATUS count shows.
