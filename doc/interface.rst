@@ -35,7 +35,7 @@ port registers.
      - east
      - 
      - 
-     - ring clock, 8 ns, asynchronous to ``clk``
+     - ring clock, a period of 8 ns or more at any phase to ``clk``
    * - ``rst_n``
      - in
      - east
@@ -191,10 +191,10 @@ of a chain with hop count n, and the four legs are identical.
   frame high that does not follow a start is ignored and not forwarded.
 - After ``ring_rst_n`` the leg starts nothing, and forwards nothing, until it
   has sampled ``ring_in_frame`` low. The sampling also runs during reset. A
-  packet that starts in the first cycle after the ring domain leaves reset
-  (three ``ring_clk`` cycles after ``ring_rst_n`` rises) is therefore
-  accepted, and one that starts earlier is ignored whole. The tail of a
-  packet that was cut by the reset is neither forwarded nor parsed.
+  packet whose first byte is sampled at the third ``ring_clk`` edge that sees
+  ``ring_rst_n`` high, or later, is accepted, and one whose first byte is
+  sampled earlier is ignored whole. The tail of a packet that was cut by the
+  reset is neither forwarded nor parsed.
 - A write or read runs only at the end of its packet (the cycle where frame
   falls), and only if the packet length matches its command.
 - A fetch addressed to this leg has bytes 2 to 7 replaced, as it passes, by
@@ -285,16 +285,20 @@ domain. Unused bits read 0 and are ignored on write.
      - 
      - write 1 to start: [0] ``COMMIT``, [1] ``ARM``, [2]
        ``CAPTURE_START``, [3] ``CORR_START``, [4] ``REPLAY_START``, [5]
-       ``CLEAR_STICKY``. Reads 0.
+       ``CLEAR_STICKY``. Reads 0. Within one write, ``COMMIT`` acts before
+       ``CAPTURE_START`` and ``CLEAR_STICKY`` before the starts, so a capture
+       started with a commit waits for the new fill, and a start refused by
+       the same write leaves ``START_REFUSED`` set.
    * - ``0x0005``
      - ``STATUS``
      - RO
      - 
-     - [0] ``COMMIT_PENDING``, [1] ``RES_FILL``, [2] ``OBS_FILL``, [3]
-       ``CAPTURE_BUSY``, [4] ``CAPTURE_DONE``, [5] ``CORR_BUSY``, [6]
-       ``CORR_DONE``, [7] ``REPLAY_BUSY``, [8] ``REPLAY_DONE``, [9]
-       ``ARMED``, [10] ``SWITCH_PENDING``. Sticky bits: [16] ``SET_LATE``,
-       [17] ``START_REFUSED``, [18] ``WRITE_IGNORED``
+     - [0] ``COMMIT_PENDING`` (a commit waits for a capture to end), [1]
+       ``RES_FILL``, [2] ``OBS_FILL``, [3] ``CAPTURE_BUSY``, [4]
+       ``CAPTURE_DONE``, [5] ``CORR_BUSY``, [6] ``CORR_DONE``, [7]
+       ``REPLAY_BUSY``, [8] ``REPLAY_DONE``, [9] ``ARMED``, [10]
+       ``SWITCH_PENDING``. Sticky bits: [16] ``SET_LATE``, [17]
+       ``START_REFUSED``, [18] ``WRITE_IGNORED``
    * - ``0x0006``
      - ``SET_NEXT``
      - RW
@@ -328,7 +332,8 @@ domain. Unused bits read 0 and are ignored on write.
      - ``CORR_LENGTH``
      - RW
      - ``0x00000400``
-     - [11:0] target samples per window of 32 lags
+     - [11:0] target samples per window of 32 lags. 0 gives every count 0,
+       so ``CORR_RESULT`` is 0.
    * - ``0x000C``
      - ``CORR_RESULT``
      - RO
@@ -412,6 +417,8 @@ Capture
    ``CAPTURE_LENGTH`` pairs from pair 0 on, and sets ``CAPTURE_DONE``.
    ``CAPTURE_BUSY`` is also set during the wait. The capture can then be read
    over the ring, and a replay uses the number of pairs actually captured.
+   With no capture since reset, a replay uses 0 pairs and writes the source
+   set unchanged to the destination.
 
 Coarse delay search
    ``CORR_START`` sweeps lags 0 to 511 of the path that ``CORR_SOURCE``
@@ -437,6 +444,7 @@ Slow-loop replay
 
 Each ``DONE`` bit stays set until the next start of its operation or a reset.
 ``CORR_SOURCE`` and ``CORR_LENGTH`` are latched at ``CORR_START``.
+``CAPTURE_LENGTH`` is latched at ``CAPTURE_START``.
 
 Set switch
    Write ``SET_NEXT`` and ``COMMAND.ARM`` in each leg within one frame, and
@@ -467,11 +475,11 @@ Where requests meet
        preload.
    * - capture SRAMs
      - capture writes, replay reads, ring reads
-     - A ring read while a capture or replay runs is refused (status
-       ``REFUSED``). ``CAPTURE_START`` during a replay, ``REPLAY_START``
-       during a capture or in the same write as ``CAPTURE_START``, and any
-       start while the same operation runs are ignored and set
-       ``START_REFUSED``.
+     - A ring read while a capture waits or runs, or while a replay runs, is
+       refused (status ``REFUSED``). ``CAPTURE_START`` during a replay,
+       ``REPLAY_START`` during a capture or in the same write as
+       ``CAPTURE_START``, and any start while the same operation runs are
+       ignored and set ``START_REFUSED``.
    * - delay registers
      - commit, running capture
      - The commit waits for the capture to end. ``COMMIT_PENDING`` then
@@ -491,8 +499,10 @@ Where requests meet
        switch is pending waits for a later strobe.
    * - ring requests
      - read or write while one is in flight
-     - Dropped and counted. The controller waits for a fetch to show
-       ``PENDING`` clear before the next read, and about 60 ns after a write.
+     - Dropped and counted. The controller sends the next write or read only
+       after a fetch has shown ``PENDING`` clear after a read, and at least
+       60 ns after the last byte of a write. Such a request is never dropped
+       as in flight.
 
 Resets
 ------
@@ -505,11 +515,12 @@ logic synchronously, two to three cycles after the pin.
 - ``rst_n`` alone resets every register of the ``clk`` domain to the values
   above: delays, gains, active and shadow coefficients, fill counters,
   capture, correlator and replay state, the set switch and the strobe count.
-  The SRAM contents are kept, but no word written before the reset is read,
-  because the fill counters hold the model and captures off and the sweep
-  waits. The ring keeps running and forwards packets. A write or read
-  addressed to the leg while its ``clk`` domain is in reset is dropped, and
-  a fetch reports ``CLK_RESET``.
+  The SRAM contents are kept, and the coefficient sets and the capture stay
+  readable. No delay-line word written before the reset is read, because the
+  fill counters hold the model and captures off and the sweep waits. The
+  ring keeps running and forwards packets. A write or read addressed to the
+  leg while its ``clk`` domain is in reset is dropped, and a fetch reports
+  ``CLK_RESET``.
 - ``ring_rst_n`` alone resets the ring parser, the drop count, the fetch
   result and the ring output registers (``ring_out_frame`` low). The ``clk``
   domain keeps running with its registers unchanged.
@@ -519,9 +530,11 @@ logic synchronously, two to three cycles after the pin.
   not run, however short the reset pulse, and a read lost this way reports
   ``CLK_RESET``. A read that had already run in the ``clk`` domain when the
   reset came returns its data as ``VALID``. A read posted while the handshake
-  is leaving reset waits for it and then runs.
-- In ``test_mode`` both synchronizers are bypassed, and the pins drive the
-  resets directly.
+  is leaving reset waits for it and then runs. ``rst_n`` releases the ``clk``
+  domain whether or not ``ring_clk`` runs.
+- In ``test_mode`` both synchronizers are bypassed, and each pin then drives
+  the synchronous reset of its domain, which acts at every clock edge at
+  which the pin is low.
 
 rgc_quad
 --------

@@ -309,8 +309,8 @@ skipped.
 
 The observation path has a separate count, and ``OBS_FILL`` holds a capture
 start off the same way. A capture needs ``OBS_FILL`` clear in the cycle in
-which the observation is in its input register. The correlator waits for 516
-writes since reset.
+which the observation is at its port. The correlator waits for 516 writes
+since reset.
 
 Coefficient-set switch
 ----------------------
@@ -319,19 +319,23 @@ The coefficient SRAM holds set s at words 16s to 16s + 15, coefficient k =
 ``MODEL_TAPS`` o + m at word 16s + k (I in [29:16], Q in [13:0]).
 
 - A strobe is a cycle in which the ``sync_in`` register is 1 and was 0 the
-  cycle before. The ``sync_out`` register loads from the ``sync_in``
-  register, and the strobe therefore takes two cycles from the ``sync_in``
-  register of one leg to that of the next. ``STROBE_COUNT`` counts strobes.
+  cycle before. A ``sync_in`` level held high across the release of ``rst_n``
+  is no strobe in any leg. The ``sync_out`` register loads from the
+  ``sync_in`` register, but a high level only from a strobe, and the strobe
+  therefore takes two cycles from the ``sync_in`` register of one leg to
+  that of the next. ``STROBE_COUNT`` counts strobes.
 - At a strobe in register cycle k, an armed leg latches ``SET_NEXT``, disarms
   and starts the preload of that set into the shadow bank, at top priority.
   The preload waits only for a write-back, a replay load or a ring access
   already holding the port, and ends within 40 cycles of k for
   ``MODEL_TAPS`` up to 5.
-- The switch point is X = k + ``SET_DELAY``. Each estimate z(w) of a
-  reference write at cycle X or later uses the new set in all its terms, and
-  each earlier one uses the old set. The shadow bank is copied to the active
-  registers in one cycle, when the data of write w reaches the model, and no
-  estimate therefore mixes the sets.
+- The switch point is X = k + ``SET_DELAY``, with ``SET_DELAY`` as it was at
+  k. A later write of ``SET_DELAY``, ``0xFFFF`` included, leaves a pending
+  switch as it is. Each estimate z(w) of a reference write at cycle X or
+  later uses the new set in all its terms, and each earlier one uses the old
+  set. The shadow bank is copied to the active registers in one cycle, when
+  the data of write w reaches the model, and no estimate therefore mixes the
+  sets.
 - A preload still running at X is late. The new set then applies from the
   first write after it completes, and ``SET_LATE`` is set.
 - ``SET_STATUS`` takes the set number and the strobe count of k when the copy
@@ -377,6 +381,9 @@ Pair p (reference and observation, 64 bits) is stored in bank p div 512 at
 word (p mod 512) div 2. An even pair takes bits [63:0] and an odd pair bits
 [127:64]. Within a pair the reference is above the observation, and within
 a sample I is above Q. The writer collects two pairs and writes one word.
+The macro has no write mask, so a capture of odd length reads the word of
+its last pair when it starts, into the read registers, which no other
+access uses while it runs, and writes that word's odd pair back unchanged.
 
 Clocks, resets and test
 -----------------------
