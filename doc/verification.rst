@@ -89,7 +89,10 @@ stays low.
        saturation, so every accumulator bit from 14 up reaches the written-back
        set), correlator peaks at odd and even lags on both paths, a tie that
        the smallest lag must win, and peak counts that inverted targets must
-       step down and targets with only I inverted must leave unchanged.
+       step down and targets with only I inverted must leave unchanged. Last,
+       captures of 3, 5 and 1 pairs over one of 8, each followed by a
+       readback of all 8 pairs, so that the odd pair after the last one of
+       an odd-length capture must keep its value.
    * - ``gaps``
      - Single gaps on each stream (S6), and the cycle at which ``RES_FILL``
        clears.
@@ -278,7 +281,11 @@ sample, and a leg that switches one sample late is therefore detected.
        cycles after the rise must give its output, and each output must
        equal its residual (the active set is zero before the reset, and
        ``MODEL_ENABLE`` is 0 after it). ``CONTROL``, ``SET_DELAY`` and
-       ``STROBE_COUNT`` must then read their reset values.
+       ``STROBE_COUNT`` must then read their reset values. A third pulse is
+       released with ``sync_in`` high from 3 cycles before to 6 cycles after
+       the rise. ``sync_out`` must stay low, every leg must read
+       ``STROBE_COUNT`` 0, and after one strobe every leg must report the set
+       taken at strobe 1.
    * - ``arm_straddle``
      - A leg armed as the strobe arrives takes the next strobe, and its
        reported strobe count matches the sample where its output changed.
