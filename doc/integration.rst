@@ -8,9 +8,11 @@ as ``rgc_quad``, leg 0 at the south, and the legs join their frame sync
 strobe and register ring by abutment. The ports and registers are specified
 in the rgc interface document.
 
-Each figure below names its run. r22 is the ``make signoff`` of release
-1.2 from a clean checkout, and r13 that of release 1.0. The sign-off
-verdicts of both are in the README.
+Each figure below names its run. r23 is the ``make signoff`` of main
+(commit 5d00639) from a clean checkout, with the RTL repairs of release 1.2,
+r22 that of release 1.2 and r13 that of release 1.0. The sign-off verdicts
+of all three are in the README. r23 is not signed off, because the leg
+misses its IR goal (see Open).
 
 Hand-off
 --------
@@ -138,13 +140,13 @@ front-end DSP still abuts it. No wire or buffer is placed between the
 legs.
 
 Both sides of every join are registered. The ``sync_out`` register loads
-from the ``sync_in`` register, and the strobe moves exactly two ``clk``
-cycles from one leg to the next. A ring byte moves two ``ring_clk``
+from the ``sync_in`` register, a high level only from a strobe, and the
+strobe moves exactly two ``clk`` cycles from one leg to the next. A ring byte moves two ``ring_clk``
 cycles. The leg's own minimum budget at these pins is 0 ps, and between
 legs the launching leg's clock-to-output adds to that margin.
 
 Flat timing of ``rgc_quad`` with every leg's netlist and parasitics (``make
-flat-timing``, r22) gives these margins for the 30 abutted nets:
+flat-timing``, r23) gives these margins for the 30 abutted nets:
 
 .. list-table::
    :header-rows: 1
@@ -157,23 +159,22 @@ flat-timing``, r22) gives these margins for the 30 abutted nets:
      - worst setup at SS (ps)
    * - ``sync_out`` to ``sync_in``
      - 3
-     - 73.2
-     - 149.9
-     - 470.9
+     - 201.8
+     - 355.6
+     - 235.5
    * - ``ring_out_data`` to ``ring_in_data``
      - 24
-     - 128.6
-     - 260.2
-     - 7,512.4
+     - 121.8
+     - 243.0
+     - 7,470.8
    * - ``ring_out_frame`` to ``ring_in_frame``
      - 3
-     - 164.4
-     - 295.8
-     - 7,507.8
+     - 142.6
+     - 258.6
+     - 7,546.1
 
-Every abutted sync and ring path holds by 73.2 ps or more at FF and by
-149.9 ps or more at SS (r22). In release 1.0 the sync join held by 128.0
-ps at FF (r13).
+Every abutted sync and ring path holds by 121.8 ps or more at FF and by
+243.0 ps or more at SS (r23).
 
 Release 1.2 outline and pins
 ----------------------------
@@ -584,16 +585,21 @@ chain of odd length inverted.
      - flops each
      - inversions, ``scan_in`` to ``scan_out``
      - source
-   * - 0 to 14
+   * - 0, 1, 3, 5, 7, 9, 11, 13
      - ``clk``
-     - 773
-     - 773
-     - r13, chain trace of ``make scan-shift``
+     - 767
+     - 767
+     - r23, chain trace of ``make scan-shift``
+   * - 2, 4, 6, 8, 10, 12, 14
+     - ``clk``
+     - 766
+     - 766
+     - r23, chain trace of ``make scan-shift``
    * - 15
      - ``ring_clk``
      - 187
      - 187
-     - r13, chain trace of ``make scan-shift``
+     - r23, chain trace of ``make scan-shift``
 
 Each scan port has a budget of 300 ps against the mean arrival of its
 chain's clock (see Clocks and port timing).
@@ -608,15 +614,15 @@ chain's clock (see Clocks and port timing).
   ``scan_out`` is low.
 
 A shift simulation of the final netlist passed on all 16 chains (``make
-scan-shift``, r13). In ``rgc_quad`` each leg keeps its own
+scan-shift``, r23). In ``rgc_quad`` each leg keeps its own
 chains as ``legN_scan_in`` and ``legN_scan_out``, 64 in all, with
 ``scan_en`` and ``test_mode`` shared.
 
 Power
 -----
 
-The supply pins are the M7 straps of the supply table above, 24 on each
-rail at a 10.8 um pitch (r13). The chip's M8 and M9 grid lands on them, and
+The supply pins are the M7 straps of the supply table above, 23 on each
+rail at a 10.8 um pitch (r23). The chip's M8 and M9 grid lands on them, and
 the block puts no wiring on M8 or M9. Because the two drops add, the static
 IR-drop limit of 2% per rail is shared between the levels.
 
@@ -629,21 +635,21 @@ IR-drop limit of 2% per rail is shared between the levels.
      - result
    * - static IR drop inside ``rgc``
      - 0.8%
-     - 0.54% on VDD, 0.74% on VSS (r13), estimate
+     - 0.50% on VDD, 0.78% on VSS (r23), estimate
    * - static IR drop in the M8 and M9 grid of ``rgc_quad``
      - 1.2%
-     - 1.18% on VDD, 0.86% on VSS (r13), estimate
-   * - power of the workload at TT, one leg
+     - 0.96% on VDD, 0.92% on VSS (r23), estimate
+   * - power of a leg at TT, heavy window of the workload
      - none
-     - 64.65 mW (r13), estimate
+     - 73.72 mW (r23), estimate
    * - power of the four-leg stack at TT
      - none
-     - 258.8 mW (r13), estimate
+     - 295.05 mW (r23), estimate
 
 The power check adds 2.5 mW to each 256x128 SRAM and 1.5 mW to each
 256x64, 14.5 mW in all, on top of what their typical view gives. That view
 alone charges about 3.4 mW to a macro whose clock runs on each ``clk``
-cycle (rgc plan, Power). The leg's 64.65 mW therefore holds both the
+cycle (rgc plan, Power). The leg's 73.72 mW therefore holds both the
 view's figure and the added 14.5 mW.
 
 North-west keep-out
@@ -651,9 +657,9 @@ North-west keep-out
 
 An 18 x 18 um square at the north-west corner of the die is kept for the
 leg's thermal sensor and process monitor. It lies at x 0 to 18 um and y
-144.270 to 162.270 um. The block puts no cells and no wiring on M1 to M7 in
+137.520 to 155.520 um. The block puts no cells and no wiring on M1 to M7 in
 it, and the M7 straps in its columns (two on each rail) stop below it, at
-144.198 um (r13). The LEF obstructs the square on M1 to M7 like the rest of
+137.448 um (r23). The LEF obstructs the square on M1 to M7 like the rest of
 the block.
 
 Estimates
@@ -662,7 +668,8 @@ Estimates
 The SRAMs have a typical view only, which the block times at every corner
 with a 10% derate. These figures rest on that view and are estimates:
 
-- the power of the workload, 64.65 mW a leg and 258.8 mW for the stack
+- the power of the heavy window, 73.72 mW a leg and 295.05 mW for the
+  stack (r23)
 - the IR drop of the leg and of the stack's grid, computed from that power
 - the timing of the paths inside the leg that start or end at an SRAM
 
@@ -673,8 +680,12 @@ register. Both rest on the kit's cells alone.
 Open
 ----
 
-``rgc`` is signed off in r13 (release 1.0). ``rgc_quad`` is open on two
-checks that the pending list names as faults of the sign-off command:
+``rgc`` of main (r23) is not signed off. Its static IR drop on VSS is
+0.781% against the 0.72% goal, at a clock leaf buffer at the end of a row
+beside the south-west macro group, and the 0.8% limit holds. Release 1.2
+(r22) is signed off and carries the two RTL defects that main repairs.
+``rgc_quad`` is open on two checks that the pending list names as faults of
+the sign-off command:
 
 - Port budgets of the stack count from the ideal clock edge, because the
   stack has no registers of its own, while the legs' models count from
@@ -685,9 +696,9 @@ checks that the pending list names as faults of the sign-off command:
 
 For integration the following matter as well:
 
-- The stack's VDD drop passes its 1.2% share by 0.016 points on the
-  modelled bump plan (50 um pitch, 16 um pads). A different bump plan of
-  the chip must be checked again.
+- The stack's drop is 0.961% on VDD and 0.921% on VSS against its 1.2%
+  share, on the modelled bump plan (bumps 40 um apart, r23). A different
+  bump plan of the chip must be checked again.
 - The power and IR figures rest on the SRAMs' typical view.
 - How the chip places its sensor and monitor in the keep-out is not yet
   agreed, since the LEF is a plain rectangle that obstructs the square.

@@ -593,8 +593,9 @@ Scan chains
 -----------
 
 The architecture planned about 16 chains of at most about 650 flops,
-about 10,400 flops in all. Synthesis gave 11,783 flops, and with the 16
-chains kept each one is longer than planned (r07):
+about 10,400 flops in all. The netlist of r23 has 11,498 scan flops on
+``clk`` and 187 on ``ring_clk``, and with the 16 chains kept each one is
+longer than planned (chain trace of ``make scan-shift``):
 
 .. list-table::
    :header-rows: 1
@@ -602,16 +603,18 @@ chains kept each one is longer than planned (r07):
    * - chains
      - clock
      - flops each
-   * - 0 to 14
+   * - 0, 1, 3, 5, 7, 9, 11, 13
      - ``clk``
-     - 773
+     - 767
+   * - 2, 4, 6, 8, 10, 12, 14
+     - ``clk``
+     - 766
    * - 15
      - ``ring_clk``
-     - 188
+     - 187
 
-The 11,595 ``clk`` flops fill 15 chains of 773 flops each, 1.19 times the
-planned 650. One load at the 100 MHz shift clock takes 773 cycles, 7.73 us
-instead of 6.5 us.
+The ``clk`` chains are 1.18 times the planned 650 flops. One load at the
+100 MHz shift clock takes 767 cycles, 7.67 us instead of 6.5 us.
 
 The chains are stitched by location at placement, before the clock tree
 exists. At the tree stage, before timing repair, each chain is reordered so

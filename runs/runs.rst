@@ -351,3 +351,13 @@ placement.
      - 0 in the drawn windows of two draws at each level
      - 13,176 (cells with signal pins)
      - 91,736; 73.73 mW on the heavy window; insertion 296.2 ps, skew 43.9 ps; rgc SIGNOFF PASS
+   * - r23
+     - 5d00639 (make signoff, RTL repairs of 1.2)
+     - whole sign-off run of both levels, views, own checks
+     - +17.4 (leg)
+     - 0.0
+     - +4.5 (leg)
+     - 0
+     - 0 in the drawn windows at each level
+     - 13,185 (cells with signal pins)
+     - 91,906; 73.72 mW on the heavy window; insertion 293.8 ps, skew 42.1 ps; rgc SIGNOFF FAIL on its IR goal (VSS 0.781% against 0.72%)
