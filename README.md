@@ -20,9 +20,12 @@ pair after its last one, and a `sync_in` level held high across the release
 of `rst_n` was counted as a strobe by legs 1 to 3 but not by leg 0. `make
 signoff` of 5d00639 from a clean clone (r23) gave SIGNOFF FAIL on `rgc`, on
 the `goals` check alone. The static IR drop on VSS is 0.781% against the
-0.72% goal, while the `ir` check's 0.8% limit holds. `rgc_quad` fails only its `levels` check, which follows the leg's verdict, and is otherwise open on its two `tool:` rows. Every own
-check passed. `make handoff` was not run on r23. Later commits change
-only documents and run records.
+0.72% goal, while the `ir` check's 0.8% limit holds. `rgc_quad` fails
+only its `levels` check, which follows the leg's verdict, and is otherwise
+open on its two `tool:` rows. Every own check passed. `make handoff` was
+not run on r23. Later commits change only documents, run records and the
+figures of the pending rows. `.ci/run` passed on a clean clone of 23886b8
+in 22 min 19 s on the build machine.
 
 Release 1.2 keeps every output bit of 1.1 and rebuilds the multipliers with
 radix-4 Booth digits, with three multipliers for each complex product of the
