@@ -36,6 +36,106 @@ foreach inst [$block getInsts] {
   }
 }
 
+# STRAP PAIRS
+# A clock buffer draws more current than any other cell, and its rails reach the grid only where an M5 strap
+# crosses them. Halfway between two straps the 18 nm rails of one BUFx24 made the block's worst drop (5.25 mV on
+# VDD in r15), so the tree's buffers are centred under the nearest pair of VDD and VSS straps.
+set strap_pairs {}
+foreach strap_net {VDD VSS} {
+  set centres($strap_net) {}
+  foreach swire [[$block findNet $strap_net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+        lappend centres($strap_net) [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set centres($strap_net) [lsort -integer -unique $centres($strap_net)]
+}
+foreach power_x $centres(VDD) {
+  set ground_x [lindex $centres(VSS) 0]
+  foreach x $centres(VSS) {
+    if {abs($x - $power_x) < abs($ground_x - $power_x)} {
+      set ground_x $x
+    }
+  }
+  lappend strap_pairs [expr {($power_x + $ground_x) / 2}]
+}
+if {[llength $strap_pairs] < 10} {
+  error "Strap pairs: [llength $strap_pairs] M5 strap pairs found"
+}
+
+proc row_at {x row_y} {
+  set found ""
+  set distance inf
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] != $row_y} {
+      continue
+    }
+    set gap [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+    if {$gap < $distance} {
+      set found $row
+      set distance $gap
+    }
+  }
+  return $found
+}
+
+# Straps over a macro reach no row. A leaf buffer centred under the pair just beyond a row's end was legalized onto
+# the row's first site, 5.2 um of rail from the first strap that reaches the row, and its pin read the block's worst
+# drop (5.46 mV on VSS, r23). Only pairs that cross the cell's own row are taken.
+proc row_pairs {master row} {
+  set half [expr {[$master getWidth] / 2}]
+  set box [$row getBBox]
+  set pairs {}
+  foreach centre $::strap_pairs {
+    if {$centre - $half >= [$box xMin] && $centre + $half <= [$box xMax]} {
+      lappend pairs $centre
+    }
+  }
+  return $pairs
+}
+
+proc strap_pair_left {master x row} {
+  set width [$master getWidth]
+  set pairs [row_pairs $master $row]
+  if {![llength $pairs]} {
+    error "Strap pairs: no pair crosses row [$row getName]"
+  }
+  set best [lindex $pairs 0]
+  foreach centre $pairs {
+    if {abs($centre - $x - $width / 2) < abs($best - $x - $width / 2)} {
+      set best $centre
+    }
+  }
+  return [expr {$best - $width / 2}]
+}
+
+# A gate copy stays at its registers' centre, but no further out than the outermost pairs of its row.
+proc within_pairs {master x y} {
+  set pairs [row_pairs $master [row_at $x [expr {($y / 270) * 270}]]]
+  if {![llength $pairs]} {
+    return $x
+  }
+  set half [expr {[$master getWidth] / 2}]
+  return [expr {min(max($x, [lindex $pairs 0] - $half), [lindex $pairs end] - $half)}]
+}
+
+proc move_clock_buffer {buffer x y {under_straps 1}} {
+  set row_y [expr {($y / 270) * 270}]
+  set row [row_at $x $row_y]
+  if {$row eq ""} {
+    error "Clock buffer: no row at [expr {$row_y / 1000.0}] um for [$buffer getName]"
+  }
+  $buffer setOrient [$row getOrient]
+  if {$under_straps} {
+    set x [strap_pair_left [$buffer getMaster] $x $row]
+  }
+  $buffer setLocation [expr {($x / 54) * 54}] $row_y
+  $buffer setPlacementStatus PLACED
+}
+
 # CLOCK GATE SPLIT
 # A gate drives up to 1,756 registers spread over the whole block, and the tree builder gave each gate a tree of
 # its own from the gate's place, up to 560 ps later than the free registers (r05). Each gate's registers are split
@@ -104,8 +204,8 @@ foreach inst [concat $inner_gates $outer_gates] {
   foreach group $groups {
     set xs [lmap sink $group {lindex $sink 1}]
     set ys [lmap sink $group {lindex $sink 2}]
-    set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] / 54) * 54}]
     set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] / 270) * 270}]
+    set x [expr {([within_pairs $gate_master [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $y] / 54) * 54}]
     if {$index == 0} {
       set gate $inst
       $gate swapMaster $gate_master
@@ -140,61 +240,6 @@ puts "Clock gate split: $gates_before gates, $gates_added copies added"
 # band and drive one branch buffer for each group of the clock's sinks, on the band's edge under or over the
 # group's region, and each branch's net crosses only that edge.
 # Each branch then drives a planned tree over its own group of sinks, so no clock net leaves its region.
-# STRAP PAIRS
-# A clock buffer draws more current than any other cell, and its rails reach the grid only where an M5 strap
-# crosses them. Halfway between two straps the 18 nm rails of one BUFx24 made the block's worst drop (5.25 mV on
-# VDD in r15), so the tree's buffers are centred under the nearest pair of VDD and VSS straps.
-set strap_pairs {}
-foreach strap_net {VDD VSS} {
-  set centres($strap_net) {}
-  foreach swire [[$block findNet $strap_net] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
-        lappend centres($strap_net) [expr {([$box xMin] + [$box xMax]) / 2}]
-      }
-    }
-  }
-  set centres($strap_net) [lsort -integer -unique $centres($strap_net)]
-}
-foreach power_x $centres(VDD) {
-  set ground_x [lindex $centres(VSS) 0]
-  foreach x $centres(VSS) {
-    if {abs($x - $power_x) < abs($ground_x - $power_x)} {
-      set ground_x $x
-    }
-  }
-  lappend strap_pairs [expr {($power_x + $ground_x) / 2}]
-}
-if {[llength $strap_pairs] < 10} {
-  error "Strap pairs: [llength $strap_pairs] M5 strap pairs found"
-}
-
-proc strap_pair_left {master x} {
-  set width [$master getWidth]
-  set best [lindex $::strap_pairs 0]
-  foreach centre $::strap_pairs {
-    if {abs($centre - $x - $width / 2) < abs($best - $x - $width / 2)} {
-      set best $centre
-    }
-  }
-  return [expr {$best - $width / 2}]
-}
-
-proc move_clock_buffer {buffer x y {under_straps 1}} {
-  set row_y [expr {($y / 270) * 270}]
-  foreach row [[ord::get_db_block] getRows] {
-    if {[[$row getBBox] yMin] == $row_y} {
-      $buffer setOrient [$row getOrient]
-      break
-    }
-  }
-  if {$under_straps} {
-    set x [strap_pair_left [$buffer getMaster] $x]
-  }
-  $buffer setLocation [expr {($x / 54) * 54}] $row_y
-  $buffer setPlacementStatus PLACED
-}
-
 proc place_clock_buffer {master name x y {under_straps 1}} {
   set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   move_clock_buffer $buffer $x $y $under_straps
