@@ -753,6 +753,30 @@ def case_reset_clk():
     case.check(ADDR_STATUS)
     case.check(ADDR_CORR_RESULT)
 
+    # A sweep started in a pause after the reset must still wait for 516 written samples, however long the pause
+    # is. The residual matches the reference at lag 45 up to write 512 and at lag 490 after it, so only lag 490
+    # may win.
+    case.wait(600)
+    case.write(ADDR_CORR_LENGTH, 16)
+    case.write(ADDR_COMMAND, CORR_START)
+    early = 45
+    late = 490
+    written = case.leg.writes
+    fresh = quantize(noise(np.random.default_rng(25), 1600, 0.3))
+    history = case.leg.reference + fresh
+    base = len(case.leg.reference)
+    target = []
+    for k in range(len(fresh)):
+        delay = early if written + k < 512 else late
+        target.append(history[base + k - 4 - delay])
+    first_late = 512 - written
+    peak = unique_peak(history, base + first_late, target[first_late:], 16, late)
+    case.play(lockstep(fresh, target))
+    case.poll(ADDR_STATUS, ST_CORR_DONE, ST_CORR_DONE | ST_CORR_BUSY, 3000)
+    case.check(ADDR_CORR_RESULT)
+    if case.leg.corr_result != late | peak << 16:
+        raise ScenarioError("correlator peak %08x" % case.leg.corr_result)
+
     # R5, handshake phases
     case.title(4)
     offsets = [-24, -8, 0, 4, 8, 14, 20, 30, 45, 70]
@@ -1391,6 +1415,38 @@ def case_capture_corr():
         check_words(case, ADDR_CAPTURE, 16)
         if case.leg.capture_sram[length] != before or case.leg.capture_sram[length - 2] == before:
             raise ScenarioError("capture of %d pairs gives no test of pair %d" % (length, length))
+
+    # Two sweeps over streams with a sample every 20 cycles. Each window's count then ends in a pause longer than
+    # the probe takes to settle, and the next window's refill starts with the probe's first reads at its new lags.
+    # A target pairs with the reference one sample back, and the residual matches at lag 63, the deepest lag of
+    # the first window that reads the SRAM. The first sweep starts on an odd sample count and the second 783
+    # samples later, so that its first read at lags 32 to 63 is of the word that the first sweep read last.
+    case.title(8)
+    length = 16
+    lag = 63
+    spacing = 20
+    span = 783
+    fresh = quantize(noise(np.random.default_rng(105), 1600, 0.3))
+    history = case.leg.reference + fresh
+    base = len(case.leg.reference)
+    target = [history[base + k - 1 - lag] for k in range(len(fresh))]
+
+    # unique_peak pairs a target with the reference four samples back, three more than at this spacing
+    peak = unique_peak(history, base + 3, target, length, lag)
+    events = [Event(gap=spacing, ref=fresh[k], res=target[k]) for k in range(len(fresh))]
+    case.write(ADDR_CORR_LENGTH, length)
+    case.write(ADDR_CONTROL, control(10, source=0, model=0, fast=0))
+    first = 0
+    if case.leg.writes % 2 == 0:
+        case.play(events[:1])
+        first = 1
+    for start in (first, first + span):
+        case.write(ADDR_COMMAND, CORR_START)
+        case.play(events[start:start + span])
+        case.poll(ADDR_STATUS, ST_CORR_DONE, ST_CORR_DONE | ST_CORR_BUSY, 3000)
+        case.check(ADDR_CORR_RESULT)
+        if case.leg.corr_result != lag | peak << 16:
+            raise ScenarioError("correlator peak %08x" % case.leg.corr_result)
     return case
 
 

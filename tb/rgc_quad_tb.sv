@@ -25,6 +25,8 @@ module rgc_quad_tb;
   localparam int ADDRESS_SET_STATUS = 'h0008;
   localparam int ADDRESS_STROBE_COUNT = 'h0009;
   localparam int ADDRESS_CAPTURE_LENGTH = 'h000A;
+  localparam int ADDRESS_CORR_LENGTH = 'h000B;
+  localparam int ADDRESS_CORR_RESULT = 'h000C;
   localparam int ADDRESS_REPLAY_CONFIG = 'h000D;
   localparam int ADDRESS_GAIN1_I = 'h0010;
   localparam int ADDRESS_COEF_STORE = 'h0100;
@@ -34,6 +36,7 @@ module rgc_quad_tb;
 
   localparam logic [31:0] COMMAND_ARM = 32'h02;
   localparam logic [31:0] COMMAND_CAPTURE_START = 32'h04;
+  localparam logic [31:0] COMMAND_CORR_START = 32'h08;
   localparam logic [31:0] COMMAND_REPLAY_START = 32'h10;
   localparam logic [31:0] COMMAND_CLEAR_STICKY = 32'h20;
 
@@ -41,6 +44,7 @@ module rgc_quad_tb;
   localparam int STATUS_OBS_FILL = 2;
   localparam int STATUS_CAPTURE_BUSY = 3;
   localparam int STATUS_CAPTURE_DONE = 4;
+  localparam int STATUS_CORR_DONE = 6;
   localparam int STATUS_REPLAY_BUSY = 7;
   localparam int STATUS_REPLAY_DONE = 8;
   localparam int STATUS_ARMED = 9;
@@ -292,6 +296,16 @@ module rgc_quad_tb;
     return int'($urandom_range(2 * amplitude)) - amplitude;
   endfunction
 
+  function automatic int signed_sample(int amplitude, bit negative);
+    int magnitude;
+    magnitude = int'($urandom_range(amplitude, 256));
+    return negative ? -magnitude : magnitude;
+  endfunction
+
+  // Set while the correlator sweeps. The reference stays in the first quadrant. The residual matches its sign on
+  // I alone and the observation on Q alone, and every odd sample of both matches on neither part.
+  bit signs_fixed = 1'b0;
+
   // The Farrow at mu = 0 returns p1, so the model input of write w is reference w - 1 - d once the fill has passed.
   task automatic form_basis(int w);
     longint x_i;
@@ -321,17 +335,26 @@ module rgc_quad_tb;
     if (w >= MAX_SAMPLES)
       fatal("sample store full");
     sample_cycle[w] = cycle;
-    reference_i[w] = random_sample(20000);
-    reference_q[w] = random_sample(20000);
-    residual_i[w] = random_sample(16000);
-    residual_q[w] = random_sample(16000);
+    if (signs_fixed) begin
+      reference_i[w] = signed_sample(20000, 1'b0);
+      reference_q[w] = signed_sample(20000, 1'b0);
+      residual_i[w] = signed_sample(16000, w[0]);
+      residual_q[w] = signed_sample(16000, 1'b1);
+      obs_i = 16'(signed_sample(20000, 1'b1));
+      obs_q = 16'(signed_sample(20000, w[0]));
+    end else begin
+      reference_i[w] = random_sample(20000);
+      reference_q[w] = random_sample(20000);
+      residual_i[w] = random_sample(16000);
+      residual_q[w] = random_sample(16000);
+      obs_i = 16'(random_sample(20000));
+      obs_q = 16'(random_sample(20000));
+    end
     form_basis(w);
     ref_i = 16'(reference_i[w]);
     ref_q = 16'(reference_q[w]);
     res_i = 16'(residual_i[w]);
     res_q = 16'(residual_q[w]);
-    obs_i = 16'(random_sample(20000));
-    obs_q = 16'(random_sample(20000));
     stream_valid = 1'b1;
     residual_cycle[cycle & 63] = cycle;
     residual_word[cycle & 63] = {res_i, res_q};
@@ -538,16 +561,28 @@ module rgc_quad_tb;
   longint leg_free_ring_cycle [LEGS] = '{default: 0};
   longint aligned_phase_ps = -1;
   int drops_expected [LEGS] = '{default: 0};
+  logic [63:0] packet_tail = {8{8'hA5}};       // bytes 16 to 23 of a long packet
+  logic [63:0] sent_tail [$];
+
+  // Bytes 8 to 15 and from 24 on are filler.
+  function automatic logic [7:0] ring_byte(logic [63:0] head, logic [63:0] tail, int i);
+    if (i < 8)
+      return head[63 - 8 * i -: 8];
+    if (i >= 16 && i < 24)
+      return tail[63 - 8 * (i - 16) -: 8];
+    return 8'hA5;
+  endfunction
 
   task automatic ring_send(logic [63:0] bytes, int length);
     sent_bytes.push_back(bytes);
     sent_length.push_back(length);
+    sent_tail.push_back(packet_tail);
     for (int i = 0; i < length; i++) begin
       @(negedge ring_clk);
       if (i == 0)
         sent_ring_cycle.push_back(ring_cycle);
       ring_in_frame = 1'b1;
-      ring_in_data = i < 8 ? bytes[63 - 8 * i -: 8] : 8'hA5;
+      ring_in_data = ring_byte(bytes, packet_tail, i);
     end
     @(negedge ring_clk);
     ring_in_frame = 1'b0;
@@ -559,12 +594,14 @@ module rgc_quad_tb;
 
   // Leg 3 shows every packet two ring cycles a leg later, with the hop count four lower and a fetch's reply filled in.
   logic [63:0] out_bytes = '0;
+  logic [7:0] out_later [32];                  // bytes from 8 on
   int out_length = 0;
   longint out_first_cycle = 0;
   bit out_active = 1'b0;
 
   task automatic finish_packet();
     logic [63:0] expected;
+    logic [63:0] tail;
     int length;
     longint first_cycle;
     if (sent_bytes.size() == 0) begin
@@ -573,6 +610,7 @@ module rgc_quad_tb;
     end
     expected = sent_bytes.pop_front();
     length = sent_length.pop_front();
+    tail = sent_tail.pop_front();
     first_cycle = sent_ring_cycle.pop_front();
     if (out_length != length)
       fail($sformatf("ring_out packet %0d has %0d bytes, sent %0d", packets_seen, out_length, length));
@@ -588,6 +626,11 @@ module rgc_quad_tb;
       fail($sformatf("ring_out packet %0d body %h, sent %h", packets_seen, out_bytes[47:0], expected[47:0]));
     else if (length == 4 && out_bytes[47:32] != expected[47:32])
       fail($sformatf("ring_out packet %0d address %h, sent %h", packets_seen, out_bytes[47:32], expected[47:32]));
+    for (int i = 8; i < length && i < out_length && i < 32; i++)
+      if (out_later[i] != ring_byte(expected, tail, i)) begin
+        fail($sformatf("ring_out packet %0d byte %0d is %h, sent %h", packets_seen, i, out_later[i], ring_byte(expected, tail, i)));
+        break;
+      end
     packets_seen++;
   endtask
 
@@ -603,6 +646,8 @@ module rgc_quad_tb;
       end
       if (out_length < 8)
         out_bytes[63 - 8 * out_length -: 8] = ring_out_data;
+      else if (out_length < 32)
+        out_later[out_length] = ring_out_data;
       out_length++;
     end else if (out_active) begin
       out_active = 1'b0;
@@ -1027,6 +1072,110 @@ module rgc_quad_tb;
   `include "rgc_quad_case.svh"
   `include "rgc_quad_ring_errors.svh"
 
+  // LONG PACKETS
+
+  // Bytes 16 to 23 repeat a well-formed write or fetch to the same leg. Both packets have the wrong length, so the
+  // leg must drop and count them and pass them on whole, with no reply in any byte past 7.
+  task automatic long_packets();
+    logic [31:0] data;
+    for (int leg = 0; leg < LEGS; leg++)
+      write_register(leg, ADDRESS_SET_NEXT, 12 - leg);
+    for (int leg = 0; leg < LEGS; leg++) begin
+      packet_tail = {8'(leg), 8'h01, 16'(ADDRESS_SET_NEXT), 32'h00000003};
+      send_malformed(leg, 8'h01, ADDRESS_SET_NEXT, 24, 1'b1);
+      packet_tail = {8'(leg), 8'h03, 48'h0};
+      send_malformed(leg, 8'h03, 0, 24, 1'b1);
+    end
+    packet_tail = {8{8'hA5}};
+    check_drops("packets of 24 bytes");
+    for (int leg = 0; leg < LEGS; leg++) begin
+      read_register(leg, ADDRESS_SET_NEXT, data);
+      if (data != 32'(12 - leg))
+        fail($sformatf("leg %0d SET_NEXT reads %h after writes of 24 bytes", leg, data));
+    end
+  endtask
+
+  // READS AT THE RELEASE OF RST_N
+
+  localparam int RELEASE_FIRST = -1;           // packet end at the leg, in ring cycles after the release
+  localparam int RELEASE_LAST = 5;
+
+  // A read that ends while the handshake leaves a clk reset is either dropped, as one that found the clk domain in
+  // reset, or waits and runs. Each trial pulses rst_n and moves the end of the read at the leg by one ring cycle
+  // against the release. The two registers read in turn differ, so a fetch tells a read that ran from the last one.
+  task automatic reads_across_release();
+    logic [31:0] id;
+    logic [31:0] last_value [LEGS];
+    int last_address [LEGS];
+    int address;
+    logic [31:0] value;
+    logic [7:0] status;
+    logic [7:0] drops;
+    logic [31:0] data;
+    longint fall_ring_cycle;
+    longint rise_ring_cycle;
+    int dropped [LEGS];
+    int ran [LEGS];
+
+    read_register(0, ADDRESS_ID, id);
+    for (int leg = 0; leg < LEGS; leg++) begin
+      read_register(leg, ADDRESS_ID, last_value[leg]);
+      last_address[leg] = ADDRESS_ID;
+      dropped[leg] = 0;
+      ran[leg] = 0;
+    end
+
+    for (int offset = RELEASE_FIRST; offset <= RELEASE_LAST; offset++)
+      for (int leg = 0; leg < LEGS; leg++) begin
+        address = last_address[leg] == ADDRESS_ID ? ADDRESS_SET_DELAY : ADDRESS_ID;
+        value = address == ADDRESS_ID ? id : 32'h0000FFFF;
+
+        // rst_n held for at least four ring cycles
+        @(negedge ring_clk);
+        rst_n = 1'b0;
+        fall_ring_cycle = ring_cycle + 9;
+        rise_ring_cycle = fall_ring_cycle + 2 * leg - offset;
+        fork
+          begin
+            while (ring_cycle < fall_ring_cycle - 5)
+              @(negedge ring_clk);
+            send_packet({8'(leg), 8'h02, 16'(address), 32'h0}, 4);
+          end
+          begin
+            while (ring_cycle < rise_ring_cycle)
+              @(negedge ring_clk);
+            @(negedge clk);
+            rst_n = 1'b1;
+          end
+        join
+        if (frame_fall_ring_cycle != fall_ring_cycle)
+          fatal($sformatf("read packet ended in ring cycle %0d, planned %0d", frame_fall_ring_cycle, fall_ring_cycle));
+
+        repeat (10) @(negedge ring_clk);
+        for (int tries = 0; ; tries++) begin
+          fetch(leg, 8, status, drops, data);
+          if (!status[FETCH_PENDING] || tries >= FETCH_TRIES)
+            break;
+        end
+        if (status == FETCH_VALID && drops == 8'(drops_expected[leg] + 1) && data == last_value[leg]) begin
+          dropped[leg]++;
+          drops_expected[leg]++;
+        end else if (status == FETCH_VALID && drops == 8'(drops_expected[leg]) && data == value) begin
+          ran[leg]++;
+          last_value[leg] = value;
+          last_address[leg] = address;
+        end else begin
+          fail($sformatf("leg %0d read of %h ending %0d ring cycles after rst_n rose: status %h drops %0d data %h", leg, address, offset, status, drops, data));
+        end
+      end
+
+    for (int leg = 0; leg < LEGS; leg++) begin
+      $display("leg %0d: of the reads swept across the release of rst_n %0d were dropped and %0d ran", leg, dropped[leg], ran[leg]);
+      if (dropped[leg] == 0 || ran[leg] == 0)
+        fail($sformatf("leg %0d: the sweep never crossed the release of rst_n", leg));
+    end
+  endtask
+
   // TESTS
 
   localparam int SET_A = 3;
@@ -1203,10 +1352,46 @@ module rgc_quad_tb;
     expect_all(ADDRESS_STROBE_COUNT, 1, 32'h0000FFFF, "STROBE_COUNT after the first strobe");
   endtask
 
+  // A target that agrees in sign with the reference on one part and disagrees on the other adds 0 at every lag,
+  // and one that disagrees on both adds -2. The two kinds alternate, so any window of an even number of targets
+  // gives every lag the same count, and each sweep must report lag 0 with a peak of -CORR_LENGTH.
+  localparam int HALF_MATCH_LENGTH = 16;
+
+  task automatic sweep_half_matches();
+    // Lag 511 must reach into the new samples before the first window.
+    signs_fixed = 1'b1;
+    wait_cycles(2 * 560);
+    write_all(ADDRESS_CORR_LENGTH, HALF_MATCH_LENGTH);
+    for (int source = 0; source < 2; source++) begin
+      write_all(ADDRESS_CONTROL, source == 0 ? 32'h00000A01 : 32'h00000A05);
+      write_all(ADDRESS_COMMAND, COMMAND_CORR_START);
+      for (int leg = 0; leg < LEGS; leg++)
+        wait_status(leg, STATUS_CORR_DONE, 1'b1, 40);
+      expect_all(ADDRESS_CORR_RESULT, {16'(-HALF_MATCH_LENGTH), 16'h0000}, 32'hFFFFFFFF,
+                 source == 0 ? "CORR_RESULT of the residual path" : "CORR_RESULT of the observation path");
+    end
+    write_all(ADDRESS_CONTROL, 32'h00000A01);
+    signs_fixed = 1'b0;
+  endtask
+
+  // rst_n with set A active must clear the active registers, so once the model is enabled again it adds nothing
+  // and every output still equals its residual.
+  task automatic reset_with_set_active();
+    expect_all(ADDRESS_ACTIVE_COEF, coef_readback(SET_A, 0), 32'hFFFFFFFF, "ACTIVE_COEF 0 before rst_n");
+    clk_reset_in_traffic(20, 1);
+    wait_cycles(40);
+    expect_all(ADDRESS_SET_STATUS, 0, 32'hFFFFFFFF, "SET_STATUS after rst_n");
+    expect_all(ADDRESS_ACTIVE_COEF, 0, 32'hFFFFFFFF, "ACTIVE_COEF 0 after rst_n");
+    expect_all(ADDRESS_ACTIVE_COEF + 3 * taps - 1, 0, 32'hFFFFFFFF, "last ACTIVE_COEF after rst_n");
+    write_all(ADDRESS_CONTROL, 32'h00000A01);
+    wait_cycles(400);
+  endtask
+
   // With SET_DELAY at its reset value an armed leg takes nothing at the first strobe. rst_n pulsed in the traffic
   // afterwards must return every leg to its reset state.
   task automatic test_first_strobe();
     logic [31:0] set_status [LEGS];
+    longint quiet_end;
     start_up();
     expect_all(ADDRESS_SET_DELAY, 32'h0000FFFF, 32'hFFFFFFFF, "SET_DELAY");
     expect_all(ADDRESS_SET_STATUS, 0, 32'hFFFFFFFF, "SET_STATUS");
@@ -1216,7 +1401,12 @@ module rgc_quad_tb;
     load_set_all(SET_A);
     arm_all(SET_A);
     pulse_sync_with_parity(0);
-    wait_cycles(65535 + 200);
+
+    // The correlator sweeps fill part of the wait, which needs only the streams to go on.
+    quiet_end = cycle + 65535 + 200;
+    sweep_half_matches();
+    while (cycle < quiet_end)
+      @(negedge clk);
     read_all(ADDRESS_SET_STATUS, set_status);
     for (int leg = 0; leg < LEGS; leg++) begin
       if (set_status[leg] != 0)
@@ -1229,6 +1419,7 @@ module rgc_quad_tb;
     check_sticky_clear();
     reset_in_traffic();
     sync_held_across_reset();
+    reset_with_set_active();
   endtask
 
   // Leg 3's arm reaches it after the strobe, so leg 3 takes the next strobe, as its SET_STATUS count shows.
@@ -1339,7 +1530,11 @@ module rgc_quad_tb;
       end
       "arm_straddle": test_arm_straddle();
       "leg_case": test_leg_case();
-      "ring_errors": test_ring_errors();
+      "ring_errors": begin
+        test_ring_errors();
+        long_packets();
+        reads_across_release();
+      end
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(2 * ESTIMATE_LAG + 20);
