@@ -34,7 +34,8 @@ stays low.
        normal and test mode, a read posted in reset (``CLK_RESET``), reset
        during and after a correlator sweep (R7), ``rst_n`` at ten phases of
        a ring write and read (R5), a capture right after reset with a delay
-       of 400 (S3).
+       of 400 (S3), and a sweep started in a pause of 600 cycles after
+       ``rst_n``, which must still wait for 516 written samples.
    * - ``reset_ring``
      - ``ring_rst_n`` alone in traffic, packets 0 to 4 cycles after release,
        a packet cut by the reset (S4), ``ring_rst_n`` at nine handshake
@@ -92,7 +93,10 @@ stays low.
        step down and targets with only I inverted must leave unchanged. Last,
        captures of 3, 5 and 1 pairs over one of 8, each followed by a
        readback of all 8 pairs, so that the odd pair after the last one of
-       an odd-length capture must keep its value.
+       an odd-length capture must keep its value. Then two residual-path
+       sweeps over samples 20 cycles apart, the second 783 samples after
+       the first, so that its first reads at lags 32 to 63 meet the word
+       that the first sweep read last.
    * - ``gaps``
      - Single gaps on each stream (S6), and the cycle at which ``RES_FILL``
        clears.
@@ -285,7 +289,11 @@ sample, and a leg that switches one sample late is therefore detected.
        released with ``sync_in`` high from 3 cycles before to 6 cycles after
        the rise. ``sync_out`` must stay low, every leg must read
        ``STROBE_COUNT`` 0, and after one strobe every leg must report the set
-       taken at strobe 1.
+       taken at strobe 1. During the wait, two correlator sweeps over
+       streams of fixed signs, where a target that matches on one part only
+       must add nothing. Last, an ``rst_n`` pulse with a set active, after
+       which ``ACTIVE_COEF`` must read 0 and each output must equal its
+       residual.
    * - ``arm_straddle``
      - A leg armed as the strobe arrives takes the next strobe, and its
        reported strobe count matches the sample where its output changed.
@@ -301,7 +309,13 @@ sample, and a leg that switches one sample late is therefore detected.
        packets, drop counts to saturation, a read behind a read,
        ``WRITE_IGNORED`` and ``BAD_ADDRESS``, refused starts during a
        capture, and an ``rst_n`` pulse swept across a read, which must show
-       both the lost and the executed outcome.
+       both the lost and the executed outcome. Then writes and fetches of
+       24 bytes to every leg, whose bytes 16 to 23 repeat a valid packet,
+       which each leg must drop, count and pass on whole, and 28 ``rst_n``
+       pulses, each released one ring cycle later against the end of a read
+       (one cycle before to five after), where each read must be dropped and
+       counted or run, never left pending. Every byte of every packet past
+       the eighth must leave leg 3 as sent.
 
 In the stack the streams of each leg have a different timing against the
 ring. The mid-traffic commit of ``delay_commit`` therefore takes effect on a
@@ -439,7 +453,8 @@ Both now fail in the last step of ``saturation``, which the stack plays on
 all legs and the leg testbench plays too. The stack's run with ``--seed 2``
 then caught 27 of 30 over all modules and 17 of 20 in control logic, and the
 default draw still gave 28 of 30 and 19 of 20. For the three others we found
-no input sequence that the locked stack testbench can play:
+no input sequence that the stack testbench of release 1.2 could play. The
+first and the third now have tests (Tests for the survivors, below).
 
 - The byte index of the ring parser of leg 1 wrapping past 15 rather than
   holding there. It differs only for a packet of 17 bytes or more addressed
@@ -472,8 +487,8 @@ with the locked benches, during r22. Both pass their bars. The leg caught
 30 of 30 over all modules and 18 of 20 in control logic, and the stack 26 of
 30 and 17 of 20. We read the RTL behind the two survivors of the leg, and
 the traces are below. The others are listed as the tool gave them, with an
-earlier trace where one covers the same line. No test has been added for
-any of them, because the benches stay locked until release 1.2 lands.
+earlier trace where one covers the same line. The tests that followed are
+in the next section.
 
 - Leg, 105: in the residual-path delay line, ``probe_known`` set rather
   than cleared on a probe bypass (``rgc_delay_line.sv`` line 198). The first
@@ -498,6 +513,68 @@ any of them, because the benches stay locked until release 1.2 lands.
 - Stack, 110: the reset of leg 0's active coefficients starting at the
   second coefficient (``rgc_model.sv`` line 79), so the first keeps its
   value until the first set switch.
+
+Tests for the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each test below was first run on a copy of the RTL outside the project with
+the fault made by hand, in one leg, and failed there. Each passes on the
+design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - test
+     - failure on the faulty copy
+   * - leg 105, ``probe_known`` set on a bypass
+     - ``capture_corr`` title 8
+     - ``register 000c reads 001a003f, expected 0020003f``
+   * - leg 110, writes since reset counting idle cycles
+     - ``reset_clk``, the sweep after the last ``rst_n`` pulse
+     - ``register 000c reads 0020002d, expected 002001ea``
+   * - stack 7, ring parser byte index wrapping
+     - ``ring_errors``, packets of 24 bytes
+     - ``leg 1 drop count 0, expected 2``
+   * - stack 16, ``ring_waiting`` never set
+     - ``ring_errors``, reads across the release
+     - ``leg 3 read of 00000007 ending 1 ring cycles after rst_n rose: status 02``
+   * - stack 29, correlator adding on a partial match
+     - ``first_strobe``, sweeps of fixed signs
+     - ``leg 1 CORR_RESULT of the observation path reads 00000007``
+   * - stack 110, first active coefficient not reset
+     - ``first_strobe``, ``rst_n`` with a set active
+     - ``leg 0 ACTIVE_COEF 0 after rst_n reads faceff02``
+
+The sweep of ``capture_corr`` title 8 depends on the correlator's window
+timing (a 16-cycle settle and a 32-sample refill). Second sweeps 783 or 784
+samples after the first reach the fault, and 775 or 782 do not. The check
+stays correct if that timing changes, but may stop reaching the fault. The
+sweep of ``reset_clk`` covers the residual path only.
+
+Two survivors have no test:
+
+- Stack 105, ``write_pending`` of the observation delay line never cleared.
+  The extra writes rewrite the last completed word with its own data in
+  slot 0, which no read uses, so the memory never differs from the design's.
+  No register takes the macro's read data except two cycles after its own
+  read.
+- Stack 13, the ``SET_DELAY`` = 0 term. With ``SET_DELAY`` 0 the faulty leg
+  acts as with 1, and only the cycle in which ``SET_LATE`` is set moves.
+  In a scratch bench outside the project, a ``CLEAR_STICKY`` swept against
+  the strobe read ``SET_LATE`` 1 on the faulty copy and 0 on the design at
+  one offset. rgc interface does not fix the cycle in which ``SET_LATE`` is
+  set, so a test would pin a cycle that the specification leaves open.
+
+With these tests, the leg's draw with ``--seed 2`` on commit 9b1c512 caught
+30 of 30 over all modules and 20 of 20 in control logic, 105 in
+``capture_corr`` and 110 in ``reset_clk``. The stack's draw with
+``--seed 2`` on the same commit
+caught 29 of 30 over all modules and 18 of 20 in control logic. Its
+survivors are the ``SET_DELAY`` = 0 term of leg 3 (13), ``aligned_known``
+of leg 2 held at 0 (90) and ``write_pending`` of leg 1 never cleared (106),
+each traced above. The default draw gave 28 of 30 and 19 of 20, with the
+survivors of the sign-off draw listed in Surviving mutants.
 
 Not checked
 -----------
