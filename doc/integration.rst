@@ -8,11 +8,12 @@ as ``rgc_quad``, leg 0 at the south, and the legs join their frame sync
 strobe and register ring by abutment. The ports and registers are specified
 in the rgc interface document.
 
-Each figure below names its run. r23 is the ``make signoff`` of main
-(commit 5d00639) from a clean checkout, with the RTL repairs of release 1.2,
-r22 that of release 1.2 and r13 that of release 1.0. The sign-off verdicts
-of all three are in the README. r23 is not signed off, because the leg
-misses its IR goal (see Open).
+Each figure below names its run. r24 is the ``make signoff`` of main
+(commit 1d6cda2) with the RTL repairs of release 1.2, restarted at the tree
+stage in the clean checkout of r23, whose synthesis, floorplan, grid and
+placement it keeps. r22 is that of release 1.2 and r13 that of release 1.0.
+The sign-off verdicts are in the README. The leg of r24 is signed off, and
+main is not yet a release.
 
 Hand-off
 --------
@@ -146,7 +147,7 @@ cycles. The leg's own minimum budget at these pins is 0 ps, and between
 legs the launching leg's clock-to-output adds to that margin.
 
 Flat timing of ``rgc_quad`` with every leg's netlist and parasitics (``make
-flat-timing``, r23) gives these margins for the 30 abutted nets:
+flat-timing``, r24) gives these margins for the 30 abutted nets:
 
 .. list-table::
    :header-rows: 1
@@ -159,22 +160,22 @@ flat-timing``, r23) gives these margins for the 30 abutted nets:
      - worst setup at SS (ps)
    * - ``sync_out`` to ``sync_in``
      - 3
-     - 201.8
-     - 355.6
-     - 235.5
+     - 190.9
+     - 341.4
+     - 252.4
    * - ``ring_out_data`` to ``ring_in_data``
      - 24
-     - 121.8
-     - 243.0
-     - 7,470.8
+     - 125.6
+     - 246.8
+     - 7,467.4
    * - ``ring_out_frame`` to ``ring_in_frame``
      - 3
-     - 142.6
-     - 258.6
-     - 7,546.1
+     - 144.0
+     - 260.1
+     - 7,546.3
 
-Every abutted sync and ring path holds by 121.8 ps or more at FF and by
-243.0 ps or more at SS (r23).
+Every abutted sync and ring path holds by 125.6 ps or more at FF and by
+246.8 ps or more at SS (r24).
 
 Release 1.2 outline and pins
 ----------------------------
@@ -589,17 +590,17 @@ chain of odd length inverted.
      - ``clk``
      - 767
      - 767
-     - r23, chain trace of ``make scan-shift``
+     - r24, chain trace of ``make scan-shift``
    * - 2, 4, 6, 8, 10, 12, 14
      - ``clk``
      - 766
      - 766
-     - r23, chain trace of ``make scan-shift``
+     - r24, chain trace of ``make scan-shift``
    * - 15
      - ``ring_clk``
      - 187
      - 187
-     - r23, chain trace of ``make scan-shift``
+     - r24, chain trace of ``make scan-shift``
 
 Each scan port has a budget of 300 ps against the mean arrival of its
 chain's clock (see Clocks and port timing).
@@ -614,7 +615,7 @@ chain's clock (see Clocks and port timing).
   ``scan_out`` is low.
 
 A shift simulation of the final netlist passed on all 16 chains (``make
-scan-shift``, r23). In ``rgc_quad`` each leg keeps its own
+scan-shift``, r24). In ``rgc_quad`` each leg keeps its own
 chains as ``legN_scan_in`` and ``legN_scan_out``, 64 in all, with
 ``scan_en`` and ``test_mode`` shared.
 
@@ -635,21 +636,21 @@ IR-drop limit of 2% per rail is shared between the levels.
      - result
    * - static IR drop inside ``rgc``
      - 0.8%
-     - 0.50% on VDD, 0.78% on VSS (r23), estimate
+     - 0.53% on VDD, 0.60% on VSS (r24), estimate
    * - static IR drop in the M8 and M9 grid of ``rgc_quad``
      - 1.2%
-     - 0.96% on VDD, 0.92% on VSS (r23), estimate
+     - 0.96% on VDD, 0.92% on VSS (r24), estimate
    * - power of a leg at TT, heavy window of the workload
      - none
-     - 73.72 mW (r23), estimate
+     - 73.70 mW (r24), estimate
    * - power of the four-leg stack at TT
      - none
-     - 295.05 mW (r23), estimate
+     - 294.96 mW (r24), estimate
 
 The power check adds 2.5 mW to each 256x128 SRAM and 1.5 mW to each
 256x64, 14.5 mW in all, on top of what their typical view gives. That view
 alone charges about 3.4 mW to a macro whose clock runs on each ``clk``
-cycle (rgc plan, Power). The leg's 73.72 mW therefore holds both the
+cycle (rgc plan, Power). The leg's 73.70 mW therefore holds both the
 view's figure and the added 14.5 mW.
 
 North-west keep-out
@@ -668,8 +669,8 @@ Estimates
 The SRAMs have a typical view only, which the block times at every corner
 with a 10% derate. These figures rest on that view and are estimates:
 
-- the power of the heavy window, 73.72 mW a leg and 295.05 mW for the
-  stack (r23)
+- the power of the heavy window, 73.70 mW a leg and 294.96 mW for the
+  stack (r24)
 - the IR drop of the leg and of the stack's grid, computed from that power
 - the timing of the paths inside the leg that start or end at an SRAM
 
@@ -680,10 +681,8 @@ register. Both rest on the kit's cells alone.
 Open
 ----
 
-``rgc`` of main (r23) is not signed off. Its static IR drop on VSS is
-0.781% against the 0.72% goal, at a clock leaf buffer at the end of a row
-beside the south-west macro group, and the 0.8% limit holds. Release 1.2
-(r22) is signed off and carries the two RTL defects that main repairs.
+``rgc`` of main (r24) is signed off but not yet released. Release 1.2 (r22)
+is signed off and carries the two RTL defects that main repairs.
 ``rgc_quad`` is open on two checks that the pending list names as faults of
 the sign-off command:
 
@@ -697,7 +696,7 @@ the sign-off command:
 For integration the following matter as well:
 
 - The stack's drop is 0.961% on VDD and 0.921% on VSS against its 1.2%
-  share, on the modelled bump plan (bumps 40 um apart, r23). A different
+  share, on the modelled bump plan (bumps 40 um apart, r24). A different
   bump plan of the chip must be checked again.
 - The power and IR figures rest on the SRAMs' typical view.
 - How the chip places its sensor and monitor in the keep-out is not yet

@@ -521,6 +521,14 @@ halfway between two straps drew the largest drop of the leg in r15 (0.750%
 on VDD), and with the buffers under the straps the drop fell to 0.47% on VDD
 and 0.68% on VSS (r16). The entry and east buffers stay beside the pin.
 
+Only pairs that cross the buffer's own row are taken, since straps over a
+macro reach no row. In r23 a leaf buffer took the pair just beyond a row's
+end at the south-west macro group, was legalized onto the row's first site,
+5.2 um of rail from the first strap of that row, and gave the leg's worst
+drop (0.781% on VSS). For the same reason each gate copy stays between the
+outermost pairs of its row. With both rules the leg read 0.533% on VDD and
+0.604% on VSS (r24).
+
 Each SRAM clock pin is driven by its wrapper's clock gate alone (Power
 recovery). The gate's clock input is fed from the input of the nearest leaf
 buffer in the tree of its region, and the gate is placed at the macro's clock

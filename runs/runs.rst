@@ -361,3 +361,13 @@ placement.
      - 0 in the drawn windows at each level
      - 13,185 (cells with signal pins)
      - 91,906; 73.72 mW on the heavy window; insertion 293.8 ps, skew 42.1 ps; rgc SIGNOFF FAIL on its IR goal (VSS 0.781% against 0.72%)
+   * - r24
+     - 1d6cda2 (make signoff from the tree stage, strap pairs of the buffer's own row)
+     - sign-off run of both levels from the tree stage in r23's clone, views, own checks, make handoff, deck drawn with seed 2
+     - +14.0 (leg)
+     - 0.0
+     - +4.6 (leg)
+     - 0
+     - 0 in the drawn windows of two draws at each level
+     - 13,181 (cells with signal pins)
+     - 91,872; 73.70 mW on the heavy window; insertion 295.1 ps, skew 39.9 ps; IR 0.533% VDD, 0.604% VSS; rgc SIGNOFF PASS

@@ -11,19 +11,23 @@ polynomial by block LMS into one of 16 stored coefficient sets. The chip
 stacks four legs as `rgc_quad`, joined by a register ring and a frame sync
 strobe by abutment.
 
-<img src="runs/img/rgc_final_r23.png" width="480" alt="rgc as routed in r23, cells coloured by unit, the SRAMs in dark grey">
+<img src="runs/img/rgc_final_r24.png" width="480" alt="rgc as routed in r24, cells coloured by unit, the SRAMs in dark grey">
 
-**Main (commit 5d00639, run r23) is not signed off: `rgc` misses its IR
-goal on VSS. Release 1.2 (158f884, r22) is the latest signed-off release.**
+**Main is signed off at commit 1d6cda2 (run r24): `rgc` SIGNOFF PASS, and
+`rgc_quad` SIGNOFF OPEN on its two `tool:` rows alone. It is not yet a
+release. Release 1.2 (158f884, r22) is the latest release.**
 Main repairs two RTL defects of 1.2. A capture of odd length overwrote the
 pair after its last one, and a `sync_in` level held high across the release
-of `rst_n` was counted as a strobe by legs 1 to 3 but not by leg 0. `make
-signoff` of 5d00639 from a clean clone (r23) gave SIGNOFF FAIL on `rgc`, on
-the `goals` check alone. The static IR drop on VSS is 0.781% against the
-0.72% goal, while the `ir` check's 0.8% limit holds. `rgc_quad` fails
-only its `levels` check, which follows the leg's verdict, and is otherwise
-open on its two `tool:` rows. Every own check passed. `make handoff` was
-not run on r23. Later commits change only documents, run records and the
+of `rst_n` was counted as a strobe by legs 1 to 3 but not by leg 0. The
+first run of the repairs (r23) missed the leg's IR goal on VSS (0.781%
+against 0.72%), at a clock leaf buffer left at the end of a rail stub
+beside a macro. The tree stage now centres its buffers only under strap
+pairs that cross their own row, and r24 reads 0.533% on VDD and 0.604% on
+VSS. r24 is `make signoff` of 1d6cda2 restarted at the tree stage in r23's
+clean clone, since the commit changes nothing that the stages before read.
+Every own check passed, and `make handoff` wrote the set with a manifest of
+1d6cda2 and a clean tree. Later commits add bench tests for the survivors
+of the mutant draws (9b1c512) and change documents, run records and the
 figures of the pending rows. `.ci/run` passed on a clean clone of 23886b8
 in 22 min 19 s on the build machine.
 
@@ -53,57 +57,55 @@ off, since tags do not travel with the repository.
 | 1.0 | 738b169 | r13 | `rgc` SIGNOFF PASS, `rgc_quad` SIGNOFF OPEN on two `tool:` rows |
 | 1.1 | 00acae5 | r19 | `rgc` SIGNOFF OPEN on its power goal; `rgc_quad` SIGNOFF OPEN on its IR goal, levels and two `tool:` rows |
 | 1.2 | 158f884 | r22 | `rgc` SIGNOFF PASS, `rgc_quad` SIGNOFF OPEN on two `tool:` rows |
-| main, not released | 5d00639 | r23 | `rgc` SIGNOFF FAIL on its IR goal; `rgc_quad` SIGNOFF FAIL on levels, open on two `tool:` rows |
+| main, not released | 1d6cda2 | r24 | `rgc` SIGNOFF PASS, `rgc_quad` SIGNOFF OPEN on two `tool:` rows |
 
 ## Targets and results
 
-The table below is main. Its figures come from r23 (commit 5d00639) unless
+The table below is main. Its figures come from r24 (commit 1d6cda2) unless
 a row names another run, and the release 1.2 figures of r22 are in its run
 record. The run records are in `runs/`. Power and IR drop are taken on the
 heavy window of the `workload` run (23,988 to 44,080 ns).
 
 | target | limit or goal | measured | run |
 |---|---|---|---|
-| throughput | 2 cycles a sample | 2.00 | r23, bench `workload` |
-| fast-loop latency | 8 cycles | 7 | r23, bench `workload` |
-| slow-loop replay | 3 x taps = 12 cycles a sample | 12.03 | r23, bench `replay` |
-| RTL coverage, lines and branches | 90%, 90% | 99.24%, 98.12% (`rgc`); 98.89%, 97.31% (`rgc_quad`) | r23 |
-| mutants caught, all and control | 85%, 70% | 96.7%, 85% (`rgc`); 93.3%, 95% (`rgc_quad`) | r23 |
-| setup at SS with 5% OCV and 25 ps uncertainty, `func` and `shift` | slack >= 0 | +17.4 ps | r23 |
-| hold at SS and FF, `func` and `shift` | slack >= 0 | +4.5 ps (FF), +18.1 ps (SS) | r23 |
-| clock insertion and skew (`clk`, `make check-clock`, SRAM pins gated) | 350 ps, 80 ps | 293.8 ps, 42.1 ps | r23 |
-| clock pin slew at TT | 60 ps | 39.3 ps | r23 |
-| port registers about the mean clock arrival | 40.7 ps | 15.7 ps | r23 |
-| clock nets over a macro | none | 0 of 1,364 | r23 |
-| placed cells | about 50,000 | 91,906 and 7 SRAMs | r23 |
+| throughput | 2 cycles a sample | 2.00 | r24, bench `workload` |
+| fast-loop latency | 8 cycles | 7 | r24, bench `workload` |
+| slow-loop replay | 3 x taps = 12 cycles a sample | 12.03 | r24, bench `replay` |
+| RTL coverage, lines and branches | 90%, 90% | 99.24%, 98.12% (`rgc`); 98.89%, 97.31% (`rgc_quad`) | r24, and the same on 9b1c512 |
+| mutants caught, all and control | 85%, 70% | 96.7%, 85% (`rgc`); 93.3%, 95% (`rgc_quad`) | r24, and the same on 9b1c512 |
+| setup at SS with 5% OCV and 25 ps uncertainty, `func` and `shift` | slack >= 0 | +14.0 ps | r24 |
+| hold at SS and FF, `func` and `shift` | slack >= 0 | +4.6 ps (FF), +16.7 ps (SS) | r24 |
+| clock insertion and skew (`clk`, `make check-clock`, SRAM pins gated) | 350 ps, 80 ps | 295.1 ps, 39.9 ps | r24 |
+| clock pin slew at TT | 60 ps | 39.7 ps | r24 |
+| port registers about the mean clock arrival | 40.7 ps | 13.9 ps | r24 |
+| clock nets over a macro | none | 0 of 1,356 | r24 |
+| placed cells | about 50,000 | 91,872 and 7 SRAMs | r24 |
 | starting utilization | 54% | 54.3% | r23, floorplan |
-| outline | about 1.6:1, frozen at RTL freeze | 247.536 x 155.520 um, 38,497 um2 (goal 38,492 to 38,502) | r23 |
-| SLVT share | at most 32% of cells | 5.6% | r23 |
-| DRC deck, LVS, router check of `rgc` | pass | pass on the drawn windows (80 of 400) | r23 |
-| scan shift through every chain | pass | 16 of 16 chains | r23 |
-| four-state simulation | no control output unknown after reset | pass | r23 |
-| Liberty against flat port timing | within 5 ps | pass at SS, TT and FF, worst 3.88 ps | r23 |
-| static IR drop in `rgc` | 0.8% limit, 0.72% goal | 0.501% VDD, **0.781% VSS, over the goal** (estimate) | r23 |
-| static IR drop, M8 and M9 grid of `rgc_quad` | 1.2% limit, 1.08% goal | 0.961% VDD, 0.921% VSS (estimate, bumps 40 um apart) | r23 |
-| power of a leg at TT, heavy window | 82.8 mW goal | 73.72 mW (estimate) | r23 |
-| flat timing of `rgc_quad` | slack >= 0 | setup +21.4 ps at SS, hold +4.5 ps at FF and +18.1 ps at SS | r23 |
-| abutted sync and ring hold | slack >= 0 | +121.8 ps at FF, +243.0 ps at SS | r23 |
-| DRC deck, LVS, router check of `rgc_quad` | pass | pass on the drawn windows (341 of 1,701) | r23 |
+| outline | about 1.6:1, frozen at RTL freeze | 247.536 x 155.520 um, 38,497 um2 (goal 38,492 to 38,502) | r24 |
+| SLVT share | at most 32% of cells | 5.4% | r24 |
+| DRC deck, LVS, router check of `rgc` | pass | pass on the drawn windows (80 of 400 in each of two draws) | r24 |
+| scan shift through every chain | pass | 16 of 16 chains | r24 |
+| four-state simulation | no control output unknown after reset | pass | r24 |
+| Liberty against flat port timing | within 5 ps | pass at SS, TT and FF, worst 3.91 ps | r24 |
+| static IR drop in `rgc` | 0.8% limit, 0.72% goal | 0.533% VDD, 0.604% VSS (estimate) | r24 |
+| static IR drop, M8 and M9 grid of `rgc_quad` | 1.2% limit, 1.08% goal | 0.961% VDD, 0.921% VSS (estimate, bumps 40 um apart) | r24 |
+| power of a leg at TT, heavy window | 82.8 mW goal | 73.70 mW (estimate) | r24 |
+| flat timing of `rgc_quad` | slack >= 0 | setup +13.8 ps at SS, hold +4.6 ps at FF and +16.7 ps at SS | r24 |
+| abutted sync and ring hold | slack >= 0 | +125.6 ps at FF, +246.8 ps at SS | r24 |
+| DRC deck, LVS, router check of `rgc_quad` | pass | pass on the drawn windows (341 of 1,701) | r24 |
 
 Power and IR drop rest on the SRAMs' typical view and are estimates. The
 power goal of 1.2 is derived from r21's IR figures in the plan (Release
 1.2: multipliers and outline, Power goal). The sign-off verdicts were:
 
-    SIGNOFF FAIL rgc (not signed off): 26 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt,
-      levels, faults, record                                                                                     (r23)
-    SIGNOFF FAIL rgc_quad (not signed off): 25 passed; failed: levels; open: slack, electrical; not applicable:
-      lock, frozen, antenna, rebuilt, faults, record                                                             (r23)
+    SIGNOFF PASS rgc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record          (r24)
+    SIGNOFF OPEN rgc_quad (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen,
+      antenna, rebuilt, faults, record                                                                           (r24)
     SIGNOFF PASS rgc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record          (r22)
     SIGNOFF OPEN rgc_quad (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen,
       antenna, rebuilt, faults, record                                                                           (r22)
 
-The stack's `levels` check fails in r23 only because the leg's report says
-FAIL. The clone had no lock folder beside it, and `signoff lock` in the project
+The clone had no lock folder beside it, and `signoff lock` in the project
 passes.
 
 ## 1.2 against 1.1
@@ -128,7 +130,19 @@ passes.
   pair back unchanged, and a `sync_in` level held high across the release
   of `rst_n` is a strobe in no leg. Each has a bench test that fails on the
   RTL of 1.2 and passes on main (`capture_corr` and `first_strobe`), and
-  every other run of both benches passes (r23).
+  every other run of both benches passes (r23, r24).
+- The leg's IR goal with the repairs (r24): 0.533% on VDD and 0.604% on
+  VSS against 0.72%. r23's worst node, a clock leaf buffer 5.2 um of rail
+  from the first strap of its row beside the south-west macro group, is
+  gone, since the tree stage takes only strap pairs that cross a buffer's
+  own row. `rgc` SIGNOFF PASS with every own check, and `make handoff`
+  wrote the set from r24.
+- Tests for the survivors of 1.2's mutant draws with `--seed 2` (9b1c512):
+  long packets and reads across the release of `rst_n` in `ring_errors`,
+  sweeps over fixed signs and a reset with a set active in `first_strobe`,
+  and two correlator sweeps in `reset_clk` and `capture_corr`. Each failed
+  on a copy of the RTL with its fault, and the draws with `--seed 2` on
+  9b1c512 caught every leg mutant and 29 of 30 of the stack's.
 - The interface and the plan state the rules that a reader had to guess:
   command order within one write, reset reach, ring request spacing,
   latched lengths and the capture's fill condition.
@@ -195,51 +209,51 @@ passes.
 
 From `signoff/pending` and the runs:
 
-- The leg's static IR drop on VSS is 0.781% against its 0.72% goal in r23
-  (limit 0.8%), so main is not signed off. The worst node is a clock leaf
-  buffer that the tree stage left at the west end of a row beside the east
-  edge of the south-west macro group, 5.2 um of M1 and M2 rail from the
-  first M5 strap. Moved 4.4 um east on a scratch copy, with nothing else
-  changed and no routing, the drop read 0.607%. The fix, keeping clock
-  buffers out of such row ends in the tree stage, needs a new run from the
-  tree stage on, which has not been made.
-- Release 1.2 (158f884) carries the two RTL defects that main repairs, and
-  main has no release yet. `make handoff` was not run on r23.
+- Release 1.2 (158f884) carries the two RTL defects that main repairs.
+  Main is signed off at 1d6cda2 (r24) but is not a release: r24 restarted
+  r23's clone at the tree stage, and no clean clone of 1d6cda2 has been
+  built from synthesis to show that it gives the same databases.
 - Two checks of `rgc_quad` stay open as faults of the command, each with
-  an own check passing in its place, and were tried again in r23.
+  an own check passing in its place, and were tried again in r24.
   `slack`: the stack has no registers of its own, so its port budgets
   count from the ideal clock edge, while the legs' Liberty counts from
-  their clock pins, with a mean arrival of 253.6 ps at SS behind them.
-  Output setup misses by 309.8 ps and hold by 272.1 ps at SS (r23; 181.9
-  and 316.8 ps in r22). The worst output is now `sync_out`, whose arc in
-  the leg's view is 525 ps at SS, and why it grew has not been traced.
-  Flat timing with every leg's netlist and parasitics stands in and passes
-  (r23). `electrical`: 676 ports meet a leg pin with no buffer of the
-  stack between, where each leg buffers its own ports inside, and the leg's
-  electrical check passes.
-- Hold at FF is +4.5 ps in the leg and in flat timing of the stack (r23),
-  which is the ECO stage's 5 ps margin and no more.
+  their clock pins, with a mean arrival of 258.0 ps at SS behind them.
+  Output setup misses by 293.0 ps and hold by 289.3 ps at SS (r24; 309.8
+  and 272.1 ps in r23). The worst output is `sync_out`, 530 ps from the
+  clock pin at SS in r24. Its inverter after the flop also drives the
+  register's own hold term, which the sync repair added, and takes 59 ps
+  with a 113 ps slew (r24 run record). Flat timing with every leg's
+  netlist and parasitics stands in and passes (r24). `electrical`: 676
+  ports meet a leg pin with no buffer of the stack between, where each leg
+  buffers its own ports inside, and the leg's electrical check passes.
+- Hold at FF is +4.6 ps in the leg and in flat timing of the stack (r24),
+  inside the ECO stage's 5 ps margin and no more.
+- The leg's worst VSS node is now a flop in the rail stub beside the
+  south-west macro group (4.23 mV, 0.604%, r24). Ordinary cells may still
+  stand in such stubs; only the tree's cells are kept out of them.
 - Power of 1.2 against 1.1: r22 draws 0.15 mW less than 1.1 on the heavy
-  window (73.73 against 73.88 mW), and r23 73.72 mW. The sequential and
+  window (73.73 against 73.88 mW), and r24 73.70 mW. The sequential and
   combinational groups are still above 1.1's with 17% fewer cells. Their
   cause is not measured, since 1.1's power by instance was not kept.
-- The DRC deck runs on a fifth of each die's windows, in one draw at each
-  level in r23 and two in r22. The deck's M4 to M7 and V4 to V6 rules over
+- The DRC deck runs on a fifth of each die's windows, in two draws of the
+  leg and one of the stack in r24 (the stack's second draw is in its run
+  record). The deck's M4 to M7 and V4 to V6 rules over
   the whole leg of r22 found 1,939 markers, all in wire and via rules
   whose markers the command counts in its windows as classes that stock
   blocks break, and none in an M6 or M7 wire rule. The rest of the deck
   has not been run over the whole leg, and the stack's IR drop has not
-  been run over the whole workload run. No review draw with another seed
-  was run on r23.
-- Survivors of the mutant draws: four of the leg and three of the stack in
-  the default draw, and two of the leg and seven of the stack with
-  `--seed 2` on 1.2 (r22), each listed in the verification notes. No test
-  has been added for them yet. Three of the stack's survivors need inputs
-  that the stack bench cannot play. Every bar is met.
+  been run over the whole workload run.
+- Survivors of the mutant draws on 9b1c512: four of the leg and three of
+  the stack in the default draw, none of the leg and three of the stack
+  with `--seed 2`. Each is traced in the verification notes, with the
+  reason no port shows it. Tests added for the survivors of 1.2's draws
+  with `--seed 2` catch both of the leg's and four of the stack's. The
+  stack's `SET_DELAY` = 0 term has no test, because rgc interface does not
+  fix the cycle in which `SET_LATE` is set. Every bar is met.
 - Release 1.1 (00acae5, r19) is not signed off: a leg drew 73.88 mW against
   its 73.7 mW goal, and the stack's VDD drop was 1.082% against 1.08%.
-- The cell count of 1.2 is 1.8 times the planned 50,000 (91,906 placed in
-  r23), on a core of 245 x 153 um rather than 205 x 128 um. The function is
+- The cell count of 1.2 is 1.8 times the planned 50,000 (91,872 placed in
+  r24), on a core of 245 x 153 um rather than 205 x 128 um. The function is
   kept whole at four taps.
 
 ## Tools
