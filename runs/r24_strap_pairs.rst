@@ -1,5 +1,5 @@
 r24: tree buffers off the rail stubs beside macros
-=================================================
+==================================================
 
 r24 is ``make signoff`` of commit 1d6cda2 at ``FLOW_THREADS=10``, in an
 empty environment with an empty home, in the clone of r23. Commit 1d6cda2
