@@ -28,8 +28,8 @@ clean clone, since the commit changes nothing that the stages before read.
 Every own check passed, and `make handoff` wrote the set with a manifest of
 1d6cda2 and a clean tree. Later commits add bench tests for the survivors
 of the mutant draws (9b1c512) and change documents, run records and the
-figures of the pending rows. `.ci/run` passed on a clean clone of 23886b8
-in 22 min 19 s on the build machine.
+figures of the pending rows. `.ci/run` passed on a clean clone of c00cee0
+in 23 min 9 s on the build machine.
 
 Release 1.2 keeps every output bit of 1.1 and rebuilds the multipliers with
 radix-4 Booth digits, with three multipliers for each complex product of the
