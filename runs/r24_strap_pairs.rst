@@ -174,8 +174,8 @@ Review draws and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The deck ran again with ``--seed 2`` on other windows of r24's GDS. The leg
-passed on 80 of 400 windows. The stack's draw with ``--seed 2`` had not ended
-when this record was written. The mutant draws with
+passed on 80 of 400 windows and the stack on 341 of 1,701, no marker in a
+judged rule at either level. The mutant draws with
 ``--seed 2`` ran on commit 9b1c512, which adds bench tests and changes no
 RTL. The leg caught 30 of 30 and 20 of 20, and the stack 29 of 30 and 18 of
 20 (verification notes, Tests for the survivors). On 1d6cda2 itself the

@@ -92,7 +92,7 @@ heavy window of the `workload` run (23,988 to 44,080 ns).
 | power of a leg at TT, heavy window | 82.8 mW goal | 73.70 mW (estimate) | r24 |
 | flat timing of `rgc_quad` | slack >= 0 | setup +13.8 ps at SS, hold +4.6 ps at FF and +16.7 ps at SS | r24 |
 | abutted sync and ring hold | slack >= 0 | +125.6 ps at FF, +246.8 ps at SS | r24 |
-| DRC deck, LVS, router check of `rgc_quad` | pass | pass on the drawn windows (341 of 1,701) | r24 |
+| DRC deck, LVS, router check of `rgc_quad` | pass | pass on the drawn windows (341 of 1,701 in each of two draws) | r24 |
 
 Power and IR drop rest on the SRAMs' typical view and are estimates. The
 power goal of 1.2 is derived from r21's IR figures in the plan (Release
@@ -235,9 +235,8 @@ From `signoff/pending` and the runs:
   window (73.73 against 73.88 mW), and r24 73.70 mW. The sequential and
   combinational groups are still above 1.1's with 17% fewer cells. Their
   cause is not measured, since 1.1's power by instance was not kept.
-- The DRC deck runs on a fifth of each die's windows, in two draws of the
-  leg and one of the stack in r24 (the stack's second draw is in its run
-  record). The deck's M4 to M7 and V4 to V6 rules over
+- The DRC deck runs on a fifth of each die's windows, in two draws at
+  each level in r24. The deck's M4 to M7 and V4 to V6 rules over
   the whole leg of r22 found 1,939 markers, all in wire and via rules
   whose markers the command counts in its windows as classes that stock
   blocks break, and none in an M6 or M7 wire rule. The rest of the deck
