@@ -37,7 +37,7 @@ $(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/2_floorplan.odb flow/$(FLOW_BLOCK)/pdn.tcl fl
 	  || (tail -20 $(FLOW_OUT)/logs/3_pdn.log; exit 1)
 
 # PLACEMENT AND SCAN CHAINS
-$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/openroad.tcl $(FLOW_SDC) $(FLOW_COMMON)
+$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_pdn.odb flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/openroad.tcl $(FLOW_SDC) $(FLOW_COMMON)
 	$(FLOW_ENV) $(FLOW_OPENROAD) flow/place.tcl > $(FLOW_OUT)/logs/4_place.log 2>&1 \
 	  || (tail -20 $(FLOW_OUT)/logs/4_place.log; exit 1)
 
@@ -53,7 +53,8 @@ FLOW_CHECK = $(FLOW_ENV) FLOW_FLOORPLAN=$(FLOW_OUT)/2_floorplan.odb $(FLOW_OPENR
 check-floorplan: $(FLOW_OUT)/4_place.odb
 	FLOW_DATABASE=$(FLOW_OUT)/4_place.odb $(FLOW_CHECK)
 
-# The check must refuse a macro turned R90, once in the settings and once in the database.
+# The check must refuse a macro turned R90, once in the settings and once in the database, and the sync_out
+# register 50 um from its pin.
 check-floorplan-fails: $(FLOW_OUT)/4_place.odb
 	mkdir -p $(FLOW_OUT)/bad
 	sed '/u_capture\/u_bank2\/u_macro/s/MY/R90/' flow/$(FLOW_BLOCK)/settings.tcl > $(FLOW_OUT)/bad/settings.tcl
@@ -64,6 +65,10 @@ check-floorplan-fails: $(FLOW_OUT)/4_place.odb
 	  $(FLOW_OPENROAD) flow/turn_macro.tcl > $(FLOW_OUT)/bad/turn.log 2>&1
 	! FLOW_DATABASE=$(FLOW_OUT)/bad/4_place.odb $(FLOW_CHECK) > $(FLOW_OUT)/bad/database.log 2>&1
 	grep "u_capture/u_bank2/u_macro.*R90" $(FLOW_OUT)/bad/database.log
+	$(FLOW_ENV) FLOW_DATABASE=$(FLOW_OUT)/4_place.odb FLOW_BAD_DATABASE=$(FLOW_OUT)/bad/4_place_register.odb \
+	  $(FLOW_OPENROAD) flow/move_port_register.tcl > $(FLOW_OUT)/bad/move.log 2>&1
+	! FLOW_DATABASE=$(FLOW_OUT)/bad/4_place_register.odb $(FLOW_CHECK) > $(FLOW_OUT)/bad/register.log 2>&1
+	grep "sync_out_reg of sync_out is .* um from its site" $(FLOW_OUT)/bad/register.log
 
 flow-ci: flow-checks check-floorplan check-floorplan-fails
 	signoff run $(FLOW_CONFIG) --early $(FLOW_OUT)/4_place.odb

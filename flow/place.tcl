@@ -8,8 +8,27 @@ set block [ord::get_db_block]
 remove_buffers
 buffer_ports -buffer_cell [lindex $buffer_cell 0]
 
+# PORT REGISTERS
+# Every port is registered at its edge, so that the Liberty views' port arcs hold only the pin's wire and
+# buffer. Left free, the placer drew port registers to their logic, up to 204 um from the pin (sync_out in r24).
+# They stay fixed at their pins through global placement and are legalized with the rest.
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_register_map [port_registers]
+set port_register_insts [dict values $port_register_map]
+puts "Port registers held at their pins: [dict size $port_register_map]"
+set core [$block getCoreArea]
+dict for {name register} $port_register_map {
+  lassign [register_site [$block findBTerm $name]] x y
+  set master [$register getMaster]
+  $register setLocation [expr {min($x, [$core xMax] - [$master getWidth])}] [expr {min($y, [$core yMax] - [$master getHeight])}]
+  $register setPlacementStatus FIRM
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+foreach register $port_register_insts {
+  $register setPlacementStatus PLACED
+}
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -148,6 +148,22 @@ proc serpentine {strip} {
   set half [expr {[llength $by_y] / 2}]
   set west [lsort -integer -decreasing -index 0 [lrange $by_y 0 [expr {$half - 1}]]]
   set east [lsort -integer -index 0 [lrange $by_y $half end]]
+
+  # The chain ends on the last unit that holds no port register. Ending on one, up_i[7] drove its pin and
+  # the scan output gate 58 um away from one inverter, and missed the stack's output budget by 193 ps (r24).
+  for {set index [expr {[llength $east] - 1}]} {$index >= 0} {incr index -1} {
+    set unit [lindex $east $index]
+    set holds_port_register 0
+    foreach flop [lindex $unit 2] {
+      if {$flop in $::port_register_insts} {
+        set holds_port_register 1
+      }
+    }
+    if {!$holds_port_register} {
+      set east [concat [lreplace $east $index $index] [list $unit]]
+      break
+    }
+  }
   set order {}
   foreach unit [concat $west $east] {
     lappend order {*}[lindex $unit 2]
@@ -191,16 +207,6 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   dict set chain_flops $index [lindex $chains $index]
 }
 dict set chain_flops $scan_chain_ring $ring_chain
-
-# Port buffers start inside the core next to their pin, and detailed placement legalizes them.
-proc place_at_pin {inst bterm} {
-  set core [[ord::get_db_block] getCoreArea]
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
 
 set port_buffer [$db findMaster [lindex $buffer_cell 0]]
 

@@ -28,13 +28,17 @@ module rgc_sync_strobe (
 
   // The input register samples during reset, so a sync line held high across the reset gives no strobe. The
   // hop passes a high level on only from a counted edge, so that the next leg sees no edge from it either.
+  // sync_held marks a high level that has seen a reset cycle. The hop reads it rather than its own output,
+  // so that the sync_out register drives nothing but its pin and is placed at the north edge.
   logic        sync_in_register;
   logic        sync_previous;
+  logic        sync_held;
   logic        strobe;
 
   always_ff @(posedge clk) begin
     sync_in_register <= sync_in;
     sync_previous <= sync_in_register;
+    sync_held <= sync_in_register && (rst || sync_held);
   end
 
   assign strobe = sync_in_register && !sync_previous;
@@ -43,7 +47,7 @@ module rgc_sync_strobe (
     if (rst) begin
       sync_out <= 1'b0;
     end else begin
-      sync_out <= sync_in_register && (strobe || sync_out);
+      sync_out <= sync_in_register && !sync_held;
     end
   end
 

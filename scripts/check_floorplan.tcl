@@ -280,6 +280,59 @@ foreach inst $macros {
   }
 }
 
+# PORT REGISTERS
+# Each port register lies within reach of its pin and drives its port alone. The scan input of the next
+# flop in its chain is the one other load allowed on the way.
+source flow/port_registers.tcl
+set port_register_map [port_registers]
+set farthest 0.0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set matched 0
+  foreach pattern $port_register_ports {
+    incr matched [string match $pattern $name]
+  }
+  if {!$matched || $name in $port_register_shared} {
+    continue
+  }
+  if {![dict exists $port_register_map $name]} {
+    lappend failures "port $name reaches no register of its own through single loads"
+    continue
+  }
+  set register [dict get $port_register_map $name]
+  lassign [register_site $bterm] x y
+  set box [$register getBBox]
+  set distance [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > $port_register_reach} {
+    lappend failures [format "port register %s of %s is %.1f um from its site by its pin, over %.1f um" \
+      [$register getName] $name $distance $port_register_reach]
+  }
+  if {[$bterm getIoType] ne "OUTPUT" || $name in $port_register_read} {
+    continue
+  }
+  set net [$bterm getNet]
+  set next ""
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $next && [[$iterm getMTerm] getName] ne "SI"} {
+        lappend failures "port register [$register getName] of $name also drives [[$iterm getInst] getName]"
+      }
+    }
+    set next [[$net getFirstOutput] getInst]
+    if {$next eq $register} {
+      break
+    }
+    foreach iterm [$next getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+puts [format "Port registers: %d, farthest %.1f um from its site, reach %.1f um" [dict size $port_register_map] $farthest \
+  $port_register_reach]
+
 # SCAN CHAINS
 set scan_masters [dict values $scan_twins]
 set scan_flops {}

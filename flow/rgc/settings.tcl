@@ -38,6 +38,12 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set abutment_pin_pitch 0.48
 
+# PORT REGISTERS
+set port_register_ports {ref_* obs_* res_* up_* sync_* ring_in_* ring_out_*}
+set port_register_reach 10.0  ;# um from pin centre to register centre, after placement (plan, Port registers)
+set port_register_shared {ref_valid obs_valid res_valid}  ;# each also enables its sample registers' clock gate
+set port_register_read {ring_out_frame up_valid}  ;# the leg's own logic reads these output registers too
+
 # SCAN
 set scan_chains_clk 15
 set scan_chain_ring 15
