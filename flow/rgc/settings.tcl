@@ -39,9 +39,11 @@ set pin_layer_vertical M5
 set abutment_pin_pitch 0.48
 
 # PORT REGISTERS
-set port_register_ports {ref_* obs_* res_* up_* sync_* ring_in_* ring_out_*}
-set port_register_reach 10.0  ;# um from pin centre to register centre, after placement (plan, Port registers)
-set port_register_shared {ref_valid obs_valid res_valid}  ;# each also enables its sample registers' clock gate
+# The residual registers are left to the placer. Held at their pins, the fast loop's step paths from them
+# missed setup at the tree stage by 18 ps (r25a), and their input arcs meet the budget either way.
+set port_register_ports {ref_* obs_* up_* sync_* ring_in_* ring_out_*}
+set port_register_reach 10.0  ;# um from the site by its pin to the register centre, after placement (plan, Port registers)
+set port_register_shared {ref_valid obs_valid}  ;# each also enables its sample registers' clock gate
 set port_register_read {ring_out_frame up_valid}  ;# the leg's own logic reads these output registers too
 
 # SCAN
