@@ -140,9 +140,11 @@ when the die edges meet. The west edges are flush, and each leg's
 front-end DSP still abuts it. No wire or buffer is placed between the
 legs.
 
-Both sides of every join are registered. The ``sync_out`` register loads
-from the ``sync_in`` register, a high level only from a strobe, and the
-strobe moves exactly two ``clk`` cycles from one leg to the next. A ring byte moves two ``ring_clk``
+Both sides of every join are registered, and each of those registers sits
+at its pin, 1.8 to 2.4 um from it (pin centre to register centre, r25).
+The ``sync_out`` register drives nothing but its pin. It loads from the
+``sync_in`` register, a high level only from a strobe, and the strobe
+moves exactly two ``clk`` cycles from one leg to the next. A ring byte moves two ``ring_clk``
 cycles. The leg's own minimum budget at these pins is 0 ps, and between
 legs the launching leg's clock-to-output adds to that margin.
 
@@ -465,6 +467,15 @@ the clock-to-output tables, which are indexed by load. A top that balances
 its tree to the legs' clock pins needs no further allowance for the
 insertion.
 
+The port registers of the ``obs_``, ``up_``, sync and ring ports sit at
+their pins, 1.8 to 2.4 um from them (r25). The ``ref_`` pins lie beside
+the observation delay line's SRAM on the west edge, and their registers
+sit just north of it, 8.9 to 41.9 um from the pins. The residual's
+registers (``res_``) are placed with the fast loop's step logic, 2.9 to
+39.4 um from their pins, and ``ref_valid``, ``obs_valid`` and
+``res_valid``, which also enable clock gates, with their logic. The arcs
+of these ports include the wire to the register.
+
 - Setup and hold values include the block's 5% OCV derates (10% on the
   SRAMs). Clock-to-output is nominal and is derated by the top like any
   cell.
@@ -675,8 +686,8 @@ with a 10% derate. These figures rest on that view and are estimates:
 - the timing of the paths inside the leg that start or end at an SRAM
 
 The port arcs of the Liberty models run between the pins and the port
-registers at the edge, and the abutted paths from port register to port
-register. Both rest on the kit's cells alone.
+registers, and the abutted paths from port register to port register.
+Both rest on the kit's cells alone.
 
 Open
 ----

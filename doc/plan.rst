@@ -751,6 +751,55 @@ pins and supply rails are on M4.
 - The north-west keep-out holds no cells and no wiring on M1 to M7. Rows
   narrower than 14 um beside a macro are blocked, since they get no tap.
 
+Port registers
+~~~~~~~~~~~~~~
+
+Every port is registered inside the block, and the port registers sit at
+their edge, so that the port arcs of the Liberty views hold only the pin's
+wire, the port buffer and the register, and the abutted joins run from
+register to register across the die edge. The residual's registers are the
+one exception (below). The
+placer pulls a free register towards its logic, which for ``sync_out``, the
+ring and the reference stream lies 70 to 200 um inside the die. The
+placement stage therefore holds the port registers fixed at their sites
+through global placement and then legalizes them with the other cells.
+
+- A port register is the flop that drives an output through single-input
+  cells, or the one flop whose D pin an input reaches without a branch.
+  The placement stage holds the 117 registers of the ``ref_``, ``obs_``,
+  ``up_``, sync and ring ports.
+- The ``res_`` registers are left to the placer, which keeps them beside
+  the fast loop's step logic, 2.9 to 39.4 um from their pins (r25). The step paths
+  from them take about 660 ps at SS, and held at their pins in the
+  south-east corner they missed setup at the tree stage by 18 ps (r25a).
+  Their input arcs include that wire and still meet the 370 ps budget.
+- A register's site is the core point nearest its pin. Where a macro and
+  its halo cover that point, the site moves along the edge past the nearer
+  end of the macro. The ``ref_`` pins lie beside the observation delay
+  line's SRAM on the west edge, so their registers sit just north of it,
+  8.9 to 41.9 um from their pins (r25). Every other held register lies
+  within 2.4 um of its pin.
+- ``ref_valid`` and ``obs_valid`` also enable their sample registers' clock
+  gates, so they have no register of their own in this sense and are
+  placed with their logic.
+- The ``sync_out`` register drives only its pin. The hop reads
+  ``sync_held``, which marks a high level that has seen a reset cycle, and
+  not its own output. The registers of ``ring_out_frame`` and ``up_valid``
+  are also read inside the leg (synthesis merges ``packet_active`` into
+  the first), and they drive those loads from their sites.
+- A scan chain never ends on a port register, because the last flop of a
+  chain also drives the scan output gate on the east edge.
+
+The floorplan check holds each port register within 10 um of its site,
+centre to centre along x and y, in the placed design. It also requires
+every output register to drive nothing but its path to the pin and the
+scan input of the next flop in its chain. A pin's register, its port buffer
+and the inverter of the register's QN take about 1.9 um of row, and the
+ring and sync pins stand 0.48 um apart, so the legalizer spreads such a
+group over a few rows next to the edge. The trial placement t26 and r25
+put the farthest register 5.1 um from its site, and the 10 um bound
+leaves about twice that.
+
 Macro channels
 ~~~~~~~~~~~~~~
 

@@ -576,6 +576,12 @@ of leg 2 held at 0 (90) and ``write_pending`` of leg 1 never cleared (106),
 each traced above. The default draw gave 28 of 30 and 19 of 20, with the
 survivors of the sign-off draw listed in Surviving mutants.
 
+The sync hop reads ``sync_held`` since commit 98001ba, and the draws with
+``--seed 2`` ran again on that RTL. The leg's draw on 98001ba caught 30 of
+30 and 20 of 20. The stack's draw on b818243, whose RTL and benches are
+98001ba's, caught 29 of 30 and 18 of 20, with the same three survivors
+(13, 90, and ``write_pending`` of leg 1 never cleared, now 107).
+
 Not checked
 -----------
 
