@@ -8,12 +8,11 @@ as ``rgc_quad``, leg 0 at the south, and the legs join their frame sync
 strobe and register ring by abutment. The ports and registers are specified
 in the rgc interface document.
 
-Each figure below names its run. r24 is the ``make signoff`` of main
-(commit 1d6cda2) with the RTL repairs of release 1.2, restarted at the tree
-stage in the clean checkout of r23, whose synthesis, floorplan, grid and
-placement it keeps. r22 is that of release 1.2 and r13 that of release 1.0.
-The sign-off verdicts are in the README. The leg of r24 is signed off, and
-main is not yet a release.
+Each figure below names its run. r25 is the ``make signoff`` of main
+(commit b818243) from a clean checkout, with the RTL repairs of release 1.2
+and the port registers at their pins. r22 is that of release 1.2 and r13
+that of release 1.0. The sign-off verdicts are in the README. The leg of
+r25 is signed off.
 
 Hand-off
 --------
@@ -112,9 +111,10 @@ A few points hold for every hand-off:
   windows are kept, since a top that places the leg off its tracks needs
   them and the shapes written inside them leave a router nothing to short.
 
-``make handoff`` on the r22 build wrote all 14 files and the manifest
-(manifest of commit 158f884, tree clean), as it did on the r13 build of
-release 1.0 (738b169).
+``make handoff`` on the r25 build wrote all 14 files and the manifest
+(manifest of commit b818243, tree clean, pin table check passed), as it did
+on the r22 build of release 1.2 (158f884) and the r13 build of release 1.0
+(738b169).
 
 Outline and pins
 ----------------
@@ -149,7 +149,7 @@ cycles. The leg's own minimum budget at these pins is 0 ps, and between
 legs the launching leg's clock-to-output adds to that margin.
 
 Flat timing of ``rgc_quad`` with every leg's netlist and parasitics (``make
-flat-timing``, r24) gives these margins for the 30 abutted nets:
+flat-timing``, r25) gives these margins for the 30 abutted nets:
 
 .. list-table::
    :header-rows: 1
@@ -162,22 +162,22 @@ flat-timing``, r24) gives these margins for the 30 abutted nets:
      - worst setup at SS (ps)
    * - ``sync_out`` to ``sync_in``
      - 3
-     - 190.9
-     - 341.4
-     - 252.4
+     - 105.3
+     - 197.1
+     - 398.3
    * - ``ring_out_data`` to ``ring_in_data``
      - 24
-     - 125.6
-     - 246.8
-     - 7,467.4
+     - 96.0
+     - 187.4
+     - 7,556.3
    * - ``ring_out_frame`` to ``ring_in_frame``
      - 3
-     - 144.0
-     - 260.1
-     - 7,546.3
+     - 103.7
+     - 201.8
+     - 7,606.1
 
-Every abutted sync and ring path holds by 125.6 ps or more at FF and by
-246.8 ps or more at SS (r24).
+Every abutted sync and ring path holds by 96.0 ps or more at FF and by
+187.4 ps or more at SS (r25).
 
 Release 1.2 outline and pins
 ----------------------------
@@ -601,17 +601,17 @@ chain of odd length inverted.
      - ``clk``
      - 767
      - 767
-     - r24, chain trace of ``make scan-shift``
+     - r25, chain trace of ``make scan-shift``
    * - 2, 4, 6, 8, 10, 12, 14
      - ``clk``
      - 766
      - 766
-     - r24, chain trace of ``make scan-shift``
+     - r25, chain trace of ``make scan-shift``
    * - 15
      - ``ring_clk``
      - 187
      - 187
-     - r24, chain trace of ``make scan-shift``
+     - r25, chain trace of ``make scan-shift``
 
 Each scan port has a budget of 300 ps against the mean arrival of its
 chain's clock (see Clocks and port timing).
@@ -626,7 +626,7 @@ chain's clock (see Clocks and port timing).
   ``scan_out`` is low.
 
 A shift simulation of the final netlist passed on all 16 chains (``make
-scan-shift``, r24). In ``rgc_quad`` each leg keeps its own
+scan-shift``, r25). In ``rgc_quad`` each leg keeps its own
 chains as ``legN_scan_in`` and ``legN_scan_out``, 64 in all, with
 ``scan_en`` and ``test_mode`` shared.
 
@@ -647,16 +647,16 @@ IR-drop limit of 2% per rail is shared between the levels.
      - result
    * - static IR drop inside ``rgc``
      - 0.8%
-     - 0.53% on VDD, 0.60% on VSS (r24), estimate
+     - 0.64% on VDD, 0.61% on VSS (r25), estimate
    * - static IR drop in the M8 and M9 grid of ``rgc_quad``
      - 1.2%
-     - 0.96% on VDD, 0.92% on VSS (r24), estimate
+     - 0.96% on VDD, 0.92% on VSS (r25), estimate
    * - power of a leg at TT, heavy window of the workload
      - none
-     - 73.70 mW (r24), estimate
+     - 73.91 mW (r25), estimate
    * - power of the four-leg stack at TT
      - none
-     - 294.96 mW (r24), estimate
+     - 295.80 mW (r25), estimate
 
 The power check adds 2.5 mW to each 256x128 SRAM and 1.5 mW to each
 256x64, 14.5 mW in all, on top of what their typical view gives. That view
@@ -680,8 +680,8 @@ Estimates
 The SRAMs have a typical view only, which the block times at every corner
 with a 10% derate. These figures rest on that view and are estimates:
 
-- the power of the heavy window, 73.70 mW a leg and 294.96 mW for the
-  stack (r24)
+- the power of the heavy window, 73.91 mW a leg and 295.80 mW for the
+  stack (r25)
 - the IR drop of the leg and of the stack's grid, computed from that power
 - the timing of the paths inside the leg that start or end at an SRAM
 
@@ -692,8 +692,8 @@ Both rest on the kit's cells alone.
 Open
 ----
 
-``rgc`` of main (r24) is signed off but not yet released. Release 1.2 (r22)
-is signed off and carries the two RTL defects that main repairs.
+``rgc`` of main (r25) is signed off. Release 1.2 (r22) is signed off and
+carries the two RTL defects that main repairs.
 ``rgc_quad`` is open on two checks that the pending list names as faults of
 the sign-off command:
 
@@ -706,8 +706,8 @@ the sign-off command:
 
 For integration the following matter as well:
 
-- The stack's drop is 0.961% on VDD and 0.921% on VSS against its 1.2%
-  share, on the modelled bump plan (bumps 40 um apart, r24). A different
+- The stack's drop is 0.963% on VDD and 0.923% on VSS against its 1.2%
+  share, on the modelled bump plan (bumps 40 um apart, r25). A different
   bump plan of the chip must be checked again.
 - The power and IR figures rest on the SRAMs' typical view.
 - How the chip places its sensor and monitor in the keep-out is not yet

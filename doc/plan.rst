@@ -787,8 +787,10 @@ through global placement and then legalizes them with the other cells.
   not its own output. The registers of ``ring_out_frame`` and ``up_valid``
   are also read inside the leg (synthesis merges ``packet_active`` into
   the first), and they drive those loads from their sites.
-- A scan chain never ends on a port register, because the last flop of a
-  chain also drives the scan output gate on the east edge.
+- The scan stitch ends no chain on a port register, because the last flop
+  of a chain also drives the scan output gate on the east edge. The tree
+  stage's chain reorder does not yet keep that rule, and in r25 it ended
+  chains 5 and 6 on ``up_q[3]`` and ``up_q[4]``.
 
 The floorplan check holds each port register within 10 um of its site,
 centre to centre along x and y, in the placed design. It also requires

@@ -371,3 +371,23 @@ placement.
      - 0 in the drawn windows of two draws at each level
      - 13,181 (cells with signal pins)
      - 91,872; 73.70 mW on the heavy window; insertion 295.1 ps, skew 39.9 ps; IR 0.533% VDD, 0.604% VSS; rgc SIGNOFF PASS
+   * - r25a
+     - 98001ba (make signoff, every port register held at its pin)
+     - tree stage in a clean clone, then stopped
+     - -18.3 (leg, tree stage)
+     - -0.58
+     - 
+     - 
+     - 
+     - 
+     - 91,977 at placement, where setup met; repair at the tree stage stalled on 76 paths from the res_ registers
+   * - r25
+     - b818243 (make signoff, port registers at their pins but the residual's)
+     - whole sign-off run of both levels from a clean clone, views, own checks, make handoff, review draws with seed 2
+     - +7.7 (leg)
+     - 0.0
+     - +4.6 (leg)
+     - 0
+     - 0 in the drawn windows of two draws at each level
+     - 13,224 (cells with signal pins)
+     - 92,173; 73.91 mW on the heavy window; insertion 293.8 ps, skew 54.3 ps; IR 0.636% VDD, 0.608% VSS; rgc SIGNOFF PASS

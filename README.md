@@ -11,25 +11,24 @@ polynomial by block LMS into one of 16 stored coefficient sets. The chip
 stacks four legs as `rgc_quad`, joined by a register ring and a frame sync
 strobe by abutment.
 
-<img src="runs/img/rgc_final_r24.png" width="480" alt="rgc as routed in r24, cells coloured by unit, the SRAMs in dark grey">
+<img src="runs/img/rgc_final_r25.png" width="480" alt="rgc as routed in r25, cells coloured by unit, the SRAMs in dark grey">
 
-**Main is signed off at commit 1d6cda2 (run r24): `rgc` SIGNOFF PASS, and
-`rgc_quad` SIGNOFF OPEN on its two `tool:` rows alone. It is not yet a
-release. Release 1.2 (158f884, r22) is the latest release.**
+**Main is signed off at commit b818243 (run r25, `make signoff` of a clean
+clone from synthesis): `rgc` SIGNOFF PASS, and `rgc_quad` SIGNOFF OPEN on
+its two `tool:` rows alone. Release 1.2 (158f884, r22) is the latest
+numbered release.**
 Main repairs two RTL defects of 1.2. A capture of odd length overwrote the
 pair after its last one, and a `sync_in` level held high across the release
 of `rst_n` was counted as a strobe by legs 1 to 3 but not by leg 0. The
-first run of the repairs (r23) missed the leg's IR goal on VSS (0.781%
-against 0.72%), at a clock leaf buffer left at the end of a rail stub
-beside a macro. The tree stage now centres its buffers only under strap
-pairs that cross their own row, and r24 reads 0.533% on VDD and 0.604% on
-VSS. r24 is `make signoff` of 1d6cda2 restarted at the tree stage in r23's
-clean clone, since the commit changes nothing that the stages before read.
-Every own check passed, and `make handoff` wrote the set with a manifest of
-1d6cda2 and a clean tree. Later commits add bench tests for the survivors
-of the mutant draws (9b1c512) and change documents, run records and the
-figures of the pending rows. `.ci/run` passed on a clean clone of c00cee0
-in 23 min 9 s on the build machine.
+port registers of the stream, sync and ring ports are held at their pins
+through placement, and the `sync_out` register drives its pin alone (plan,
+Port registers). r25 also ran the review draws with `--seed 2` at both
+levels, and `make handoff` wrote the set from it. The stack's output setup
+figure is worse than 1.2's, on two chain tails at `up_q` (see Open).
+`.ci/run` last passed on a clean clone of c00cee0 (23 min 9 s), and has
+not been run on b818243. The steps that b818243 changes ran in r25 and
+in its clone: the flow through placement, `make check-floorplan` and
+`make check-floorplan-fails`.
 
 Release 1.2 keeps every output bit of 1.1 and rebuilds the multipliers with
 radix-4 Booth digits, with three multipliers for each complex product of the
@@ -57,50 +56,51 @@ off, since tags do not travel with the repository.
 | 1.0 | 738b169 | r13 | `rgc` SIGNOFF PASS, `rgc_quad` SIGNOFF OPEN on two `tool:` rows |
 | 1.1 | 00acae5 | r19 | `rgc` SIGNOFF OPEN on its power goal; `rgc_quad` SIGNOFF OPEN on its IR goal, levels and two `tool:` rows |
 | 1.2 | 158f884 | r22 | `rgc` SIGNOFF PASS, `rgc_quad` SIGNOFF OPEN on two `tool:` rows |
-| main, not released | 1d6cda2 | r24 | `rgc` SIGNOFF PASS, `rgc_quad` SIGNOFF OPEN on two `tool:` rows |
+| main, signed off from a clean clone | b818243 | r25 | `rgc` SIGNOFF PASS, `rgc_quad` SIGNOFF OPEN on two `tool:` rows |
 
 ## Targets and results
 
-The table below is main. Its figures come from r24 (commit 1d6cda2) unless
+The table below is main. Its figures come from r25 (commit b818243) unless
 a row names another run, and the release 1.2 figures of r22 are in its run
 record. The run records are in `runs/`. Power and IR drop are taken on the
 heavy window of the `workload` run (23,988 to 44,080 ns).
 
 | target | limit or goal | measured | run |
 |---|---|---|---|
-| throughput | 2 cycles a sample | 2.00 | r24, bench `workload` |
-| fast-loop latency | 8 cycles | 7 | r24, bench `workload` |
-| slow-loop replay | 3 x taps = 12 cycles a sample | 12.03 | r24, bench `replay` |
-| RTL coverage, lines and branches | 90%, 90% | 99.24%, 98.12% (`rgc`); 98.89%, 97.31% (`rgc_quad`) | r24, and the same on 9b1c512 |
-| mutants caught, all and control | 85%, 70% | 96.7%, 85% (`rgc`); 93.3%, 95% (`rgc_quad`) | r24, and the same on 9b1c512 |
-| setup at SS with 5% OCV and 25 ps uncertainty, `func` and `shift` | slack >= 0 | +14.0 ps | r24 |
-| hold at SS and FF, `func` and `shift` | slack >= 0 | +4.6 ps (FF), +16.7 ps (SS) | r24 |
-| clock insertion and skew (`clk`, `make check-clock`, SRAM pins gated) | 350 ps, 80 ps | 295.1 ps, 39.9 ps | r24 |
-| clock pin slew at TT | 60 ps | 39.7 ps | r24 |
-| port registers about the mean clock arrival | 40.7 ps | 13.9 ps | r24 |
-| clock nets over a macro | none | 0 of 1,356 | r24 |
-| placed cells | about 50,000 | 91,872 and 7 SRAMs | r24 |
-| starting utilization | 54% | 54.3% | r23, floorplan |
-| outline | about 1.6:1, frozen at RTL freeze | 247.536 x 155.520 um, 38,497 um2 (goal 38,492 to 38,502) | r24 |
-| SLVT share | at most 32% of cells | 5.4% | r24 |
-| DRC deck, LVS, router check of `rgc` | pass | pass on the drawn windows (80 of 400 in each of two draws) | r24 |
-| scan shift through every chain | pass | 16 of 16 chains | r24 |
-| four-state simulation | no control output unknown after reset | pass | r24 |
-| Liberty against flat port timing | within 5 ps | pass at SS, TT and FF, worst 3.91 ps | r24 |
-| static IR drop in `rgc` | 0.8% limit, 0.72% goal | 0.533% VDD, 0.604% VSS (estimate) | r24 |
-| static IR drop, M8 and M9 grid of `rgc_quad` | 1.2% limit, 1.08% goal | 0.961% VDD, 0.921% VSS (estimate, bumps 40 um apart) | r24 |
-| power of a leg at TT, heavy window | 82.8 mW goal | 73.70 mW (estimate) | r24 |
-| flat timing of `rgc_quad` | slack >= 0 | setup +13.8 ps at SS, hold +4.6 ps at FF and +16.7 ps at SS | r24 |
-| abutted sync and ring hold | slack >= 0 | +125.6 ps at FF, +246.8 ps at SS | r24 |
-| DRC deck, LVS, router check of `rgc_quad` | pass | pass on the drawn windows (341 of 1,701 in each of two draws) | r24 |
+| throughput | 2 cycles a sample | 2.00 | r25, bench `workload` |
+| fast-loop latency | 8 cycles | 7 | r25, bench `workload` |
+| slow-loop replay | 3 x taps = 12 cycles a sample | 12.03 | r25, bench `replay` |
+| RTL coverage, lines and branches | 90%, 90% | 99.24%, 98.12% (`rgc`); 98.89%, 97.31% (`rgc_quad`) | r25 |
+| mutants caught, all and control | 85%, 70% | 96.7%, 85% (`rgc`); 93.3%, 95% (`rgc_quad`) | r25 |
+| setup at SS with 5% OCV and 25 ps uncertainty, `func` and `shift` | slack >= 0 | +7.7 ps | r25 |
+| hold at SS and FF, `func` and `shift` | slack >= 0 | +4.6 ps (FF), +18.7 ps (SS) | r25 |
+| clock insertion and skew (`clk`, `make check-clock`, SRAM pins gated) | 350 ps, 80 ps | 293.8 ps, 54.3 ps | r25 |
+| clock pin slew at TT | 60 ps | 39.2 ps | r25 |
+| port registers about the mean clock arrival | 40.7 ps | 20.7 ps | r25 |
+| port registers of the `ref_`, `obs_`, `up_`, sync and ring ports from their sites (`make check-floorplan`) | 10 um | 5.1 um at most, 117 registers | r25 |
+| clock nets over a macro | none | 0 of 1,330 | r25 |
+| placed cells | about 50,000 | 92,173 and 7 SRAMs | r25 |
+| starting utilization | 54% | 54.3% | r25, floorplan |
+| outline | about 1.6:1, frozen at RTL freeze | 247.536 x 155.520 um, 38,497 um2 (goal 38,492 to 38,502) | r25 |
+| SLVT share | at most 32% of cells | 5.4% | r25 |
+| DRC deck, LVS, router check of `rgc` | pass | pass on the drawn windows (80 of 400 in each of two draws) | r25 |
+| scan shift through every chain | pass | 16 of 16 chains | r25 |
+| four-state simulation | no control output unknown after reset | pass | r25 |
+| Liberty against flat port timing | within 5 ps | pass at SS, TT and FF, worst 3.94 ps | r25 |
+| static IR drop in `rgc` | 0.8% limit, 0.72% goal | 0.636% VDD, 0.608% VSS (estimate) | r25 |
+| static IR drop, M8 and M9 grid of `rgc_quad` | 1.2% limit, 1.08% goal | 0.963% VDD, 0.923% VSS (estimate, bumps 40 um apart) | r25 |
+| power of a leg at TT, heavy window | 82.8 mW goal | 73.91 mW (estimate) | r25 |
+| flat timing of `rgc_quad` | slack >= 0 | setup +7.6 ps at SS, hold +4.6 ps at FF and +18.7 ps at SS | r25 |
+| abutted sync and ring hold | slack >= 0 | +96.0 ps at FF, +187.4 ps at SS | r25 |
+| DRC deck, LVS, router check of `rgc_quad` | pass | pass on the drawn windows (341 of 1,701 in each of two draws) | r25 |
 
 Power and IR drop rest on the SRAMs' typical view and are estimates. The
 power goal of 1.2 is derived from r21's IR figures in the plan (Release
 1.2: multipliers and outline, Power goal). The sign-off verdicts were:
 
-    SIGNOFF PASS rgc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record          (r24)
+    SIGNOFF PASS rgc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record          (r25)
     SIGNOFF OPEN rgc_quad (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen,
-      antenna, rebuilt, faults, record                                                                           (r24)
+      antenna, rebuilt, faults, record                                                                           (r25)
     SIGNOFF PASS rgc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record          (r22)
     SIGNOFF OPEN rgc_quad (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen,
       antenna, rebuilt, faults, record                                                                           (r22)
@@ -125,6 +125,16 @@ passes.
 
 ## Closed
 
+- Port registers at their pins (b818243, r25). The 117 registers of the
+  `ref_`, `obs_`, `up_`, sync and ring ports are held at their sites
+  through global placement, and r25 put every one within 5.1 um of its
+  site. The `sync_out` register drives its pin alone: the hop reads
+  `sync_held` and keeps its function, and both benches pass unchanged.
+  Its arc from the clock pin at SS is 129.8 ps against 250.1 ps in r24,
+  and the sync join's setup rose from 252.4 to 398.3 ps. `make
+  check-floorplan` holds each register within 10 um of its site and each
+  output register to its pin alone. It fails 92 times on r24's placement
+  and on a database with the `sync_out` register moved 50 um.
 - The two RTL defects of release 1.2, in 5d00639. A capture of odd length
   reads the word of its last pair when it starts and writes that word's odd
   pair back unchanged, and a `sync_in` level held high across the release
@@ -209,50 +219,61 @@ passes.
 
 From `signoff/pending` and the runs:
 
-- Release 1.2 (158f884) carries the two RTL defects that main repairs.
-  Main is signed off at 1d6cda2 (r24) but is not a release: r24 restarted
-  r23's clone at the tree stage, and no clean clone of 1d6cda2 has been
-  built from synthesis to show that it gives the same databases.
+- The stack's output setup miss is larger than 1.2's: 200.2 ps at SS in
+  r25 against 181.9 ps in r22. The worst ports are `up_q[4]` and
+  `up_q[3]`, which are the tails of chains 6 and 5 in r25's final
+  database. Placement ended no chain on a port register, but the tree
+  stage's chain reorder did, and each of those registers' QN drives the
+  scan output gate 56 um away (13.6 fF, 180 ps of slew at SS). `sync_out`
+  follows at 190.0 ps (293.0 ps in r24). Its arc is 129.8 ps, but its
+  clock arrives 16 ps after the mean at TT and FF, among the latest port
+  registers. The reorder must keep port registers off a chain's end, and
+  `sync_out` needs about 8 ps more.
+- The sync join has 398.3 ps of setup at SS in r25, against 470.9 ps in
+  r22 and 252.4 ps in r24. Its hold is 105.3 ps at FF and 197.1 ps at SS
+  (73.2 and 149.9 ps in r22). r22's databases were not kept, so the
+  difference was not traced. The floorplan check holds only the placed
+  database, and on the final database it stops at its keep-out step, so it
+  does not yet see chain ends after the tree.
 - Two checks of `rgc_quad` stay open as faults of the command, each with
-  an own check passing in its place, and were tried again in r24.
+  an own check passing in its place, and were tried again in r25.
   `slack`: the stack has no registers of its own, so its port budgets
   count from the ideal clock edge, while the legs' Liberty counts from
-  their clock pins, with a mean arrival of 258.0 ps at SS behind them.
-  Output setup misses by 293.0 ps and hold by 289.3 ps at SS (r24; 309.8
-  and 272.1 ps in r23). The worst output is `sync_out`, 530 ps from the
-  clock pin at SS in r24. Its inverter after the flop also drives the
-  register's own hold term, which the sync repair added, and takes 59 ps
-  with a 113 ps slew (r24 run record). Flat timing with every leg's
-  netlist and parasitics stands in and passes (r24). `electrical`: 676
-  ports meet a leg pin with no buffer of the stack between, where each leg
-  buffers its own ports inside, and the leg's electrical check passes.
-- Hold at FF is +4.6 ps in the leg and in flat timing of the stack (r24),
-  inside the ECO stage's 5 ps margin and no more.
-- The leg's worst VSS node is now a flop in the rail stub beside the
-  south-west macro group (4.23 mV, 0.604%, r24). Ordinary cells may still
-  stand in such stubs; only the tree's cells are kept out of them.
+  their clock pins, with a mean arrival of 253.3 ps at SS behind them.
+  Output setup misses by 200.2 ps and hold by 294.6 ps at SS (r25). Flat
+  timing with every leg's netlist and parasitics stands in and passes
+  (r25). `electrical`: 676 ports meet a leg pin with no buffer of the
+  stack between, where each leg buffers its own ports inside, and the
+  leg's electrical check passes.
+- The residual's port registers (`res_`) are left to the placer, 2.9 to
+  39.4 um from their pins (r25), because held at their pins the fast
+  loop's step paths from them missed setup at the tree stage by 18 ps
+  (r25a). The `ref_` registers sit north of the observation delay line's
+  SRAM, 8.9 to 41.9 um from their pins.
+- Setup at SS is +7.7 ps (r25) against +14.0 ps in r24, and hold at FF
+  is +4.6 ps in the leg, inside the ECO stage's 5 ps margin and no more.
+  Clock skew is 54.3 ps against 39.9 ps in r24, within its 80 ps limit.
 - Power of 1.2 against 1.1: r22 draws 0.15 mW less than 1.1 on the heavy
-  window (73.73 against 73.88 mW), and r24 73.70 mW. The sequential and
+  window (73.73 against 73.88 mW), and r25 73.91 mW. The sequential and
   combinational groups are still above 1.1's with 17% fewer cells. Their
   cause is not measured, since 1.1's power by instance was not kept.
 - The DRC deck runs on a fifth of each die's windows, in two draws at
-  each level in r24. The deck's M4 to M7 and V4 to V6 rules over
+  each level in r25. The deck's M4 to M7 and V4 to V6 rules over
   the whole leg of r22 found 1,939 markers, all in wire and via rules
   whose markers the command counts in its windows as classes that stock
   blocks break, and none in an M6 or M7 wire rule. The rest of the deck
   has not been run over the whole leg, and the stack's IR drop has not
   been run over the whole workload run.
-- Survivors of the mutant draws on 9b1c512: four of the leg and three of
-  the stack in the default draw, none of the leg and three of the stack
-  with `--seed 2`. Each is traced in the verification notes, with the
-  reason no port shows it. Tests added for the survivors of 1.2's draws
-  with `--seed 2` catch both of the leg's and four of the stack's. The
-  stack's `SET_DELAY` = 0 term has no test, because rgc interface does not
-  fix the cycle in which `SET_LATE` is set. Every bar is met.
+- Survivors of the mutant draws in r25: four of the leg (24, 91, 101,
+  102) and three (3, 5, 95) of the stack in the default draw, none of the leg and
+  three of the stack with `--seed 2`. Each is traced in the verification
+  notes, with the reason no port shows it. The stack's `SET_DELAY` = 0
+  term has no test, because rgc interface does not fix the cycle in which
+  `SET_LATE` is set. Every bar is met.
 - Release 1.1 (00acae5, r19) is not signed off: a leg drew 73.88 mW against
   its 73.7 mW goal, and the stack's VDD drop was 1.082% against 1.08%.
-- The cell count of 1.2 is 1.8 times the planned 50,000 (91,872 placed in
-  r24), on a core of 245 x 153 um rather than 205 x 128 um. The function is
+- The cell count of 1.2 is 1.8 times the planned 50,000 (92,173 placed in
+  r25), on a core of 245 x 153 um rather than 205 x 128 um. The function is
   kept whole at four taps.
 
 ## Tools
