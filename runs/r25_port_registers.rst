@@ -209,6 +209,6 @@ Not run
 
 The floorplan check was not run on the final database, where it stops at
 its keep-out step, so chain ends after the tree are checked by no own
-check. ``.ci/run`` was not run on b818243. The stack's IR drop on the whole
+check. The stack's IR drop on the whole
 workload run and the deck's rules over the whole leg were not run. Power
 and IR drop rest on the SRAMs' typical view and are estimates.

@@ -25,10 +25,8 @@ through placement, and the `sync_out` register drives its pin alone (plan,
 Port registers). r25 also ran the review draws with `--seed 2` at both
 levels, and `make handoff` wrote the set from it. The stack's output setup
 figure is worse than 1.2's, on two chain tails at `up_q` (see Open).
-`.ci/run` last passed on a clean clone of c00cee0 (23 min 9 s), and has
-not been run on b818243. The steps that b818243 changes ran in r25 and
-in its clone: the flow through placement, `make check-floorplan` and
-`make check-floorplan-fails`.
+`.ci/run` passed on a clean clone of 99a70cc, which has b818243's design
+and r25's documents, in 26 min 16 s on the build machine (8 targets).
 
 Release 1.2 keeps every output bit of 1.1 and rebuilds the multipliers with
 radix-4 Booth digits, with three multipliers for each complex product of the
