@@ -29,7 +29,7 @@ ci: test flow-ci early-quad four-state four-state-fails check-floorplan-utilizat
 # whose report its levels check reads. Each step runs even when one before it fails, and so does each part of a
 # step (flat timing's fast corner after a miss at the slow one). The target fails if any did.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_RGC_STEPS = signoff-rgc four-state scan-shift check-floorplan check-clock check-cells check-views
+SIGNOFF_RGC_STEPS = signoff-rgc four-state scan-shift check-floorplan check-floorplan-layout check-clock check-cells check-views
 SIGNOFF_QUAD_STEPS = signoff-quad flat-timing
 SIGNOFF_FAILED = build/signoff/failed_steps
 

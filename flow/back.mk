@@ -6,7 +6,7 @@ flow-eco: $(FLOW_OUT)/7_eco.odb
 flow-final: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 
 # CLOCK TREE
-$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/4_place.odb flow/cts.tcl flow/clock_regions.tcl flow/input_hold.tcl flow/openroad.tcl $(FLOW_SDC) $(FLOW_COMMON)
+$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/4_place.odb flow/cts.tcl flow/clock_regions.tcl flow/port_registers.tcl flow/input_hold.tcl flow/openroad.tcl $(FLOW_SDC) $(FLOW_COMMON)
 	$(FLOW_ENV) $(FLOW_OPENROAD) flow/cts.tcl > $(FLOW_OUT)/logs/5_cts.log 2>&1 \
 	  || (tail -20 $(FLOW_OUT)/logs/5_cts.log; exit 1)
 

@@ -767,8 +767,20 @@ foreach bterm [$block getBTerms] {
   dict set chains $index [list $first_net $chain $load]
 }
 
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_register_insts [dict values [port_registers]]
+proc unit_holds_port_register {unit} {
+  foreach inst $unit {
+    if {$inst in $::port_register_insts} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set hops_across_before 0
 set hops_across_after 0
+set tails_moved 0
 dict for {index found} $chains {
   lassign $found first_net chain end_input
 
@@ -805,7 +817,7 @@ dict for {index found} $chains {
     }
   }
   # Within a leaf, each unit is followed by the nearest one left.
-  set order {}
+  set unit_order {}
   lassign [[[$first_net getFirstOutput] getInst] getLocation] here_x here_y
   foreach group [concat [lsort -integer -decreasing -index 0 $westward] [lsort -integer -index 0 $eastward]] {
     set left [lmap member [lindex $group 1] {lindex $member 0}]
@@ -824,10 +836,36 @@ dict for {index found} $chains {
       }
       set unit [lindex $left $best]
       set left [lreplace $left $best $best]
-      lappend order {*}$unit
+      lappend unit_order $unit
       lassign [[lindex $unit end] getLocation] here_x here_y
     }
   }
+  # The chain ends on a unit that holds no port register, the one nearest the scan output gate. A port register
+  # at the end drives the gate as well as its pin: up_q[3] and up_q[4] so missed the stack's output budget by
+  # 182 and 200 ps, against about 150 ps for their neighbours (r25).
+  if {[unit_holds_port_register [lindex $unit_order end]]} {
+    lassign [[$end_input getInst] getLocation] gate_x gate_y
+    set best ""
+    set best_distance inf
+    set candidate 0
+    foreach unit $unit_order {
+      if {![unit_holds_port_register $unit]} {
+        lassign [[lindex $unit end] getLocation] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+      incr candidate
+    }
+    if {$best eq ""} {
+      error "Scan order: every unit of chain $index holds a port register"
+    }
+    set unit_order [concat [lreplace $unit_order $best $best] [list [lindex $unit_order $best]]]
+    incr tails_moved
+  }
+  set order [concat {*}$unit_order]
   if {[llength $order] != [llength $chain]} {
     error "Scan order: chain $index has [llength $chain] flops, reordered [llength $order]"
   }
@@ -860,7 +898,8 @@ foreach buffer [lsort -unique $visited_buffers] {
   }
 }
 estimate_parasitics -placement
-puts "Scan order: $hops_across_before hops across leaves before, $hops_across_after after, $removed buffers removed"
+puts "Scan order: $hops_across_before hops across leaves before, $hops_across_after after, $removed buffers removed,\
+  $tails_moved chain ends moved off port registers"
 
 # TIMING REPAIR
 # scan_en is left free during repair, so shift paths get hold repair alongside the functional ones.

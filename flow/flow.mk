@@ -12,7 +12,8 @@ FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_COMMON = flow/platform.tcl flow/$(FLOW_BLOCK)/settings.tcl
 FLOW_SDC = $(wildcard constraints/$(FLOW_BLOCK)_*.sdc)
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-place flow-checks flow-ci check-floorplan check-floorplan-fails flow-image
+.PHONY: flow-synth flow-floorplan flow-pdn flow-place flow-checks flow-ci check-floorplan check-floorplan-layout \
+  check-floorplan-fails flow-image
 
 flow-synth: $(FLOW_OUT)/1_synth.v
 flow-floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -53,8 +54,14 @@ FLOW_CHECK = $(FLOW_ENV) FLOW_FLOORPLAN=$(FLOW_OUT)/2_floorplan.odb $(FLOW_OPENR
 check-floorplan: $(FLOW_OUT)/4_place.odb
 	FLOW_DATABASE=$(FLOW_OUT)/4_place.odb $(FLOW_CHECK)
 
-# The check must refuse a macro turned R90, once in the settings and once in the database, and the sync_out
-# register 50 um from its pin.
+# The tree stage reorders the chains, and the later stages add cells: the tree-stage and final databases are
+# held to the same plan.
+check-floorplan-layout: $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/final.odb
+	FLOW_DATABASE=$(FLOW_OUT)/5_cts.odb $(FLOW_CHECK)
+	FLOW_DATABASE=$(FLOW_OUT)/final.odb $(FLOW_CHECK)
+
+# The check must refuse a macro turned R90, once in the settings and once in the database, the sync_out
+# register 50 um from its pin, and a chain that ends on the up_q[4] register.
 check-floorplan-fails: $(FLOW_OUT)/4_place.odb
 	mkdir -p $(FLOW_OUT)/bad
 	sed '/u_capture\/u_bank2\/u_macro/s/MY/R90/' flow/$(FLOW_BLOCK)/settings.tcl > $(FLOW_OUT)/bad/settings.tcl
@@ -69,6 +76,10 @@ check-floorplan-fails: $(FLOW_OUT)/4_place.odb
 	  $(FLOW_OPENROAD) flow/move_port_register.tcl > $(FLOW_OUT)/bad/move.log 2>&1
 	! FLOW_DATABASE=$(FLOW_OUT)/bad/4_place_register.odb $(FLOW_CHECK) > $(FLOW_OUT)/bad/register.log 2>&1
 	grep "sync_out_reg of sync_out is .* um from its site" $(FLOW_OUT)/bad/register.log
+	$(FLOW_ENV) FLOW_DATABASE=$(FLOW_OUT)/4_place.odb FLOW_BAD_DATABASE=$(FLOW_OUT)/bad/4_place_chain.odb \
+	  $(FLOW_OPENROAD) flow/end_chain_on_port_register.tcl > $(FLOW_OUT)/bad/chain_edit.log 2>&1
+	! FLOW_DATABASE=$(FLOW_OUT)/bad/4_place_chain.odb $(FLOW_CHECK) > $(FLOW_OUT)/bad/chain.log 2>&1
+	grep "scan chain [0-9]* ends on .*up_q.*4.*_reg, the port register of up_q\[4\]" $(FLOW_OUT)/bad/chain.log
 
 flow-ci: flow-checks check-floorplan check-floorplan-fails
 	signoff run $(FLOW_CONFIG) --early $(FLOW_OUT)/4_place.odb

@@ -47,6 +47,47 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# OUTPUT PORT DRIVE
+# A stack has no registers of its own, so each clk output's arc counts in full against the stack's budget.
+# The output port registers and the cells between them and their pins take SLVT, and the inverter and the
+# port buffer a stronger drive. On r25's sync_out this took 34 ps off the arc at SS, of which the flop gave 18.
+set port_drive_count 0
+dict for {name register} $port_register_map {
+  set bterm [$block findBTerm $name]
+  if {[$bterm getIoType] ne "OUTPUT" || ![port_drive_port $name]} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$inst eq $register} {
+      set faster [regsub {_L$} $master _SL]
+    } elseif {[string match INV* $master]} {
+      set faster $port_drive_inverter
+    } elseif {[string match BUF* $master]} {
+      set faster $port_drive_buffer
+    } else {
+      error "Output port drive: $name passes [$inst getName] ($master), neither inverter nor buffer"
+    }
+    if {$faster ne $master} {
+      if {![$inst swapMaster [$db findMaster $faster]]} {
+        error "Output port drive: [$inst getName] of $name cannot take $faster"
+      }
+      incr port_drive_count
+    }
+    if {$inst eq $register} {
+      break
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+puts "Output port drive: $port_drive_count cells swapped"
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

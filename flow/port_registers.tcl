@@ -111,3 +111,12 @@ proc port_registers {} {
   }
   return $found
 }
+
+proc port_drive_port {name} {
+  foreach pattern $::port_drive_ports {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}

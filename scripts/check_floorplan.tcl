@@ -38,7 +38,6 @@ proc signal_inputs {inst} {
 }
 
 proc clock_port {inst} {
-  global clock_gate_cell
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -49,7 +48,8 @@ proc clock_port {inst} {
       return ""
     }
     set gate [$driver getInst]
-    if {[[$gate getMaster] getName] eq $clock_gate_cell} {
+    # The tree stage splits clock gates into stronger ones (clock_gate_split_cell).
+    if {[string match ICG* [[$gate getMaster] getName]]} {
       set net [[$gate findITerm CLK] getNet]
     } elseif {[llength [signal_inputs $gate]] == 1} {
       set net [[lindex [signal_inputs $gate] 0] getNet]
@@ -110,6 +110,7 @@ for {set level 1} {$level <= 7} {incr level} {
     lappend failures "no M$level routing blockage covers the north-west keep-out"
   }
 }
+set wire_decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
@@ -119,9 +120,20 @@ foreach net [$block getNets] {
       }
     }
   }
+  # The keep-out touches the die's west and north edges, so a wire that enters it ends inside it: each path
+  # point of a routed net is tested. dbWire's bounding box reaches Tcl only as an opaque pointer.
   set wire [$net getWire]
-  if {$wire ne "NULL" && [$wire getBBox] ne "" && [overlaps [$wire getBBox] {*}$keepout]} {
-    lappend failures "net [$net getName] is wired through the north-west keep-out"
+  if {$wire ne "NULL"} {
+    $wire_decoder begin $wire
+    while {[set opcode [$wire_decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+        lassign [$wire_decoder getPoint] x y
+        if {$x >= [lindex $keepout 0] && $x <= [lindex $keepout 2] && $y >= [lindex $keepout 1] && $y <= [lindex $keepout 3]} {
+          lappend failures "net [$net getName] is wired through the north-west keep-out"
+          break
+        }
+      }
+    }
   }
 }
 
@@ -330,6 +342,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set port_register_insts [dict values $port_register_map]
 puts [format "Port registers: %d, farthest %.1f um from its site, reach %.1f um" [dict size $port_register_map] $farthest \
   $port_register_reach]
 
@@ -443,6 +456,12 @@ for {set chain 0} {$chain <= $scan_chain_ring} {incr chain} {
   }
   if {$chain != $scan_chain_ring} {
     lappend clk_lengths $length
+  }
+
+  # A chain must not end on a port register: its output would drive the scan output gate as well as its port.
+  if {$last ne "" && $last in $port_register_insts} {
+    set ports [lmap {name register} $port_register_map {expr {$register eq $last ? $name : [continue]}}]
+    lappend failures "scan chain $chain ends on [$last getName], the port register of [join $ports {, }]"
   }
 
   # A chain must not end on a flop that samples the other domain and feeds one flop, a synchronizer's first stage.

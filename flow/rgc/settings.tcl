@@ -45,6 +45,9 @@ set port_register_ports {ref_* obs_* up_* sync_* ring_in_* ring_out_*}
 set port_register_reach 10.0  ;# um from the site by its pin to the register centre, after placement (plan, Port registers)
 set port_register_shared {ref_valid obs_valid}  ;# each also enables its sample registers' clock gate
 set port_register_read {ring_out_frame up_valid}  ;# the leg's own logic reads these output registers too
+set port_drive_ports {up_* sync_out}  ;# clk outputs whose register and path take SLVT and a stronger drive
+set port_drive_inverter INVx2_ASAP7_75t_SL
+set port_drive_buffer BUFx4f_ASAP7_75t_SL
 
 # SCAN
 set scan_chains_clk 15
