@@ -292,9 +292,35 @@ foreach inst $macros {
   }
 }
 
+# True for a scan input, and for the input of a single-input cell whose output reaches only a scan input in
+# the same way: the hold cells that the tree and later stages put on a scan hop.
+proc reaches_scan_input {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {[llength [signal_inputs $inst]] != 1 || [$inst findITerm QN] ne "NULL"} {
+    return 0
+  }
+  set loads {}
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      if {[llength [[$output getNet] getBTerms]]} {
+        return 0
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+    }
+  }
+  return [expr {[llength $loads] == 1 && [reaches_scan_input [lindex $loads 0]]}]
+}
+
 # PORT REGISTERS
 # Each port register lies within reach of its pin and drives its port alone. The scan input of the next
-# flop in its chain is the one other load allowed on the way.
+# flop in its chain, directly or through the hold cells of that hop, is the one other load allowed on the way.
 source flow/port_registers.tcl
 set port_register_map [port_registers]
 set farthest 0.0
@@ -327,7 +353,7 @@ foreach bterm [$block getBTerms] {
   set next ""
   while {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ne $next && [[$iterm getMTerm] getName] ne "SI"} {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $next && ![reaches_scan_input $iterm]} {
         lappend failures "port register [$register getName] of $name also drives [[$iterm getInst] getName]"
       }
     }
