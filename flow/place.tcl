@@ -50,7 +50,7 @@ foreach bterm [$block getBTerms] {
 # OUTPUT PORT DRIVE
 # A stack has no registers of its own, so each clk output's arc counts in full against the stack's budget.
 # The output port registers and the cells between them and their pins take SLVT, and the inverter and the
-# port buffer a stronger drive. On r25's sync_out this took 34 ps off the arc at SS, of which the flop gave 18.
+# port buffer a stronger drive. On r25's sync_out this took 31 ps off the arc at SS, of which the flop gave 18.
 set port_drive_count 0
 dict for {name register} $port_register_map {
   set bterm [$block findBTerm $name]
