@@ -8,11 +8,11 @@ as ``rgc_quad``, leg 0 at the south, and the legs join their frame sync
 strobe and register ring by abutment. The ports and registers are specified
 in the rgc interface document.
 
-Each figure below names its run. r25 is the ``make signoff`` of main
-(commit b818243) from a clean checkout, with the RTL repairs of release 1.2
-and the port registers at their pins. r22 is that of release 1.2 and r13
-that of release 1.0. The sign-off verdicts are in the README. The leg of
-r25 is signed off.
+Each figure below names its run. r26 is the ``make signoff`` of main
+(commit afba7de) from a clean checkout, with the RTL repairs of release 1.2
+and the port registers at their pins. r25 is the run before it, r22 that of
+release 1.2 and r13 that of release 1.0. The sign-off verdicts are in the
+README. The leg of r26 is signed off.
 
 Hand-off
 --------
@@ -141,15 +141,16 @@ front-end DSP still abuts it. No wire or buffer is placed between the
 legs.
 
 Both sides of every join are registered, and each of those registers sits
-at its pin, 1.8 to 2.4 um from it (pin centre to register centre, r25).
-The ``sync_out`` register drives nothing but its pin. It loads from the
+at its pin, 1.8 to 2.4 um from it (pin centre to register centre, r26).
+The ``sync_out`` register drives nothing but its pin, through an SLVT
+inverter and port buffer, and no scan chain ends on a port register. It loads from the
 ``sync_in`` register, a high level only from a strobe, and the strobe
 moves exactly two ``clk`` cycles from one leg to the next. A ring byte moves two ``ring_clk``
 cycles. The leg's own minimum budget at these pins is 0 ps, and between
 legs the launching leg's clock-to-output adds to that margin.
 
 Flat timing of ``rgc_quad`` with every leg's netlist and parasitics (``make
-flat-timing``, r25) gives these margins for the 30 abutted nets:
+flat-timing``, r26) gives these margins for the 30 abutted nets:
 
 .. list-table::
    :header-rows: 1
@@ -162,22 +163,22 @@ flat-timing``, r25) gives these margins for the 30 abutted nets:
      - worst setup at SS (ps)
    * - ``sync_out`` to ``sync_in``
      - 3
-     - 105.3
-     - 197.1
-     - 398.3
+     - 97.7
+     - 174.0
+     - 423.1
    * - ``ring_out_data`` to ``ring_in_data``
      - 24
-     - 96.0
-     - 187.4
-     - 7,556.3
+     - 96.2
+     - 187.7
+     - 7,554.8
    * - ``ring_out_frame`` to ``ring_in_frame``
      - 3
-     - 103.7
-     - 201.8
-     - 7,606.1
+     - 104.0
+     - 202.2
+     - 7,605.8
 
-Every abutted sync and ring path holds by 96.0 ps or more at FF and by
-187.4 ps or more at SS (r25).
+Every abutted sync and ring path holds by 96.2 ps or more at FF and by
+174.0 ps or more at SS (r26).
 
 Release 1.2 outline and pins
 ----------------------------
@@ -468,11 +469,13 @@ its tree to the legs' clock pins needs no further allowance for the
 insertion.
 
 The port registers of the ``obs_``, ``up_``, sync and ring ports sit at
-their pins, 1.8 to 2.4 um from them (r25). The ``ref_`` pins lie beside
+their pins, 1.8 to 2.4 um from them (r26). The registers of the ``up_``
+ports and ``sync_out`` and the cells between them and their pins are SLVT,
+which shortens those clock-to-output arcs. The ``ref_`` pins lie beside
 the observation delay line's SRAM on the west edge, and their registers
 sit just north of it, 8.9 to 41.9 um from the pins. The residual's
 registers (``res_``) are placed with the fast loop's step logic, 2.9 to
-39.4 um from their pins, and ``ref_valid``, ``obs_valid`` and
+39.4 um from their pins (r26), and ``ref_valid``, ``obs_valid`` and
 ``res_valid``, which also enable clock gates, with their logic. The arcs
 of these ports include the wire to the register.
 
@@ -480,7 +483,7 @@ of these ports include the wire to the register.
   SRAMs). Clock-to-output is nominal and is derated by the top like any
   cell.
 - The models agree with the flat port timing of the full design within
-  3.27, 3.11 and 2.77 ps at SS, TT and FF (``make check-views``, r22),
+  3.91, 3.78 and 3.36 ps at SS, TT and FF (``make check-views``, r26),
   over all 184 compared ports, ``scan_out`` included. The models are written with ``test_mode`` free, so
   that a top can time its scan outputs.
 
@@ -597,21 +600,21 @@ chain of odd length inverted.
      - flops each
      - inversions, ``scan_in`` to ``scan_out``
      - source
-   * - 0, 1, 3, 5, 7, 9, 11, 13
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
      - ``clk``
      - 767
      - 767
-     - r25, chain trace of ``make scan-shift``
-   * - 2, 4, 6, 8, 10, 12, 14
+     - r26, chain trace of ``make scan-shift``
+   * - 2, 4, 7, 9, 12, 14
      - ``clk``
      - 766
      - 766
-     - r25, chain trace of ``make scan-shift``
+     - r26, chain trace of ``make scan-shift``
    * - 15
      - ``ring_clk``
      - 187
      - 187
-     - r25, chain trace of ``make scan-shift``
+     - r26, chain trace of ``make scan-shift``
 
 Each scan port has a budget of 300 ps against the mean arrival of its
 chain's clock (see Clocks and port timing).
@@ -626,7 +629,7 @@ chain's clock (see Clocks and port timing).
   ``scan_out`` is low.
 
 A shift simulation of the final netlist passed on all 16 chains (``make
-scan-shift``, r25). In ``rgc_quad`` each leg keeps its own
+scan-shift``, r26). In ``rgc_quad`` each leg keeps its own
 chains as ``legN_scan_in`` and ``legN_scan_out``, 64 in all, with
 ``scan_en`` and ``test_mode`` shared.
 
@@ -647,21 +650,21 @@ IR-drop limit of 2% per rail is shared between the levels.
      - result
    * - static IR drop inside ``rgc``
      - 0.8%
-     - 0.64% on VDD, 0.61% on VSS (r25), estimate
+     - 0.64% on VDD, 0.61% on VSS (r26), estimate
    * - static IR drop in the M8 and M9 grid of ``rgc_quad``
      - 1.2%
-     - 0.96% on VDD, 0.92% on VSS (r25), estimate
+     - 0.96% on VDD, 0.92% on VSS (r26), estimate
    * - power of a leg at TT, heavy window of the workload
      - none
-     - 73.91 mW (r25), estimate
+     - 73.98 mW (r26), estimate
    * - power of the four-leg stack at TT
      - none
-     - 295.80 mW (r25), estimate
+     - 296.10 mW (r26), estimate
 
 The power check adds 2.5 mW to each 256x128 SRAM and 1.5 mW to each
 256x64, 14.5 mW in all, on top of what their typical view gives. That view
 alone charges about 3.4 mW to a macro whose clock runs on each ``clk``
-cycle (rgc plan, Power). The leg's 73.70 mW therefore holds both the
+cycle (rgc plan, Power). The leg's 73.98 mW (r26) therefore holds both the
 view's figure and the added 14.5 mW.
 
 North-west keep-out
@@ -680,8 +683,8 @@ Estimates
 The SRAMs have a typical view only, which the block times at every corner
 with a 10% derate. These figures rest on that view and are estimates:
 
-- the power of the heavy window, 73.91 mW a leg and 295.80 mW for the
-  stack (r25)
+- the power of the heavy window, 73.98 mW a leg and 296.10 mW for the
+  stack (r26)
 - the IR drop of the leg and of the stack's grid, computed from that power
 - the timing of the paths inside the leg that start or end at an SRAM
 
@@ -692,7 +695,7 @@ Both rest on the kit's cells alone.
 Open
 ----
 
-``rgc`` of main (r25) is signed off. Release 1.2 (r22) is signed off and
+``rgc`` of main (r26) is signed off. Release 1.2 (r22) is signed off and
 carries the two RTL defects that main repairs.
 ``rgc_quad`` is open on two checks that the pending list names as faults of
 the sign-off command:
@@ -706,8 +709,8 @@ the sign-off command:
 
 For integration the following matter as well:
 
-- The stack's drop is 0.963% on VDD and 0.923% on VSS against its 1.2%
-  share, on the modelled bump plan (bumps 40 um apart, r25). A different
+- The stack's drop is 0.964% on VDD and 0.923% on VSS against its 1.2%
+  share, on the modelled bump plan (bumps 40 um apart, r26). A different
   bump plan of the chip must be checked again.
 - The power and IR figures rest on the SRAMs' typical view.
 - How the chip places its sensor and monitor in the keep-out is not yet

@@ -787,15 +787,25 @@ through global placement and then legalizes them with the other cells.
   not its own output. The registers of ``ring_out_frame`` and ``up_valid``
   are also read inside the leg (synthesis merges ``packet_active`` into
   the first), and they drive those loads from their sites.
-- The scan stitch ends no chain on a port register, because the last flop
-  of a chain also drives the scan output gate on the east edge. The tree
-  stage's chain reorder does not yet keep that rule, and in r25 it ended
-  chains 5 and 6 on ``up_q[3]`` and ``up_q[4]``.
+- No chain ends on a held port register, because the last flop of a chain
+  also drives the scan output gate on the east edge, 50 to 60 um from the
+  ``up_`` pins. The scan stitch ends a chain on its last unit without one,
+  and the tree stage's chain reorder on the unit without one nearest the
+  scan output gate. The ``res_`` registers are not held, and one may end a
+  chain. Its QN load then lies inside the leg's own timing and in no port
+  arc.
+- The registers of the ``up_`` ports and ``sync_out``, and the inverter
+  and port buffer between each and its pin, are SLVT cells, the inverter
+  an INVx2 and the buffer a BUFx4f. A stack has no registers of its own, so
+  the whole arc of each of these ``clk`` outputs counts against the stack's
+  output budget.
 
 The floorplan check holds each port register within 10 um of its site,
-centre to centre along x and y, in the placed design. It also requires
-every output register to drive nothing but its path to the pin and the
-scan input of the next flop in its chain. A pin's register, its port buffer
+centre to centre along x and y, in the placed design and again in the
+tree-stage and final databases. It also requires every output register to
+drive nothing but its path to the pin and the scan input of the next flop
+in its chain, directly or through that hop's hold cells, and no chain to
+end on a held port register. A pin's register, its port buffer
 and the inverter of the register's QN take about 1.9 um of row, and the
 ring and sync pins stand 0.48 um apart, so the legalizer spreads such a
 group over a few rows next to the edge. The trial placement t26 and r25

@@ -391,3 +391,13 @@ placement.
      - 0 in the drawn windows of two draws at each level
      - 13,224 (cells with signal pins)
      - 92,173; 73.91 mW on the heavy window; insertion 293.8 ps, skew 54.3 ps; IR 0.636% VDD, 0.608% VSS; rgc SIGNOFF PASS
+   * - r26
+     - 1ba8079, checks at afba7de (make signoff, chain ends off port registers, SLVT output drive)
+     - whole sign-off run of both levels from a clean clone, views, own checks
+     - +7.1 (leg)
+     - 0.0
+     - +4.5 (leg)
+     - 0
+     - 0 in the drawn windows at each level
+     - 13,228 (cells with signal pins)
+     - 92,186; 73.98 mW on the heavy window; insertion 293.5 ps, skew 54.5 ps; IR 0.636% VDD, 0.609% VSS; rgc SIGNOFF PASS; stack output setup -169.0 ps

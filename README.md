@@ -11,22 +11,25 @@ polynomial by block LMS into one of 16 stored coefficient sets. The chip
 stacks four legs as `rgc_quad`, joined by a register ring and a frame sync
 strobe by abutment.
 
-<img src="runs/img/rgc_final_r25.png" width="480" alt="rgc as routed in r25, cells coloured by unit, the SRAMs in dark grey">
+<img src="runs/img/rgc_final_r26.png" width="480" alt="rgc as routed in r26, cells coloured by unit, the SRAMs in dark grey">
 
-**Main is signed off at commit b818243 (run r25, `make signoff` of a clean
+**Main is signed off at commit afba7de (run r26, `make signoff` of a clean
 clone from synthesis): `rgc` SIGNOFF PASS, and `rgc_quad` SIGNOFF OPEN on
 its two `tool:` rows alone. Release 1.2 (158f884, r22) is the latest
-numbered release.**
+numbered release.** Later commits change documents and one comment of
+`flow/place.tcl`.
 Main repairs two RTL defects of 1.2. A capture of odd length overwrote the
 pair after its last one, and a `sync_in` level held high across the release
 of `rst_n` was counted as a strobe by legs 1 to 3 but not by leg 0. The
 port registers of the stream, sync and ring ports are held at their pins
-through placement, and the `sync_out` register drives its pin alone (plan,
-Port registers). r25 also ran the review draws with `--seed 2` at both
-levels, and `make handoff` wrote the set from it. The stack's output setup
-figure is worse than 1.2's, on two chain tails at `up_q` (see Open).
-`.ci/run` passed on a clean clone of 99a70cc, which has b818243's design
-and r25's documents, in 26 min 16 s on the build machine (8 targets).
+through placement and after, the `sync_out` register drives its pin alone,
+no chain ends on one of them, and the registers of the `up_` ports and
+`sync_out` drive their pins through SLVT cells (plan, Port registers). The
+stack's worst output misses its budget by 169.0 ps (`scan_out[9]`), against
+181.9 ps in 1.2 (r22) and 200.2 ps in r25.
+`.ci/run` passed on a clean clone of 99a70cc, which has r25's design and
+documents, in 26 min 16 s on the build machine (8 targets). It has not run
+on afba7de or later.
 
 Release 1.2 keeps every output bit of 1.1 and rebuilds the multipliers with
 radix-4 Booth digits, with three multipliers for each complex product of the
@@ -54,51 +57,51 @@ off, since tags do not travel with the repository.
 | 1.0 | 738b169 | r13 | `rgc` SIGNOFF PASS, `rgc_quad` SIGNOFF OPEN on two `tool:` rows |
 | 1.1 | 00acae5 | r19 | `rgc` SIGNOFF OPEN on its power goal; `rgc_quad` SIGNOFF OPEN on its IR goal, levels and two `tool:` rows |
 | 1.2 | 158f884 | r22 | `rgc` SIGNOFF PASS, `rgc_quad` SIGNOFF OPEN on two `tool:` rows |
-| main, signed off from a clean clone | b818243 | r25 | `rgc` SIGNOFF PASS, `rgc_quad` SIGNOFF OPEN on two `tool:` rows |
+| main, signed off from a clean clone | afba7de | r26 | `rgc` SIGNOFF PASS, `rgc_quad` SIGNOFF OPEN on two `tool:` rows |
 
 ## Targets and results
 
-The table below is main. Its figures come from r25 (commit b818243) unless
+The table below is main. Its figures come from r26 (commit afba7de) unless
 a row names another run, and the release 1.2 figures of r22 are in its run
 record. The run records are in `runs/`. Power and IR drop are taken on the
 heavy window of the `workload` run (23,988 to 44,080 ns).
 
 | target | limit or goal | measured | run |
 |---|---|---|---|
-| throughput | 2 cycles a sample | 2.00 | r25, bench `workload` |
-| fast-loop latency | 8 cycles | 7 | r25, bench `workload` |
-| slow-loop replay | 3 x taps = 12 cycles a sample | 12.03 | r25, bench `replay` |
-| RTL coverage, lines and branches | 90%, 90% | 99.24%, 98.12% (`rgc`); 98.89%, 97.31% (`rgc_quad`) | r25 |
-| mutants caught, all and control | 85%, 70% | 96.7%, 85% (`rgc`); 93.3%, 95% (`rgc_quad`) | r25 |
-| setup at SS with 5% OCV and 25 ps uncertainty, `func` and `shift` | slack >= 0 | +7.7 ps | r25 |
-| hold at SS and FF, `func` and `shift` | slack >= 0 | +4.6 ps (FF), +18.7 ps (SS) | r25 |
-| clock insertion and skew (`clk`, `make check-clock`, SRAM pins gated) | 350 ps, 80 ps | 293.8 ps, 54.3 ps | r25 |
-| clock pin slew at TT | 60 ps | 39.2 ps | r25 |
-| port registers about the mean clock arrival | 40.7 ps | 20.7 ps | r25 |
-| port registers of the `ref_`, `obs_`, `up_`, sync and ring ports from their sites (`make check-floorplan`) | 10 um | 5.1 um at most, 117 registers | r25 |
-| clock nets over a macro | none | 0 of 1,330 | r25 |
-| placed cells | about 50,000 | 92,173 and 7 SRAMs | r25 |
-| starting utilization | 54% | 54.3% | r25, floorplan |
-| outline | about 1.6:1, frozen at RTL freeze | 247.536 x 155.520 um, 38,497 um2 (goal 38,492 to 38,502) | r25 |
-| SLVT share | at most 32% of cells | 5.4% | r25 |
-| DRC deck, LVS, router check of `rgc` | pass | pass on the drawn windows (80 of 400 in each of two draws) | r25 |
-| scan shift through every chain | pass | 16 of 16 chains | r25 |
-| four-state simulation | no control output unknown after reset | pass | r25 |
-| Liberty against flat port timing | within 5 ps | pass at SS, TT and FF, worst 3.94 ps | r25 |
-| static IR drop in `rgc` | 0.8% limit, 0.72% goal | 0.636% VDD, 0.608% VSS (estimate) | r25 |
-| static IR drop, M8 and M9 grid of `rgc_quad` | 1.2% limit, 1.08% goal | 0.963% VDD, 0.923% VSS (estimate, bumps 40 um apart) | r25 |
-| power of a leg at TT, heavy window | 82.8 mW goal | 73.91 mW (estimate) | r25 |
-| flat timing of `rgc_quad` | slack >= 0 | setup +7.6 ps at SS, hold +4.6 ps at FF and +18.7 ps at SS | r25 |
-| abutted sync and ring hold | slack >= 0 | +96.0 ps at FF, +187.4 ps at SS | r25 |
-| DRC deck, LVS, router check of `rgc_quad` | pass | pass on the drawn windows (341 of 1,701 in each of two draws) | r25 |
+| throughput | 2 cycles a sample | 2.00 | r26, bench `workload` |
+| fast-loop latency | 8 cycles | 7 | r26, bench `workload` |
+| slow-loop replay | 3 x taps = 12 cycles a sample | 12.03 | r26, bench `replay` |
+| RTL coverage, lines and branches | 90%, 90% | 99.24%, 98.12% (`rgc`); 98.89%, 97.31% (`rgc_quad`) | r26 |
+| mutants caught, all and control | 85%, 70% | 96.7%, 85% (`rgc`); 93.3%, 95% (`rgc_quad`) | r26 |
+| setup at SS with 5% OCV and 25 ps uncertainty, `func` and `shift` | slack >= 0 | +7.1 ps | r26 |
+| hold at SS and FF, `func` and `shift` | slack >= 0 | +4.5 ps (FF), +19.0 ps (SS) | r26 |
+| clock insertion and skew (`clk`, `make check-clock`, SRAM pins gated) | 350 ps, 80 ps | 293.5 ps, 54.5 ps | r26 |
+| clock pin slew at TT | 60 ps | 39.4 ps | r26 |
+| port registers about the mean clock arrival | 40.7 ps | 25.5 ps | r26 |
+| port registers of the `ref_`, `obs_`, `up_`, sync and ring ports from their sites, placed, tree-stage and final (`make check-floorplan`, `check-floorplan-layout`) | 10 um, no chain ending on one | 5.1 um at most, 117 registers, none ends a chain | r26 |
+| clock nets over a macro | none | 0 of 1,330 | r26 |
+| placed cells | about 50,000 | 92,186 and 7 SRAMs | r26 |
+| starting utilization | 54% | 54.3% | r26, floorplan |
+| outline | about 1.6:1, frozen at RTL freeze | 247.536 x 155.520 um, 38,497 um2 (goal 38,492 to 38,502) | r26 |
+| SLVT share | at most 32% of cells | 5.9% | r26 |
+| DRC deck, LVS, router check of `rgc` | pass | pass on the drawn windows (80 of 400) | r26 |
+| scan shift through every chain | pass | 16 of 16 chains | r26 |
+| four-state simulation | no control output unknown after reset | pass | r26 |
+| Liberty against flat port timing | within 5 ps | pass at SS, TT and FF, worst 3.91 ps | r26 |
+| static IR drop in `rgc` | 0.8% limit, 0.72% goal | 0.636% VDD, 0.609% VSS (estimate) | r26 |
+| static IR drop, M8 and M9 grid of `rgc_quad` | 1.2% limit, 1.08% goal | 0.964% VDD, 0.923% VSS (estimate, bumps 40 um apart) | r26 |
+| power of a leg at TT, heavy window | 82.8 mW goal | 73.98 mW (estimate) | r26 |
+| flat timing of `rgc_quad` | slack >= 0 | setup +7.1 ps at SS, hold +4.5 ps at FF and +19.0 ps at SS | r26 |
+| abutted sync and ring hold | slack >= 0 | +96.2 ps at FF, +174.0 ps at SS | r26 |
+| DRC deck, LVS, router check of `rgc_quad` | pass | pass on the drawn windows (341 of 1,701) | r26 |
 
 Power and IR drop rest on the SRAMs' typical view and are estimates. The
 power goal of 1.2 is derived from r21's IR figures in the plan (Release
 1.2: multipliers and outline, Power goal). The sign-off verdicts were:
 
-    SIGNOFF PASS rgc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record          (r25)
+    SIGNOFF PASS rgc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record          (r26)
     SIGNOFF OPEN rgc_quad (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen,
-      antenna, rebuilt, faults, record                                                                           (r25)
+      antenna, rebuilt, faults, record                                                                           (r26)
     SIGNOFF PASS rgc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record          (r22)
     SIGNOFF OPEN rgc_quad (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen,
       antenna, rebuilt, faults, record                                                                           (r22)
@@ -123,6 +126,20 @@ passes.
 
 ## Closed
 
+- Every output of the stack within release 1.2's output setup figure
+  (1ba8079 and afba7de, r26). The tree stage's chain reorder ends each
+  chain on a unit without a port register, and the registers of the `up_`
+  ports and `sync_out` drive their pins through an SLVT flop, an INVx2 and
+  a BUFx4f. The stack's worst output misses its budget by 169.0 ps
+  (`scan_out[9]`), against 181.9 ps in r22 and 200.2 ps in r25, with
+  `sync_out` at 157.8 ps and the worst `up_` port at 110.2 ps. The
+  `sync_out` arc is 97.7 ps at SS, the sync join has 423.1 ps of setup at
+  SS and 97.7 ps of hold at FF, and the 40 ps input hold margin and the
+  registers' places are unchanged. `make check-floorplan-layout` holds the
+  tree-stage and final databases to the port register rules, with no chain
+  ending on a port register. It fails on r25's databases (chains 0, 3, 5
+  and 6) and on a placed database with `up_q[4]` stitched to its chain's
+  end, and passes on r26's.
 - Port registers at their pins (b818243, r25). The 117 registers of the
   `ref_`, `obs_`, `up_`, sync and ring ports are held at their sites
   through global placement, and r25 put every one within 5.1 um of its
@@ -217,52 +234,42 @@ passes.
 
 From `signoff/pending` and the runs:
 
-- The stack's output setup miss is larger than 1.2's: 200.2 ps at SS in
-  r25 against 181.9 ps in r22. The worst ports are `up_q[4]` and
-  `up_q[3]`, which are the tails of chains 6 and 5 in r25's final
-  database. Placement ended no chain on a port register, but the tree
-  stage's chain reorder did, and each of those registers' QN drives the
-  scan output gate 56 um away (13.6 fF, 180 ps of slew at SS). `sync_out`
-  follows at 190.0 ps (293.0 ps in r24). Its arc is 129.8 ps, but its
-  clock arrives 16 ps after the mean at TT and FF, among the latest port
-  registers. The reorder must keep port registers off a chain's end, and
-  `sync_out` needs about 8 ps more.
-- The sync join has 398.3 ps of setup at SS in r25, against 470.9 ps in
-  r22 and 252.4 ps in r24. Its hold is 105.3 ps at FF and 197.1 ps at SS
-  (73.2 and 149.9 ps in r22). r22's databases were not kept, so the
-  difference was not traced. The floorplan check holds only the placed
-  database, and on the final database it stops at its keep-out step, so it
-  does not yet see chain ends after the tree.
+- The sync join has 423.1 ps of setup at SS in r26, against 470.9 ps in
+  r22. The difference lies in the hold padding of the `sync_in` register's
+  input for the planned 40 ps input hold margin, which stays. Its hold is
+  97.7 ps at FF and 174.0 ps at SS (73.2 and 149.9 ps in r22). Chain 3
+  ends on `res_in_i[7]`, a residual register outside the held set, whose
+  scan output load lies inside the leg's timing and in no port arc.
 - Two checks of `rgc_quad` stay open as faults of the command, each with
-  an own check passing in its place, and were tried again in r25.
+  an own check passing in its place, and were tried again in r26.
   `slack`: the stack has no registers of its own, so its port budgets
   count from the ideal clock edge, while the legs' Liberty counts from
-  their clock pins, with a mean arrival of 253.3 ps at SS behind them.
-  Output setup misses by 200.2 ps and hold by 294.6 ps at SS (r25). Flat
-  timing with every leg's netlist and parasitics stands in and passes
-  (r25). `electrical`: 676 ports meet a leg pin with no buffer of the
+  their clock pins, with a mean arrival of 253.2 ps at SS behind them.
+  Output setup misses by 169.0 ps and hold by 296.4 ps at SS (r26; 200.2
+  and 294.6 ps in r25). Flat timing with every leg's netlist and
+  parasitics stands in and passes (r26). `electrical`: 676 ports meet a leg pin with no buffer of the
   stack between, where each leg buffers its own ports inside, and the
   leg's electrical check passes.
 - The residual's port registers (`res_`) are left to the placer, 2.9 to
-  39.4 um from their pins (r25), because held at their pins the fast
+  39.4 um from their pins (r26), because held at their pins the fast
   loop's step paths from them missed setup at the tree stage by 18 ps
   (r25a). The `ref_` registers sit north of the observation delay line's
   SRAM, 8.9 to 41.9 um from their pins.
-- Setup at SS is +7.7 ps (r25) against +14.0 ps in r24, and hold at FF
-  is +4.6 ps in the leg, inside the ECO stage's 5 ps margin and no more.
-  Clock skew is 54.3 ps against 39.9 ps in r24, within its 80 ps limit.
+- Setup at SS is +7.1 ps (r26) against +14.0 ps in r24, and hold at FF
+  is +4.5 ps in the leg, inside the ECO stage's 5 ps margin and no more.
+  Clock skew is 54.5 ps against 39.9 ps in r24, within its 80 ps limit.
 - Power of 1.2 against 1.1: r22 draws 0.15 mW less than 1.1 on the heavy
-  window (73.73 against 73.88 mW), and r25 73.91 mW. The sequential and
+  window (73.73 against 73.88 mW), and r26 73.98 mW. The sequential and
   combinational groups are still above 1.1's with 17% fewer cells. Their
   cause is not measured, since 1.1's power by instance was not kept.
-- The DRC deck runs on a fifth of each die's windows, in two draws at
-  each level in r25. The deck's M4 to M7 and V4 to V6 rules over
+- The DRC deck runs on a fifth of each die's windows: in two draws at
+  each level in r25, and in the default draw alone in r26. The deck's M4 to M7 and V4 to V6 rules over
   the whole leg of r22 found 1,939 markers, all in wire and via rules
   whose markers the command counts in its windows as classes that stock
   blocks break, and none in an M6 or M7 wire rule. The rest of the deck
   has not been run over the whole leg, and the stack's IR drop has not
   been run over the whole workload run.
-- Survivors of the mutant draws in r25: four of the leg (24, 91, 101,
+- Survivors of the mutant draws in r25 and r26 (the same RTL): four of the leg (24, 91, 101,
   102) and three (3, 5, 95) of the stack in the default draw, none of the leg and
   three of the stack with `--seed 2`. Each is traced in the verification
   notes, with the reason no port shows it. The stack's `SET_DELAY` = 0
@@ -270,8 +277,8 @@ From `signoff/pending` and the runs:
   `SET_LATE` is set. Every bar is met.
 - Release 1.1 (00acae5, r19) is not signed off: a leg drew 73.88 mW against
   its 73.7 mW goal, and the stack's VDD drop was 1.082% against 1.08%.
-- The cell count of 1.2 is 1.8 times the planned 50,000 (92,173 placed in
-  r25), on a core of 245 x 153 um rather than 205 x 128 um. The function is
+- The cell count of 1.2 is 1.8 times the planned 50,000 (92,186 placed in
+  r26), on a core of 245 x 153 um rather than 205 x 128 um. The function is
   kept whole at four taps.
 
 ## Tools
@@ -295,7 +302,7 @@ The project needs these, installed on the build machine:
 | `make views` | the hand-off views of `rgc` under `build/flow/rgc/views/` |
 | `make handoff` | the views checked and copied to `build/handoff/` with a manifest |
 | `make pin-table PIN_TABLE_RUN=rNN` | the pin table of the integration notes, from the LEF of run rNN |
-| `make check-floorplan`, `check-clock`, `check-cells`, `check-views`, `four-state`, `scan-shift`, `flat-timing`, `pin-table` | the project's own checks, each with a `-fails` target that shows it refusing a bad input |
+| `make check-floorplan`, `check-floorplan-layout`, `check-clock`, `check-cells`, `check-views`, `four-state`, `scan-shift`, `flat-timing`, `pin-table` | the project's own checks, each with a `-fails` target that shows it refusing a bad input (`check-floorplan-fails` serves both floorplan targets) |
 | `make quad-image` | the picture of the routed stack for the run records |
 | `make cases` | the bench vectors, from the reference model |
 | `make check-multipliers` | every multiplier shape of the RTL against the product operator, with `check-multipliers-fails` on a wrong copy |
