@@ -111,8 +111,9 @@ A few points hold for every hand-off:
   windows are kept, since a top that places the leg off its tracks needs
   them and the shapes written inside them leave a router nothing to short.
 
-``make handoff`` on the r25 build wrote all 14 files and the manifest
-(manifest of commit b818243, tree clean, pin table check passed), as it did
+``make handoff`` on the r26 build wrote all 14 files and the manifest
+(manifest of commit afba7de, tree clean, pin table check passed), as it did
+on the r25 build (b818243),
 on the r22 build of release 1.2 (158f884) and the r13 build of release 1.0
 (738b169).
 

@@ -309,12 +309,20 @@ passed on 80 of the leg's 400 windows and 341 of the stack's 1,701.
    :width: 200
    :alt: rgc_quad of four legs as routed in r26
 
+Hand-off
+~~~~~~~~
+
+``make handoff`` ran in the clone after the run, with the run's record in
+``runs/signoff.csv`` set aside, and wrote the set with a manifest of commit
+afba7de and a clean tree. ``rgc.gds`` has SHA-256 6ed6cbdc...455fc166, and
+``rgc.lef`` is that of r25 (6f65112a...fa036bd4), since no pin moved. The
+pin table check passed.
+
 Not run
 -------
 
 The review draws with ``--seed 2`` were not run on r26. The RTL and the
 benches are those of r25, whose mutant draws with ``--seed 2`` stand, and
-the deck ran on the default windows of r26's GDS only. ``make handoff``
-was not run on r26. The stack's IR drop on the whole workload run and the
+the deck ran on the default windows of r26's GDS only. The stack's IR drop on the whole workload run and the
 deck's rules over the whole leg were not run. Power and IR drop rest on
 the SRAMs' typical view and are estimates.

@@ -26,7 +26,8 @@ through placement and after, the `sync_out` register drives its pin alone,
 no chain ends on one of them, and the registers of the `up_` ports and
 `sync_out` drive their pins through SLVT cells (plan, Port registers). The
 stack's worst output misses its budget by 169.0 ps (`scan_out[9]`), against
-181.9 ps in 1.2 (r22) and 200.2 ps in r25.
+181.9 ps in 1.2 (r22) and 200.2 ps in r25. `make handoff` wrote the set
+from r26.
 `.ci/run` passed on a clean clone of 99a70cc, which has r25's design and
 documents, in 26 min 16 s on the build machine (8 targets). It has not run
 on afba7de or later.
