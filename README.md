@@ -28,9 +28,8 @@ no chain ends on one of them, and the registers of the `up_` ports and
 stack's worst output misses its budget by 169.0 ps (`scan_out[9]`), against
 181.9 ps in 1.2 (r22) and 200.2 ps in r25. `make handoff` wrote the set
 from r26.
-`.ci/run` passed on a clean clone of 99a70cc, which has r25's design and
-documents, in 26 min 16 s on the build machine (8 targets). It has not run
-on afba7de or later.
+`.ci/run` passed on a clean clone of a1efa39, which has afba7de's design
+with r26's documents, in 28 min 42 s on the build machine (8 targets).
 
 Release 1.2 keeps every output bit of 1.1 and rebuilds the multipliers with
 radix-4 Booth digits, with three multipliers for each complex product of the
